@@ -1,0 +1,317 @@
+Concertina-CPE design plan
+==========================
+
+Concertina-CPE recovers the carrier phase of eight DP-QPSK subcarriers of 4.5 GBd
+each. Every root cycle (1.125 GHz) it takes 64 symbols, eight per lane and four per
+polarization, and returns 64 derotated soft symbols to the FEC and 64 hard decisions
+to the equalizer, with no stall. The method is the pilot-aided fourth-power estimate
+averaged over the subcarriers of one transmitter, the scheme called CPE3 in
+"Carrier Phase Estimation in Multi-Subcarrier Coherent Optical Systems" (Section I
+and Fig. 3), with a per-subcarrier constant offset removed before averaging as
+Section II of that letter proposes.
+
+The design has two levels. ``cpe_lane`` is a hardened partition used eight times.
+``cpe_top`` holds the lanes, the clock unit, the tracker, the cycle-slip detector and
+correctors with their lookback buffer, and the AHB-Lite register file. The ports,
+registers and cycle-level behaviour seen from outside are in the interface
+specification (Concertina-CPE interface, doc/interface.rst). This note gives the
+arithmetic, the clocking, the latency count, the floorplan and the budgets.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``ANGLE_BITS`` (A)
+     - 6
+     - estimator angle resolution, one quadrant is 2^A phase steps
+   * - ``PHASE_BITS``
+     - A + 2 = 8
+     - phase word, full scale 2 pi, wraps without logic
+   * - ``FRAC_BITS`` (F)
+     - 8
+     - tracker fraction below one phase step
+   * - ``NORM_BITS``
+     - 12
+     - arctangent input after normalization
+   * - ``ATAN_STEPS``, ``ATAN_GUARD`` (G)
+     - A + 2, 4
+     - arctangent iterations and guard bits
+   * - ``TRIG_BITS``
+     - A + 3
+     - signed sine and cosine, scale 2^(A+2)
+   * - ``SETTLE_UPDATES``
+     - 16
+     - tracker updates a re-seeded lane stays out of the average
+   * - ``DELAY_WORDS``
+     - 23
+     - delay line, write edge to read edge
+   * - ``LOOKBACK_WORDS``
+     - 18
+     - lookback buffer, write edge to read edge
+
+All of these live in ``cpe_pkg``. Only ``ANGLE_BITS`` is a sizing choice.
+
+Arithmetic
+----------
+
+Symbols are 8-bit two's complement I and Q. A lane's 128-bit word holds symbol k
+(k = 0 to 7) in bits ``[16k+7:16k]`` (I) and ``[16k+15:16k+8]`` (Q). Symbols 0 to 3
+are the X polarization in time order and 4 to 7 the Y polarization. ``>>`` below is
+an arithmetic shift (floor), ``sat8`` clamps to -128..127, and ``mod`` gives a
+non-negative result.
+
+Fourth-power estimator
+  Each symbol is truncated to 5 bits, ``a = I >> 3`` and ``b = Q >> 3``. Then
+  ``c = a*a - b*b``, ``d = 2*a*b``, ``re = c*c - d*d`` and ``im = 2*c*d``: six real
+  multiplies, exact. A block is two consecutive words (16 symbols, both
+  polarizations), and its sum ``S`` adds the 16 values exactly in 24 bits.
+
+Arctangent
+  ``atan_index(x, y)`` returns a full-circle angle in 2^A steps.
+
+  1. If x and y are both zero the result is 0.
+  2. ``ax = |x|``, ``ay = |y|``, ``sh = max(0, bitlen(max(ax, ay)) - NORM_BITS)``,
+     ``X = ax >> sh``, ``Y = ay >> sh``.
+  3. Vectoring iterations i = 0 to ``ATAN_STEPS - 1``, starting from z = 0, each
+     using the values of the previous step: if Y >= 0 then X += Y >> i,
+     Y -= X >> i, z += T(i); else X -= Y >> i, Y += X >> i, z -= T(i). The table is
+     ``T(i) = round(atan(2^-i) / (2 pi) * 2^(A+G))``.
+  4. ``q = clamp((z + 2^(G-1)) >> G, 0, 2^(A-2))``, the angle within the first
+     quadrant.
+  5. By the signs of the original x and y: x >= 0 and y >= 0 gives q; x < 0 and
+     y >= 0 gives 2^(A-1) - q; x < 0 and y < 0 gives 2^(A-1) + q; x >= 0 and y < 0
+     gives 2^A - q. The result is taken mod 2^A.
+
+Block phase
+  ``e = atan_index(-S.re, -S.im)`` read as a signed A-bit number. Because the fourth
+  power multiplies the angle by four, e is the block's phase in phase-word steps
+  within one quadrant (-pi/4 to pi/4). QPSK at 45 degrees raised to the fourth power
+  lies at pi, hence the negation.
+
+Unwrap and seed
+  The lane keeps an unwrapped phase u (``PHASE_BITS`` wide). The first valid block
+  after a reset or lane clear seeds it from the pilot tone of the block's first word:
+  ``t = 4 * atan_index(tone.I, tone.Q)``, ``k = ((t - e + 2^(A-1)) mod 2^(A+2)) >> A``
+  and ``u = (e + k * 2^A) mod 2^(A+2)``. Every later valid block moves u by the
+  nearest step that agrees with e: ``d = ((e - u + 2^(A-1)) mod 2^A) - 2^(A-1)`` and
+  ``u = (u + d) mod 2^(A+2)``. An invalid block (a word with ``rx_valid`` low) leaves
+  u as it is.
+
+Tracker
+  States ``x[g]`` (one per group) and offsets ``o[l]`` (one per lane) are
+  ``PHASE_BITS + F`` bits wide, unsigned, wrapping over 2 pi. Each lane also has a
+  2-bit slip tag ``tag[l]``, the count of slip corrections mod 4, which only the slip
+  step changes. For a lane with a valid pair {u0, u1}:
+
+  * ``wrap(v) = ((v + 2^(A+F-1)) mod 2^(A+F)) - 2^(A+F-1)``, the innovation wrapped
+    to +-pi/4.
+  * ``nu[l] = wrap((u0 << F) - o[l] - x[g]) + wrap((u1 << F) - o[l] - x[g])``.
+  * For group g with n tracking members (n > 0): ``sum = sum of nu``,
+    ``rk = (R(n) * K) >> 7`` and ``x[g] += (sum * rk) >> 15``, with
+    ``R(n) = round(2^15 / (2n))`` (16384, 8192, 5461, 4096, 3277, 2731, 2341, 2048)
+    and K the 8-bit state gain (128 is one).
+  * Learning: ``o[l] += nu[l] >> (KO + 1)`` for tracking and settling lanes, KO
+    being the 4-bit offset shift.
+  * Slip step, for an established lane that has settled: when the detector's
+    decision D differs from ``tag[l]``, ``o[l] += ((D - tag[l]) mod 4) << (A+F)``
+    and ``tag[l] = D``.
+
+  Seeding is described in the interface specification, section Tracker. The lane's
+  phase is ``grp_phase = ((x[g] + o[l] + 2^(F-1)) >> F) mod 2^(A+2)``.
+
+Sine and cosine
+  ``C(p) = clamp(round(2^(A+2) cos(2 pi p / 2^(A+2))), -(2^(A+2)-1), 2^(A+2)-1)``
+  and ``S(p)`` alike with sine, held in a generated table (``rtl/cpe_trig_pkg.sv``,
+  made by ``model/gen_tables.py``).
+
+Derotator and slicer
+  ``I' = x*C + y*S``, ``Q' = y*C - x*S``, soft values
+  ``sat8((I' + 2^(A+1)) >> (A+2))`` and the same for Q'. A hard decision bit is the
+  sign of the soft value (1 for negative). Symbol k's decisions are
+  ``dec_bits[2k]`` (I) and ``dec_bits[2k+1]`` (Q).
+
+Slip detector
+  A pilot word carries a known pilot in symbols 0 (X) and 4 (Y). With the known signs
+  ``sI`` and ``sQ`` (+1 for a register bit of 0), each pilot gives
+  ``(a*sI + b*sQ) + j(b*sI - a*sQ)`` and the two are added into Z. The quadrant error
+  is 0 when ``Z.re >= 0`` and ``|Z.im| <= Z.re``; else 1 when ``Z.im > 0`` and
+  ``|Z.re| < Z.im``; else 2 when ``Z.re < 0`` and ``|Z.im| <= -Z.re``; else 3. The
+  absolute quadrant is ``q = (tag + error) mod 4``, with the tag the word carried.
+  The decision D changes only when two successive pilots of the lane give the same
+  q, so one noisy pilot changes nothing, and each change of D counts one slip.
+
+Slip corrector
+  A word whose rotation is r leaves as ``(a, b)`` for r = 0, ``(b, -a)`` for 1,
+  ``(-a, -b)`` for 2 and ``(-b, a)`` for 3, each negation saturated to 127.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func period
+     - shift period
+   * - ``clk_root``
+     - north pin
+     - 0.888889 ns
+     - 5 ns
+   * - ``clk_half``
+     - clock gate on the root, in ``cpe_clocks``
+     - 1.777778 ns
+     - 5 ns (gate forced open)
+   * - ``clk_quarter``
+     - clock gate on the root, in ``cpe_clocks``
+     - 3.555556 ns
+     - 5 ns (gate forced open)
+   * - ``clk_fabric``
+     - north pin
+     - 4 ns
+     - 4 ns
+
+The root counter ``sync_phase`` (s) runs from 0 to 3. ``clk_half`` rises on the root
+edges after which s is even and ``clk_quarter`` on those after which s is 0. Both are
+high for half a root period, and their gates' enables come from the counter's own
+flops, so the generated clocks are glitch-free and edge-aligned with the root. The
+counter is held at 0 while the root reset is asserted, and every functional clock
+gate is forced open then. In shift mode ``test_mode`` opens every gate, and all three
+related clocks carry the shift clock.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Root to half inside
+a lane, half to quarter and quarter to root at the top are single-cycle paths, and
+there is no multicycle path. ``clk_fabric`` is asynchronous to the rest, and all of
+its crossings are two-flop synchronizers or data held stable under a synchronized
+handshake.
+
+Latency
+-------
+
+Cycles are root cycles, counted from edge t0 at which the lane's input register takes
+the first word of a pair (s = 2 after t0). The pair is the block of words t0 and t0+1
+and the block of t0+2 and t0+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - edge
+   * - first block's last word in the input register
+     - root
+     - t0+1
+   * - truncate, square, fourth power, sum of eight, block sum
+     - root
+     - t0+6
+   * - hand-off to half
+     - half
+     - t0+8
+   * - arctangent
+     - half
+     - t0+12
+   * - unwrap or seed (first block)
+     - half
+     - t0+14
+   * - second block unwrapped, ``est_phase`` loaded
+     - half
+     - t0+16
+   * - tracker input register
+     - quarter
+     - t0+18
+   * - offset removal, innovation, group average, state update
+     - quarter
+     - t0+22
+   * - lane phase retimed to the root at the top
+     - root
+     - t0+23
+   * - lane's ``grp_phase`` input register (phase at the derotator)
+     - root
+     - t0+24
+
+From the first block's last word (t0+1) to the phase at the derotator is 23 root
+cycles, and from the second block's last word 21, against the specification's 32.
+The 9 spare cycles are margin for the crossings. The word taken at t0 is written to
+the delay line at edge t0+1, read at t0+24 (``DELAY_WORDS`` = 23 of 64), registered
+at t0+25 beside the sine and cosine of the new phase, multiplied, rounded and sliced,
+and leaves the lane at edge t0+28. Each of the pair's four words meets the phase
+computed from that pair.
+
+At the top the corrector takes the lane's soft word at t+29, writes it to the
+lookback buffer at t+30, reads it at t+48 (``LOOKBACK_WORDS`` = 18 of 64), rotates it
+in cycle t+49 and registers ``fec_symbols`` at edge t+50. A pilot taken at t_p+29 is
+judged at the first quarter edge at or after t_p+30, so the decision for the
+following pilot is ready by cycle t_p+49, when the pilot word itself is rotated. That
+fixes the 50-cycle latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - cycle of the word taken at edge t
+   * - ``dec_bits``
+     - t+28
+   * - ``fec_symbols``, ``fec_valid``
+     - t+50
+
+Floorplan
+---------
+
+The first floorplan follows the data flow and is resized from the first synthesis;
+the run records in runs/ give the figures in use.
+
+``cpe_lane``
+  A rectangle of at most 2:1 at 54% utilization (cells, taps and SRAMs over the
+  core). The 150 ``rx_`` pins and 16 ``dec_bits`` pins are on the west edge, every
+  other pin on the east edge. The two SRAMs stand in the middle, flush with the north
+  and south edges, pins facing east toward the derotators. Signals route on M1 to
+  M6. Supply rails are on M1 and M2, straps on M5 and M6, supply pins on M6.
+
+``cpe_top``
+  About 200 um by 600 um, long west and east edges. From west to east: a 5 um strip
+  of port buffers, the column of eight lanes (lane 0 at the north, 10 um channels), a
+  12 um spine for the clock trunks, retiming registers and configuration, a logic
+  column with each lane's corrector and slip detector beside its lane and the tracker
+  at mid-height, the lookback column with each lane's SRAM pair beside its lane, and
+  the ``fec_`` output registers at the east edge. The north strip holds the clock
+  entry, ``cpe_clocks``, ``cpe_regfile`` and the AHB and test pins. Signals route on
+  M1 to M7, with M7 for the clock trunks in the spine. M8 and M9 carry a power mesh
+  joined through M7 to the lanes' M6 pins.
+
+Budgets
+-------
+
+West ports (``rx_`` in, ``dec_`` out) have 65% of the root period outside the block,
+which leaves 311 ps inside, less 3% uncertainty (27 ps): about 284 ps for two port
+buffers, about 20 um of wire and the port register's distance from the mean clock
+arrival. Port delays count from that mean arrival (as the sign-off does), so the
+insertion delay cancels against the equalizer's, which shares the chip's balanced
+tree. Port registers are LVT flops within 5% of the period (44 ps) of the mean. The
+lane takes 250 ps of the top's 284 on the west side, leaving the top 34 ps for its
+port buffer and wire; the lane's own budgets are therefore 65% + 34 ps at the top's
+edge, written into the lane's sign-off configuration as ``input_pct`` and
+``output_pct`` of 69. ``fec_`` outputs have 40% outside, so about 390 ps remain after
+the top's east register.
+
+Clock insertion from the ``clk_root`` pin: about 330 ps along the M7 spine to a lane's
+clock pins (570 um at about 0.45 ps/um with BUFx12f-class repeaters) and about 200 ps
+inside a lane, 530 ps for the root against 600, and 565 ps for the divided clocks
+against 715. The flow estimates clock wires with M7's resistance and capacitance.
+
+Static IR drop is shared out as 1% inside ``cpe_lane`` and 2% in ``cpe_top``, since
+they add. Each SRAM counts at 1.2 mW.
+
+Test
+----
+
+Full scan with SDFH flops, which have no reset, so every flop uses a synchronous
+reset. The flow swaps flops after the floorplan and stitches chains by location
+after global placement. ``cpe_lane`` has four chains. The top strings each lane's four
+chains with its own root flops into eight chains (``scan_in[7:0]``) and puts the
+``clk_fabric`` flops on a chain of their own (``scan_in[8]``). Every clock gate takes
+``test_mode`` as its test enable. ``scan_en`` gets a buffer tree.

@@ -1,0 +1,154 @@
+Concertina-CPE verification plan
+================================
+
+The top-level testbench (``tb/cpe_tb.sv``) drives ``cpe_top`` from vector files that
+the reference model writes, and compares every root cycle of ``dec_bits``,
+``fec_symbols`` and ``fec_valid`` with the model. ``cpe_lane`` is tested where it
+stands, through the top. The model (``model/cpe_model.py``) follows the design plan
+and the interface specification bit for bit and cycle for cycle at the ports; it
+models the register file only as far as the testbench needs expected read data.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``. The bench also
+takes ``+period_ns=P`` for the root clock; ``clk_fabric`` runs at 4 ns, its first
+rising edge 1.3 ns after the root's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+     - findings
+   * - ``workload``
+     - all eight lanes in three groups, laser phase noise, constant offsets, pilots;
+       prints ``FIGURE symbols_per_cycle N`` over the steady state; power activity
+     - DR-9
+   * - ``reset_root``
+     - root reset alone in mid-traffic, a commit and a slip-count read during it
+       (ERROR), the configuration sent again after it, a word in the first cycle
+       the lanes accept
+     - DR-5, DR-6, DR-7
+   * - ``reset_fabric``
+     - fabric reset alone in mid-traffic, the active configuration kept, an AHB
+       write in the first cycle after release
+     - DR-6, DR-7
+   * - ``lane_change``
+     - a lane unassigned and reassigned in mid-traffic, a lane moved between groups
+       while the other lanes' outputs are checked
+     - DR-5, DR-8
+   * - ``slips``
+     - true pi/2 phase jumps at several positions between pilots, on one lane of a
+       two-lane group; every ``fec_`` word and a single count checked
+     - DR-2, DR-3
+   * - ``pilots``
+     - pilots at each of the four ``sync_phase`` alignments, all 16 tracker inputs
+       compared through the outputs
+     - DR-4
+   * - ``acquire``
+     - acquisition from ``rx_tone`` in each quadrant
+     - DR-5
+   * - ``tracker``
+     - a phase step with K = 1 (settles in one update), and a group whose phase
+       crosses +-pi
+     - DR-1
+   * - ``noisy_pilot``
+     - one bad pilot changes nothing; a slip seen by two pilots counts once
+     - review cases 2 and 6
+   * - ``seeding``
+     - two lanes starting an empty group together, a one-lane group, a lane
+       assigned while its group runs, an offset near a quadrant boundary
+     - review cases 1, 4, 5
+   * - ``config_resets``
+     - commit, fabric reset alone, then root reset alone: the committed map returns
+     - review case 3
+   * - ``ahb``
+     - every register, errors, back-to-back transfers, a commit while busy, slip
+       count read and clear
+     - DR-6, DR-12
+
+Vector files
+------------
+
+All files are read with ``$readmemh``, one line per root cycle or command, cycle 0
+being the bench's first root edge. N is the number of root cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - bits of a line
+   * - ``meta.hex``
+     - 4
+     - N, first and last-plus-one cycle of the throughput window, number of
+       variants V
+   * - ``rx_ctrl.hex``
+     - N
+     - 20: [16] ``rst_root_n``, [15:8] ``rx_pilot``, [7:0] ``rx_valid``
+   * - ``rx_tone.hex``
+     - N
+     - 160: ``rx_tone``
+   * - ``rx_sym.hex``
+     - N
+     - 1024: ``rx_symbols``
+   * - ``exp_dec.vK.hex``
+     - N
+     - 128: ``dec_bits`` in cycle t, variant K
+   * - ``exp_fec.vK.hex``
+     - N
+     - 1032: ``{fec_valid, fec_symbols}`` in cycle t, variant K
+   * - ``exp_mask.hex``
+     - N
+     - 1: the cycle's outputs are compared
+   * - ``ahb.hex``
+     - commands
+     - 128: ``{op, a, b, c}``, 32 bits each
+
+Line t of ``rx_*`` is what the ports hold just before edge t. Line t of ``exp_*`` is
+what the outputs hold just before edge t+1. Variants exist where a commit in
+mid-traffic may land on one of several quarter edges; the bench records every output
+and compares at the end against the variant that ``STAMP`` selected (variant 0 when
+no command selects one).
+
+AHB commands, executed in order on ``clk_fabric``; consecutive transfers go back to
+back, with the next address phase in the current data phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - op[7:0]
+     - command
+     - a, b, c
+   * - 0
+     - end of list
+     -
+   * - 1
+     - write
+     - address, data; op[8] is the expected ``ahb_hresp``
+   * - 2
+     - read
+     - address, expected data, compare mask; op[8] is the expected ``ahb_hresp``
+   * - 3
+     - wait for root cycle
+     - cycle number; waits until the bench's root cycle count reaches it
+   * - 4
+     - idle
+     - number of ``clk_fabric`` cycles
+   * - 5
+     - poll
+     - address, value, mask; reads until the masked data equals the value, fails
+       after 1000 reads
+   * - 6
+     - select variant
+     - base; reads ``STAMP`` and selects variant ``STAMP - base``, which must be below
+       V
+   * - 7
+     - fabric reset
+     - number of ``clk_fabric`` cycles with ``rst_fabric_n`` low, released just
+       after an edge
+
+The bench ends with ``BENCH PASS`` when every compared cycle and every command
+matched, and with ``BENCH FAIL`` and the first mismatches otherwise. A watchdog ends a
+run that passes N + 2000 root cycles.
