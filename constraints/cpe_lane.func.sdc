@@ -1,0 +1,63 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+set root_period 888.889
+set half_period 1777.778
+
+create_clock -name clk_root -period $root_period [get_ports clk_root]
+create_clock -name clk_half -period $half_period -waveform [list 0 [expr {$root_period / 2}]] [get_ports clk_half]
+
+set_clock_uncertainty -setup [expr {0.03 * $root_period}] [get_clocks clk_root]
+set_clock_uncertainty -setup [expr {0.03 * $half_period}] [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks {clk_root clk_half}]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM has a typical view only, so its own delays carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# TEST PORTS
+# Functional mode: scan shift off, clock gates under their functional enables.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# CLK_ROOT WEST
+set root [at_mean_arrival clk_root]
+set west_budget [expr {0.69 * $root_period}]
+
+set west_inputs [get_ports {rx_symbols* rx_tone* rx_valid rx_pilot}]
+set_input_delay {*}$root -max $west_budget $west_inputs
+set_input_delay {*}$root -min 0 $west_inputs
+
+set_output_delay {*}$root -max $west_budget [get_ports dec_bits*]
+set_output_delay {*}$root -min 0 [get_ports dec_bits*]
+
+# CLK_ROOT EAST
+set control_inputs [get_ports {rst_n sync_phase* cfg_lane_enable}]
+set_input_delay {*}$root -max [expr {0.50 * $root_period}] $control_inputs
+set_input_delay {*}$root -min 0 $control_inputs
+
+set group_inputs [get_ports {grp_phase* grp_tag*}]
+set_input_delay {*}$root -max [expr {0.40 * $root_period}] $group_inputs
+set_input_delay {*}$root -min 0 $group_inputs
+
+set soft_outputs [get_ports {soft_symbols* soft_valid soft_pilot soft_tag*}]
+set_output_delay {*}$root -max [expr {0.60 * $root_period}] $soft_outputs
+set_output_delay {*}$root -min 0 $soft_outputs
+
+set_input_delay {*}$root -max [expr {0.40 * $root_period}] [get_ports scan_in*]
+set_input_delay {*}$root -min 0 [get_ports scan_in*]
+set_output_delay {*}$root -max [expr {0.40 * $root_period}] [get_ports scan_out*]
+set_output_delay {*}$root -min 0 [get_ports scan_out*]
+
+# CLK_HALF EAST
+set half [at_mean_arrival clk_half]
+set estimate_outputs [get_ports {est_phase* est_valid}]
+set_output_delay {*}$half -max [expr {0.60 * $half_period}] $estimate_outputs
+set_output_delay {*}$half -min 0 $estimate_outputs
