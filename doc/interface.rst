@@ -2,8 +2,7 @@ Concertina-CPE interface
 ========================
 
 This is what is seen at the ports and registers of ``cpe_top`` and ``cpe_lane``,
-cycle by cycle. The arithmetic is in the design plan (Concertina-CPE design plan,
-doc/plan.rst), section Arithmetic.
+cycle by cycle. The arithmetic is in the Concertina-CPE design plan, section Arithmetic.
 
 Conventions
 -----------

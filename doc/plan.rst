@@ -14,7 +14,7 @@ The design has two levels. ``cpe_lane`` is a hardened partition used eight times
 ``cpe_top`` holds the lanes, the clock unit, the tracker, the cycle-slip detector and
 correctors with their lookback buffer, and the AHB-Lite register file. The ports,
 registers and cycle-level behaviour seen from outside are in the interface
-specification (Concertina-CPE interface, doc/interface.rst). This note gives the
+specification (Concertina-CPE interface). This note gives the
 arithmetic, the clocking, the latency count, the floorplan and the budgets.
 
 Sizes

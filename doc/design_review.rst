@@ -1,0 +1,147 @@
+Concertina-CPE design review
+============================
+
+The plan was reviewed before design work by readers who had no part in it, working
+concrete cases through it. A second reading of the plan raised six more cases (R-1 to
+R-6), and writing the specification raised one of our own (S-1). Each fix is in the
+specification. The last column names the testbench run (Concertina-CPE verification plan,
+section Runs) or the check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Averaging in one quarter cycle and updating in the next gives
+       x(m+1) = x(m) + K(z(m) - x(m-1)), which never settles with K = 1. Averaging
+       offset-corrected phases without the state breaks at the wrap (0x7F and 0x81
+       average to 0, an error of pi).
+     - high
+     - Offset removal, innovation against the current state, wrap, group average and
+       update all close in one quarter cycle.
+     - ``tracker``; the tracker's one-cycle state update in the flat timing script
+   * - DR-2
+     - A quadrant slip in one lane's unwrap pulled its group, and the loop then
+       counted the slip at every pilot.
+     - high
+     - Innovations are wrapped to +-pi/4, and the quadrant lives only in the lane's
+       offset and slip tag.
+     - ``slips``
+   * - DR-3
+     - A correction still in flight left words uncorrected and was counted twice.
+     - high
+     - Every derotated word carries its slip tag; the detector decides an absolute
+       quadrant and the corrector rotates by the decision minus the word's tag.
+     - ``slips``
+   * - DR-4
+     - ``est_phase`` carried one phase, so the tracker lost the first block of each
+       pair, and a one-cycle pilot word could be missed.
+     - medium
+     - The lane sends both phases of a pair, held for a quarter period; the
+       corrector captures and holds each pilot word.
+     - ``pilots``
+   * - DR-5
+     - Gated lanes could not be reset or cleared; an unassigned lane froze its last
+       word with its valid high.
+     - high
+     - Every functional clock gate is open during the root reset; a change of
+       ``cfg_lane_enable`` runs a four-cycle clear with the gates open; a new lane
+       keeps its valids low until its first seeded pair.
+     - ``lane_change``, ``acquire``; the four-state reset simulation
+   * - DR-6
+     - A reset of one domain alone broke the commit and counter handshakes.
+     - high
+     - Both ends of both handshakes are idle while either domain is in reset; a
+       fabric reset never commits; the root side gets the committed copy again after
+       its reset; a commit or counter read during a root reset gets ERROR.
+     - ``reset_root``, ``reset_fabric``
+   * - DR-7
+     - A write in the first cycle after ``rst_fabric_n`` completed OKAY and was lost.
+     - high
+     - ``rst_fabric_n`` is used directly as a synchronous reset; the first accepted
+       cycle of each domain is specified.
+     - ``reset_fabric``, ``reset_root``
+   * - DR-8
+     - Assigning or moving a lane in mid-traffic pulled its destination group.
+     - medium
+     - The lane is seeded from its own phase and kept out of the group average for
+       ``SETTLE_UPDATES``; a gains-only commit changes no state.
+     - ``lane_change``
+   * - DR-9
+     - The kit's SRAM model is not a 1R1W memory and ORs each write into the word.
+     - medium
+     - Our own model with the Liberty's pin names, a masked write and a stated result
+       when a read meets a write.
+     - every run longer than 64 cycles; gate-level simulation; the sign-off's macro
+       check
+   * - DR-10
+     - The output budgets seemed to leave out insertion delay.
+     - none
+     - Port delays count from the mean clock arrival, as the sign-off times them.
+     - the sign-off's port budget and port-skew checks at both levels
+   * - DR-11
+     - The clock insertion budget was too short for the floorplan with the default
+       clock wire resistance.
+     - medium
+     - M7 trunks with BUFx12f-class repeaters, clock wires estimated with M7's RC.
+     - the insertion and skew script at both corners
+   * - DR-12
+     - The AHB input count was 78, not 79.
+     - low
+     - Corrected.
+     - the sign-off's design check of the ports
+   * - R-1
+     - A quadrant tag taken from the offset's top bits changes when slow learning
+       moves the offset across a quadrant boundary, and the corrector then rotates
+       good words by 90 degrees.
+     - high
+     - The slip tag is a separate 2-bit count of slip corrections; the offset wraps
+       over 2 pi; learning and seeding leave the tag alone.
+     - ``seeding``
+   * - R-2
+     - One noisy pilot word is taken as a slip (about 70,000 false slips a second at a
+       bit error rate of 1e-2).
+     - high
+     - The decision changes only when two successive pilots agree, and each interval
+       is corrected by the decision its successor confirmed.
+     - ``noisy_pilot``
+   * - R-3
+     - A fabric reset cleared the configuration that a later root reset must
+       restore, and a commit in flight could load cleared data.
+     - high
+     - The committed copy and the pending send are cleared only while both resets are
+       asserted.
+     - ``config_resets``
+   * - R-4
+     - A new lane was seeded before it had produced a phase, so its offset took a
+       zero phase.
+     - high
+     - Seeding waits for the lane's first valid, tone-seeded pair, and its outputs
+       stay invalid until that pair.
+     - ``seeding``, ``acquire``
+   * - R-5
+     - Lanes starting a group together got inconsistent offsets, and nothing tracked
+       the group while they settled.
+     - medium
+     - The lowest-numbered ready lane seeds an empty group and tracks at once; the
+       others take offsets from the new state.
+     - ``seeding``
+   * - R-6
+     - One slip was counted twice when a second pilot arrived while the correction
+       was in flight.
+     - medium
+     - A slip is counted only when the decision changes.
+     - ``noisy_pilot``, ``slips``
+   * - S-1
+     - A root counter that keeps counting through reset has no defined phase after
+       power-on, so the alignment of blocks to ``sync_phase`` would differ from one
+       start to the next.
+     - medium
+     - The counter is held at zero in reset and the clock gates are forced open
+       instead, which DR-5 needs anyway.
+     - ``reset_root``; gate-level runs from random starts

@@ -1,0 +1,36 @@
+include = "signoff/cpe_lane.limits.toml"
+design = "designs/cpe_lane.json"
+
+[files]
+synth = "build/cpe_lane/synth/cpe_lane.v"
+def = "build/cpe_lane/final/cpe_lane.def"
+gds = "build/cpe_lane/final/cpe_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpe_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpe_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
+# West budgets: the top's 65% plus the top's own share of the path (doc: design plan, Budgets)
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_pct = [0, 69]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+output_pct = [0, 69]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
