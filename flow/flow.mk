@@ -1,0 +1,79 @@
+# LAYOUT
+# Each stage reads the database of the one before it from build/LEVEL and writes its own, so a
+# change to a script reruns that stage and the ones after it (make cpe_lane-place, for example).
+PNR_THREADS  ?= 8
+OPENROAD     ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SRAM_LIB     := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+LANE_VIEWS   := build/cpe_lane/abstract
+
+MACRO_LEFS_cpe_lane := $(SRAM_LEF)
+MACRO_LIBS_cpe_lane := $(SRAM_LIB)
+MACRO_LEFS_cpe_top  := $(SRAM_LEF) $(LANE_VIEWS)/cpe_lane.lef
+MACRO_LIBS_cpe_top  := $(SRAM_LIB) $(LANE_VIEWS)/cpe_lane_ss.lib
+
+# $(1) level
+layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=build/$(1) \
+  THREADS=$(PNR_THREADS) CORNER=SS NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))"
+
+# $(1) level, $(2) stage, $(3) stage input
+define layout_stage
+	@mkdir -p build/$(1)
+	$(call layout_env,$(1)) STAGE_IN=$(3) $(PNR_RUN) flow/$(2).tcl >build/$(1)/$(2).log 2>&1 \
+	  || (tail -n 20 build/$(1)/$(2).log; exit 1)
+endef
+
+.SECONDEXPANSION:
+STAGE_DEPS = flow/load.tcl flow/settings/$$*.tcl
+
+build/%/floorplan.odb: private THREADS = $(PNR_THREADS)
+build/%/floorplan.odb: build/$$*/synth/$$*.v constraints/%.func.sdc flow/floorplan.tcl $(STAGE_DEPS)
+	$(call layout_stage,$*,floorplan,netlist)
+
+build/%/pdn.odb: private THREADS = $(PNR_THREADS)
+build/%/pdn.odb: build/%/floorplan.odb flow/pdn.tcl $(STAGE_DEPS)
+	$(call layout_stage,$*,pdn,build/$*/floorplan.odb)
+
+build/%/scan.odb: private THREADS = $(PNR_THREADS)
+build/%/scan.odb: build/%/pdn.odb flow/scan.tcl $(STAGE_DEPS)
+	$(call layout_stage,$*,scan,build/$*/pdn.odb)
+
+build/%/place.odb: private THREADS = $(PNR_THREADS)
+build/%/place.odb: build/%/scan.odb flow/place.tcl $(STAGE_DEPS)
+	$(call layout_stage,$*,place,build/$*/scan.odb)
+
+build/cpe_top/floorplan.odb: $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib
+
+# LANE VIEWS
+# The timing view is written from a copy of the SDC without its driving cells, which would
+# otherwise be counted into every arc.
+$(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib: private THREADS = $(PNR_THREADS)
+$(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib &: build/cpe_lane/place.odb flow/abstract.tcl
+	@mkdir -p $(LANE_VIEWS)
+	grep -v set_driving_cell constraints/cpe_lane.func.sdc >$(LANE_VIEWS)/cpe_lane.view.sdc
+	$(call layout_env,cpe_lane) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc VIEW_DIR=$(LANE_VIEWS) \
+	  STAGE_IN=build/cpe_lane/place.odb $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/abstract.log 2>&1 \
+	  || (tail -n 20 $(LANE_VIEWS)/abstract.log; exit 1)
+
+# PICTURES AND CHECKS
+build/%/place.png: build/%/place.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=build/$*/place.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl >build/$*/picture.log 2>&1
+
+check-floorplan-%: build/%/place.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$*.tcl \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(foreach lef,$(MACRO_LEFS_$*),--lef $(lef)) build/$*/place.def
+
+LAYOUT_STAGES := floorplan pdn scan place
+$(foreach level,cpe_lane cpe_top,$(foreach stage,$(LAYOUT_STAGES),\
+  $(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
+$(foreach level,cpe_lane cpe_top,$(eval $(level)-picture: build/$(level)/place.png))
+
+.PHONY: $(foreach level,cpe_lane cpe_top,$(addprefix $(level)-,$(LAYOUT_STAGES) picture))
+.PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb

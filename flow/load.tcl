@@ -1,0 +1,37 @@
+set level $::env(LEVEL)
+source $::env(FLOW_DIR)/settings/$level.tcl
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [concat $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+
+foreach vt $cell_vts {
+  set vt_name [string map {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_SS_nldm_2*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach lib [concat $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# DESIGN
+if {$::env(STAGE_IN) eq "netlist"} {
+  read_verilog $::env(NETLIST)
+  link_design $top_module
+} else {
+  read_db $::env(STAGE_IN)
+}
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells

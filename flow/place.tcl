@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/load.tcl
+set reports $::env(BUILD_DIR)/place
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design -max_wire_length $max_wire_length -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+  if {[llength $worst]} {
+    puts "place: $name worst setup slack [sta::format_time [[lindex $worst 0] slack] 1] ps"
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+write_db $::env(BUILD_DIR)/place.odb
+write_def $::env(BUILD_DIR)/place.def

@@ -1,0 +1,46 @@
+# PLATFORM
+set top_module cpe_lane
+set cell_vts {R L SL}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set buffer_master BUFx4_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx1_ASAP7*}
+set macro_masters {fakeregfile_64x64}
+set signal_layers {M1 M6}
+set clock_wire_layer M5
+
+# FLOORPLAN
+set core_utilization 0.54
+set aspect_max 2.0          ;# width over height
+set step_x 1.728            ;# sites, M5 and M7 tracks
+set step_y 8.64             ;# rows, M4 and M6 tracks
+set pin_sides {left {rx_* dec_*} right *}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set macro_orientation MY    ;# pins face east
+set macro_halo 2.0
+set macro_gap_min 4.0       ;# between the two SRAMs, for the M4 pin escapes
+set tap_distance 25
+
+# POWER
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.3}      ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 5.4 0.513}
+set supply_pin_layer M6
+
+# SCAN
+set scan_chains 4
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_ports {scan_in scan_out}
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set sync_first_stage first_stage
+set sync_second_stage sync_out
+
+# PLACE
+set place_density 0.62
+set place_seed 1
+set setup_margin 0
+set hold_margin 0
+set max_utilization 80
+set max_wire_length 60
