@@ -32,6 +32,9 @@ package cpe_pkg;
   localparam int SETTLE_UPDATES = 16;
   localparam int SLIP_COUNT_BITS = 16;
 
+  // REGISTER FILE
+  localparam int STAMP_BITS     = 16;            // quarter count recorded at a commit
+
   // DELAYS IN ROOT CYCLES
   localparam int DELAY_WORDS    = 23;            // delay line, write to read
   localparam int LOOKBACK_WORDS = 18;            // lookback buffer, write to read
