@@ -1,54 +1,113 @@
 source $::env(FLOW_DIR)/load.tcl
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CORE SIZE
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0}]
+}
+
+# The number in an instance name, such as the lane in u_lane[3] or u_slip_correct[3].
+proc index_of {inst} {
+  regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index
+  return $index
+}
+
+# AREAS
 set cell_area 0.0
-set macros {}
+set macro_area 0.0
+set macros [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
-    lappend macros $inst
+    dict lappend macros [$master getName] $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 
-# Taps are counted into the utilization, one per tap distance in each row and two row ends.
-set tap [[ord::get_db] findMaster $tap_master]
-set tap_width [expr {[$tap getWidth] / double($dbu)}]
-set tap_share [expr {$tap_width / $tap_distance}]
-set core_area [expr {$cell_area / ($core_utilization - $tap_share)}]
+# Taps count into the utilization, at one tap a tap distance in each row.
+set tap [$db findMaster $tap_master]
+set tap_share [expr {[microns [$tap getWidth]] / $tap_distance}]
+set sram [$db findMaster fakeregfile_64x64]
+set sram_width [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+set pin_layer [[$db getTech] findLayer $pin_layer_horizontal]
+set pin_pitch [microns [$pin_layer getPitch]]
 
-# The SRAM pair and its gap set the least height.
-set macro_master [[lindex $macros 0] getMaster]
-set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
-set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set height [expr {max(sqrt($core_area / $aspect_max), 2 * $macro_height + $macro_gap_min)}]
-set height [expr {ceil($height / $step_y) * $step_y}]
-set width [expr {ceil($core_area / $height / $step_x) * $step_x}]
-puts "floorplan: cells and macros [format %.1f $cell_area] um2, core $width x $height um"
+# DIE
+if {$floorplan_style eq "pair"} {
+  # The SRAM pair and the gap between them set the least height.
+  set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
+  set height [expr {max(sqrt($core_area / $aspect_max), 2 * $sram_height + $macro_gap_min)}]
+  set height [snap $height $step_y]
+  set width [snap [expr {$core_area / $height}] $step_x]
+} else {
+  # The lane column sets the height, and the logic column takes the width that the top's own
+  # cells need at the utilization, on what the lanes and SRAMs leave free.
+  set lane [$db findMaster $lane_master]
+  set lane_width [microns [$lane getWidth]]
+  set lane_height [microns [$lane getHeight]]
+  set lanes [llength [dict get $macros $lane_master]]
+  set lane_pitch [snap [expr {$lane_height + $lane_channel}] $step_y]
+  set height [snap [expr {$north_strip + ($lanes - 1) * $lane_pitch + $lane_height}] $step_y]
+  set sram_column [expr {$sram_width + 2 * $macro_halo}]
+  set fixed_width [expr {$port_strip + $lane_width + $spine_width + $sram_column + $fec_strip}]
+  set free_area [expr {$cell_area / ($core_utilization - $tap_share)}]
+  set needed [expr {($free_area + $macro_area) / $height}]
+  set width [snap [expr {max($needed, $fixed_width + $logic_min_width)}] $step_x]
+}
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2,\
+  die $width x $height um"
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height] -site $site_name
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# The pair stands in the middle, mirrored so that the pins face east. The north one sits up to
-# 32 nm below the edge, so that its M4 pins stay on the M4 tracks.
-set names {}
-foreach inst $macros {
-  lappend names [$inst getName]
+# Macros stay on the pin layer's tracks, so a macro that should touch an edge may sit up to one
+# track pitch inside it.
+proc place_one {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
 }
-set names [lsort $names]
-set macro_x [expr {round(($width - $macro_width) / 2.0 / $step_x) * $step_x}]
-set pin_layer [[[ord::get_db] getTech] findLayer $pin_layer_horizontal]
-set track [expr {[$pin_layer getPitch] / double($dbu)}]
-set north_y [expr {floor(($height - $macro_height) / $track) * $track}]
-foreach name $names y [list $north_y 0.0] {
-  place_macro -macro_name $name -location [list $macro_x $y] \
-    -orientation $macro_orientation -exact
-  [$block findInst $name] setPlacementStatus FIRM
+
+if {$floorplan_style eq "pair"} {
+  # The pair stands in the middle, one at each edge, mirrored so that the pins face east.
+  set pair [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [dict get $macros fakeregfile_64x64]]
+  set x [snap [expr {($width - $sram_width) / 2.0 - $step_x / 2}] $step_x]
+  set north_y [expr {floor(($height - $sram_height) / $pin_pitch) * $pin_pitch}]
+  place_one [lindex $pair 0] $x $north_y $macro_orientation
+  place_one [lindex $pair 1] $x 0.0 $macro_orientation
+} else {
+  # Lane 0 is at the north. Each lane's SRAM pair stands in the lookback column beside it,
+  # pins facing west to the correctors.
+  set lane_x [snap $port_strip $step_x]
+  set sram_x [snap [expr {$width - $fec_strip - $macro_halo - $sram_width}] $step_x]
+  set sram_x [expr {$sram_x > $width - $fec_strip - $sram_width ? $sram_x - $step_x : $sram_x}]
+  foreach inst [dict get $macros $lane_master] {
+    set index [index_of $inst]
+    set y [expr {($lanes - 1 - $index) * $lane_pitch}]
+    place_one $inst $lane_x $y $lane_orientation
+    dict set lane_y $index $y
+  }
+  foreach inst [dict get $macros fakeregfile_64x64] {
+    set index [index_of $inst]
+    set base [dict get $lane_y $index]
+    if {[string match *_high* [$inst getName]]} {
+      set y [expr {floor(($base + $lane_height - $sram_height) / $pin_pitch) * $pin_pitch}]
+    } else {
+      set y [expr {ceil($base / $pin_pitch) * $pin_pitch}]
+    }
+    place_one $inst $sram_x $y $macro_orientation
+  }
 }
 
 # TAPS

@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6] {
+set straps [list M5 $strap_m5 M6 $strap_m6]
+if {[info exists strap_m7]} {
+  lappend straps M7 $strap_m7 M8 $strap_m8 M9 $strap_m9
+}
+foreach {layer strap} $straps {
   lassign $strap width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
     -pitch $pitch -offset $offset
@@ -19,11 +23,28 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# MESH
+# pdngen's default via arrays above M6 break the cut spacing rules, so the cut pitch is set
+# on M6 to M7 and on M8 to M9, in the lanes' grid too.
+if {[info exists strap_m7]} {
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+}
+
 # SRAM GRID
 # The SRAMs' rails run on M4 and meet the core's M5 straps over the macro.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# LANE GRID
+# A lane's supply pins are its M6 straps, which the top's M7 straps cross.
+if {[info exists lane_master]} {
+  define_pdn_grid -name lane -voltage_domains CORE -macro -cells $lane_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+}
 
 pdngen
 

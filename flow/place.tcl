@@ -1,6 +1,24 @@
 source $::env(FLOW_DIR)/load.tcl
 set reports $::env(BUILD_DIR)/place
 
+# CLOCK SPINE
+# The clock trunks run on M7 in the spine east of the lanes, so most of its M7 tracks there are
+# held back from signal routes.
+if {[info exists clock_spine_m7_reserve]} {
+  set block [ord::get_db_block]
+  set spine_x 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      set spine_x [expr {max($spine_x, [[$inst getBBox] xMax])}]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set spine [list [expr {$spine_x / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {$spine_x / double($dbu) + $spine_width}] [expr {[$die yMax] / double($dbu)}]]
+  set_global_routing_region_adjustment $spine -layer M7 -adjustment $clock_spine_m7_reserve
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

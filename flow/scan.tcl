@@ -59,18 +59,9 @@ puts "scan: $swapped flops swapped"
 global_placement -density $place_density -random_seed $place_seed
 
 # CHAIN ORDER
-# The flops are cut into equal bands by height. Each band runs west on its upper half and back
-# east on its lower half, in columns that snake up and down, so that every chain starts and ends
-# near the east edge, where its ports are.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
-  }
-}
-set flops [lsort -real -index 2 $flops]
-set count [llength $flops]
+# Each group of clocks gets its own chains. Its flops are cut into equal bands by height, and
+# each band runs west on its upper half and back east on its lower half, in columns that snake
+# up and down, so that a chain starts and ends near the east edge.
 set column [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 
 proc snake {flops column direction} {
@@ -90,15 +81,34 @@ proc snake {flops column direction} {
 }
 
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set band [lrange $flops $first $last]
-  set half [expr {[llength $band] / 2}]
-  set order [concat \
-    [snake [lrange $band $half end] $column -1] \
-    [snake [lrange $band 0 [expr {$half - 1}]] $column 1]]
-  lappend chains $order
+set grouped 0
+foreach {clocks count} $scan_groups {
+  set flops {}
+  foreach register [all_registers -clock $clocks -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops [lsort -real -decreasing -index 2 $flops]
+  set total [llength $flops]
+  incr grouped $total
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    set members [lrange $flops $first $last]
+    set half [expr {[llength $members] / 2}]
+    lappend chains [concat \
+      [snake [lrange $members 0 [expr {$half - 1}]] $column -1] \
+      [snake [lrange $members $half end] $column 1]]
+  }
+}
+if {$grouped != $swapped} {
+  error "scan: $grouped of $swapped scan flops are clocked by the scan groups"
+}
+if {[llength $chains] != $scan_chains} {
+  error "scan: the scan groups give [llength $chains] chains, not $scan_chains"
 }
 
 # SYNCHRONIZERS
@@ -113,10 +123,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       continue
     }
     set prefix [string range $name 0 [expr {[string first $sync_first_stage $name] - 1}]]
+    set wanted "${prefix}${sync_second_stage}"
     set partner ""
     for {set other 0} {$other < $scan_chains} {incr other} {
       foreach candidate [lindex $chains $other] {
-        if {[string match "${prefix}${sync_second_stage}*" [$candidate getName]]} {
+        if {[string first $wanted [$candidate getName]] == 0} {
           set partner $candidate
           set partner_chain $other
         }
@@ -137,38 +148,50 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 puts "scan: $moved synchronizers kept in pairs"
 
 # STITCH
+# A chain ends where its output port was driven before. A tie, with any buffers behind it, is
+# removed. Any other driver, such as a hardened block's own chain, becomes the head of the
+# chain, so that the flops follow it.
 lassign $scan_chain_ports in_port out_port
 set buffer [$db findMaster $buffer_master]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set previous [port_net $block "${in_port}\[$chain\]"]
-  foreach inst [lindex $chains $chain] {
-    set si [$inst findITerm SI]
-    $si connect $previous
-    set previous [net_of $block $inst QN]
-  }
-
-  # The port's old driver ties it low in the netlist.
   set out_net [port_net $block "${out_port}\[$chain\]"]
+  set previous [port_net $block "${in_port}\[$chain\]"]
+  set driver_pin ""
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set inputs {}
-      foreach pin [$driver getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-          lappend inputs [$pin getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-      foreach net $inputs {
-        if {[llength [$net getITerms]] == 1} {
-          set tie [[lindex [$net getITerms] 0] getInst]
-          if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $net
-          }
-        }
+      set driver_pin $iterm
+    }
+  }
+  set path {}
+  set source $driver_pin
+  while {$source ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+    lappend path [$source getInst]
+    set input [[$source getInst] findITerm A]
+    set source ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
       }
     }
+  }
+  if {$source eq "" || [string match TIE* [[[$source getInst] getMaster] getName]]} {
+    foreach inst $path {
+      odb::dbInst_destroy $inst
+    }
+    if {$source ne "" && [llength [[$source getNet] getITerms]] == 1} {
+      set net [$source getNet]
+      odb::dbInst_destroy [$source getInst]
+      odb::dbNet_destroy $net
+    }
+  } else {
+    set previous [odb::dbNet_create $block "scan_head_$chain"]
+    $driver_pin disconnect
+    $driver_pin connect $previous
+  }
+
+  foreach inst [lindex $chains $chain] {
+    [$inst findITerm SI] connect $previous
+    set previous [net_of $block $inst QN]
   }
   set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
   [$out_buffer findITerm A] connect $previous

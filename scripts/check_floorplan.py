@@ -17,10 +17,14 @@ TARGETS = {
         "supply_pin_layer": "M6",
     },
     "cpe_top": {
-        "die_size": (200.0, 600.0),
+        "height_over_width": 2.0,
+        "lanes": 8,
+        "lane_channel": 10.0,
         "pin_sides": [("west", ["rx_*", "dec_*"]), ("east", ["fec_*"]), ("north", ["*"])],
         "macro_orientation": {"fakeregfile_64x64": "R0", "cpe_lane": "R0"},
         "scan_chains": 9,
+        "root_chains": 8,
+        "block_chains": 4,
         "signal_layers": ("M1", "M7"),
         "supply_pin_layer": "M9",
     },
@@ -200,6 +204,10 @@ def trace_chains(layout, masters, in_port, out_port, count):
         pins = masters.get(layout["components"][inst]["master"], {}).get("pins", set())
         return {"SI", "SE", "QN"} <= pins
 
+    def is_block(inst):
+        master = masters.get(layout["components"][inst]["master"], {})
+        return master.get("class", "").startswith("BLOCK")
+
     def is_repeater(inst):
         pins = masters.get(layout["components"][inst]["master"], {}).get("pins", set())
         return pins in ({"A", "Y", "VDD", "VSS"},)
@@ -208,6 +216,7 @@ def trace_chains(layout, masters, in_port, out_port, count):
     for chain in range(count):
         net = port_net.get(f"{in_port}[{chain}]")
         order = []
+        blocks = []
         end = None
         seen = set()
         frontier = [net] if net else []
@@ -217,22 +226,66 @@ def trace_chains(layout, masters, in_port, out_port, count):
                 break
             seen.add(net)
             found = None
+            block_pin = None
             for inst, pin in layout["nets"].get(net, []):
                 if inst == "PIN" and pin.startswith(out_port + "["):
                     end = pin
                 elif inst != "PIN" and pin == "SI" and is_scan(inst):
                     found = inst
+                elif inst != "PIN" and pin.startswith(in_port + "[") and is_block(inst):
+                    block_pin = (inst, pin)
             if found:
                 order.append(found)
                 frontier = [drivers.get((found, "QN"))]
+                continue
+            if block_pin:
+                inst, pin = block_pin
+                blocks.append(f"{inst}/{pin}")
+                frontier = [drivers.get((inst, out_port + pin[len(in_port):]))]
                 continue
             for inst, pin in layout["nets"].get(net, []):
                 if inst != "PIN" and pin == "A" and is_repeater(inst):
                     frontier.append(drivers.get((inst, "Y")))
             if end:
                 break
-        chains.append({"flops": order, "end": end})
+        chains.append({"flops": order, "blocks": blocks, "end": end})
     return chains
+
+
+def index_of(name):
+    match = re.search(r"\[(\d+)\]", name)
+    return int(match.group(1)) if match else None
+
+
+def check_column(check, settings, target, components, masters, boxes, die, dbu):
+    """Lanes in one column, lane 0 at the north, and each SRAM pair east of its own lane."""
+    lane_master = settings.get("lane_master", "cpe_lane")
+    lanes = {index_of(n): box for n, box in boxes if components[n]["master"] == lane_master}
+    srams = [(n, box) for n, box in boxes if components[n]["master"] != lane_master]
+    check.expect(sorted(lanes) == list(range(target["lanes"])),
+                 f"lanes: found {sorted(lanes)}, target 0 to {target['lanes'] - 1}")
+    if not lanes:
+        return
+    step = float(settings.get("step_x", 0)) * dbu
+    strip = float(settings.get("port_strip", 0)) * dbu
+    check.expect(len({box[0] for box in lanes.values()}) == 1, "lanes: not in one column")
+    check.expect(all(abs(box[0] - die[0] - strip) <= step for box in lanes.values()),
+                 f"lanes: not {strip / dbu} um inside the west edge")
+    for index in range(1, len(lanes)):
+        if index in lanes and index - 1 in lanes:
+            gap = (lanes[index - 1][1] - lanes[index][3]) / dbu
+            check.expect(abs(gap - target["lane_channel"]) <= 0.5,
+                         f"lanes: channel of {gap:.2f} um above lane {index}, "
+                         f"target {target['lane_channel']}")
+    lane_east = max(box[2] for box in lanes.values())
+    spine = float(settings.get("spine_width", 0)) * dbu
+    check.expect(len(srams) == 2 * len(lanes), f"SRAMs: {len(srams)}, target {2 * len(lanes)}")
+    check.expect(len({box[0] for _, box in srams}) == 1, "SRAMs: not in one column")
+    for name, box in srams:
+        lane = lanes.get(index_of(name))
+        check.expect(box[0] >= lane_east + spine, f"SRAM {name}: not east of the spine")
+        check.expect(lane is not None and box[1] >= lane[1] and box[3] <= lane[3],
+                     f"SRAM {name}: not beside its lane")
 
 
 def main():
@@ -274,10 +327,9 @@ def main():
     if "aspect_max" in target:
         check.expect(max(width, height) / min(width, height) <= target["aspect_max"] + 1e-9,
                      f"die: {width:.3f} x {height:.3f} um is over {target['aspect_max']}:1")
-    if "die_size" in target:
-        want_w, want_h = target["die_size"]
-        check.expect(abs(width - want_w) <= 0.1 * want_w and abs(height - want_h) <= 0.1 * want_h,
-                     f"die: {width:.1f} x {height:.1f} um, target about {want_w} x {want_h} um")
+    if "height_over_width" in target:
+        check.expect(height >= target["height_over_width"] * width,
+                     f"die: {width:.1f} x {height:.1f} um has no long west and east edges")
 
     # UTILIZATION
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
@@ -342,6 +394,9 @@ def main():
                 check.expect(abs(middle - (die[0] + die[2]) / 2) <= max(step, flush),
                              f"macro {name}: not in the middle of the die")
 
+    if level == "cpe_top":
+        check_column(check, settings, target, components, masters, boxes, die, dbu)
+
     # HALOS
     inside = []
     for name, comp in components.items():
@@ -401,8 +456,15 @@ def main():
                          f"scan: chain {number} ends on a synchronizer's first stage ({last})")
         check.expect(sum(lengths) == len(scan_flops),
                      f"scan: chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
-        check.expect(lengths and max(lengths) - min(lengths) <= 1,
-                     f"scan: chain lengths {lengths} differ by more than one")
+        balanced = lengths[:target.get("root_chains", count)]
+        check.expect(balanced and max(balanced) - min(balanced) <= 1,
+                     f"scan: chain lengths {balanced} differ by more than one")
+        for number, chain in enumerate(chains):
+            want = target.get("block_chains", 0) if number < target.get("root_chains", 0) else 0
+            owners = {pin.split("/")[0] for pin in chain["blocks"]}
+            check.expect(len(chain["blocks"]) == want and len(owners) <= 1,
+                         f"scan: chain {number} passes {len(chain['blocks'])} block chains "
+                         f"({', '.join(chain['blocks'][:4])}), target {want} of one block")
         print(f"check_floorplan: scan chains of {', '.join(str(n) for n in lengths)} flops")
 
     if args.stage == "floorplan":

@@ -10,6 +10,7 @@ set signal_layers {M1 M6}
 set clock_wire_layer M5
 
 # FLOORPLAN
+set floorplan_style pair
 set core_utilization 0.54
 set aspect_max 2.0          ;# width over height
 set step_x 1.728            ;# sites, M5 and M7 tracks
@@ -30,6 +31,7 @@ set supply_pin_layer M6
 
 # SCAN
 set scan_chains 4
+set scan_groups {{clk_root clk_half} 4}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chain_ports {scan_in scan_out}
 set scan_enable_port scan_en

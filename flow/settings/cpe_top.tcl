@@ -1,0 +1,60 @@
+# PLATFORM
+set top_module cpe_top
+set cell_vts {R L SL}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set buffer_master BUFx4_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx1_ASAP7*}
+set macro_masters {fakeregfile_64x64 cpe_lane}
+set lane_master cpe_lane
+set signal_layers {M1 M7}
+set clock_wire_layer M5
+
+# FLOORPLAN
+set floorplan_style column
+set core_utilization 0.55   ;# top cells over the area that the macros leave
+set step_x 1.728            ;# sites, M5 and M7 tracks
+set step_y 0.192            ;# M4 and M6 tracks
+set port_strip 5.0
+set lane_channel 10.0
+set spine_width 12.0
+set logic_min_width 12.0
+set fec_strip 6.0
+set north_strip 24.0
+set pin_sides {left {rx_* dec_*} right {fec_*} top *}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set lane_orientation R0
+set macro_orientation R0    ;# SRAM pins face west
+set macro_halo 2.0
+set tap_distance 25
+
+# POWER
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.3}      ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.5 10.8 2.0}
+set strap_m8 {1.6 1.6 21.6 4.0}
+set strap_m9 {1.6 1.6 21.6 4.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set supply_pin_layer M9
+
+# SCAN
+set scan_chains 9
+set scan_groups {{clk_root clk_half clk_quarter} 8 clk_fabric 1}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_ports {scan_in scan_out}
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set sync_first_stage first_stage
+set sync_second_stage sync_out
+
+# PLACE
+set place_density 0.62
+set place_seed 1
+set setup_margin 0
+set hold_margin 0
+set max_utilization 80
+set max_wire_length 60
+set clock_spine_m7_reserve 0.8
