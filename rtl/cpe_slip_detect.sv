@@ -33,6 +33,7 @@ module cpe_slip_detect
 
   logic [LANES-1:0][1:0]                 quadrant;
   logic [LANES-1:0]                      confirmed;
+  logic [LANES-1:0][SLIP_COUNT_BITS-1:0] count_plus;
   logic [LANES-1:0][SLIP_COUNT_BITS-1:0] count_next;
 
   // One pilot of known signs (sign_i, sign_q) adds (p, m) to Z.re + Z.im and
@@ -94,10 +95,20 @@ module cpe_slip_detect
   endfunction
 
   // JUDGEMENT
+  // The outcome for each of the four errors is formed from registers while the
+  // error itself, the late signal, only selects among them.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      quadrant[l]  = pilot_tag[2*l +: 2] + quadrant_error(pilot_symbols[PILOT_BITS*l +: PILOT_BITS], cfg_pilot);
-      confirmed[l] = lane_settled[l] && pilot_pending[l] && (quadrant[l] == quadrant_prev[l]) && (quadrant[l] != decision_q[l]);
+      logic [3:0][1:0] candidate;
+      logic [3:0]      agrees;
+      logic [1:0]      error;
+      for (int e = 0; e < 4; e++) begin
+        candidate[e] = pilot_tag[2*l +: 2] + 2'(e);
+        agrees[e]    = (candidate[e] == quadrant_prev[l]) && (candidate[e] != decision_q[l]);
+      end
+      error        = quadrant_error(pilot_symbols[PILOT_BITS*l +: PILOT_BITS], cfg_pilot);
+      quadrant[l]  = candidate[error];
+      confirmed[l] = lane_settled[l] && pilot_pending[l] && agrees[error];
     end
   end
 
@@ -131,7 +142,8 @@ module cpe_slip_detect
   // snapshot restarts the count after it, so no slip is lost or counted twice.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      count_next[l] = confirmed[l] ? slip_count[l] + 1'b1 : slip_count[l];
+      count_plus[l] = slip_count[l] + 1'b1;
+      count_next[l] = confirmed[l] ? count_plus[l] : slip_count[l];
     end
   end
 
@@ -153,7 +165,7 @@ module cpe_slip_detect
     if (!root_rst_n) begin
       snapshot_count <= '0;
     end else if (snapshot_take) begin
-      snapshot_count <= count_next[snapshot_lane];
+      snapshot_count <= confirmed[snapshot_lane] ? count_plus[snapshot_lane] : slip_count[snapshot_lane];
     end
   end
 

@@ -67,8 +67,7 @@ module cpe_top
   logic [4*LANES-1:0]                 lane_scan_out;
 
   // TRACKER AND DETECTOR
-  logic [GROUPS*STATE_BITS-1:0]       group_state;
-  logic [LANES*STATE_BITS-1:0]        lane_offset;
+  logic [LANES*STATE_BITS-1:0]        lane_reference;
   logic [LANES*2-1:0]                 lane_tag;
   logic [LANES-1:0]                   lane_settled;
   logic [LANES*2-1:0]                 decision;
@@ -93,20 +92,14 @@ module cpe_top
 
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [STATE_BITS-1:0] lane_phase;
-
     // Each lane has its own copy of the root reset, one edge behind the top.
     always_ff @(posedge clk_root) begin
       lane_rst_n[l] <= root_rst_n;
     end
 
-    // Phase retiming from the tracker states to the lane, rounded to the phase word.
-    assign lane_phase = group_state[STATE_BITS*cfg_group[3*l +: 3] +: STATE_BITS]
-                      + lane_offset[STATE_BITS*l +: STATE_BITS]
-                      + STATE_BITS'(1 << (FRAC_BITS - 1));
-
+    // Phase retiming from the tracker to the lane, already rounded to the phase word.
     always_ff @(posedge clk_root) begin
-      grp_phase[l] <= lane_phase[FRAC_BITS +: PHASE_BITS];
+      grp_phase[l] <= lane_reference[STATE_BITS*l+FRAC_BITS +: PHASE_BITS];
       grp_tag[l]   <= lane_tag[2*l +: 2];
     end
   end
@@ -148,19 +141,18 @@ module cpe_top
 
   // TRACKER
   cpe_tracker u_tracker (
-    .clk_quarter  (clk_quarter),
-    .root_rst_n   (root_rst_n),
-    .cfg_assigned (cfg_assigned),
-    .cfg_group    (cfg_group),
-    .cfg_gain     (cfg_gain),
-    .cfg_shift    (cfg_shift),
-    .est_phase    (est_phase),
-    .est_valid    (est_valid),
-    .decision     (decision),
-    .lane_settled (lane_settled),
-    .group_state  (group_state),
-    .lane_offset  (lane_offset),
-    .lane_tag     (lane_tag)
+    .clk_quarter    (clk_quarter),
+    .root_rst_n     (root_rst_n),
+    .cfg_assigned   (cfg_assigned),
+    .cfg_group      (cfg_group),
+    .cfg_gain       (cfg_gain),
+    .cfg_shift      (cfg_shift),
+    .est_phase      (est_phase),
+    .est_valid      (est_valid),
+    .decision       (decision),
+    .lane_settled   (lane_settled),
+    .lane_reference (lane_reference),
+    .lane_tag       (lane_tag)
   );
 
   // SLIP DETECTION AND CORRECTION

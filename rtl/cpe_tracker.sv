@@ -19,9 +19,8 @@ module cpe_tracker
   input  logic [LANES*2-1:0]            decision,
   output logic [LANES-1:0]              lane_settled,
 
-  // STATES
-  output logic [GROUPS*STATE_BITS-1:0]  group_state,
-  output logic [LANES*STATE_BITS-1:0]   lane_offset,
+  // LANE PHASES
+  output logic [LANES*STATE_BITS-1:0]   lane_reference,   // group state plus lane offset, rounded
   output logic [LANES*2-1:0]            lane_tag
 );
 
@@ -33,6 +32,7 @@ module cpe_tracker
   localparam int STEP_SHIFT   = 15;
   localparam int SETTLE_BITS  = $clog2(SETTLE_UPDATES + 1);
   localparam int MEMBER_BITS  = $clog2(LANES + 1);
+  localparam logic [FRAC_BITS-1:0] HALF_STEP = {1'b1, {(FRAC_BITS-1){1'b0}}};
 
   // CAPTURED ESTIMATES
   logic [LANES-1:0][2*PHASE_BITS-1:0]      captured_phase;
@@ -58,6 +58,7 @@ module cpe_tracker
   logic [LANES-1:0][PHASE_BITS-1:0]        first_phase;
   logic [LANES-1:0][PHASE_BITS-1:0]        second_phase;
   logic [LANES-1:0][STATE_BITS-1:0]        lane_state;
+  logic [LANES-1:0][STATE_BITS-1:0]        reference;
   logic [LANES-1:0][NU_BITS-1:0]           innovation;
 
   // GROUP TERMS
@@ -66,7 +67,7 @@ module cpe_tracker
   logic [GROUPS-1:0][PHASE_BITS-1:0]       seed_phase;
   logic [GROUPS-1:0][MEMBER_BITS-1:0]      members;
   logic [GROUPS-1:0][SUM_NU_BITS-1:0]      innovation_sum;
-  logic [GROUPS-1:0][WEIGHT_BITS+GAIN_BITS-1:0] scaled_weight;
+  logic [LANES:1][WEIGHT_BITS-1:0]         weight_table;
   logic [GROUPS-1:0][WEIGHT_BITS-1:0]      weight;
   logic [GROUPS-1:0][STATE_BITS-1:0]       state_next;
   logic [LANES-1:0]                        seeds_group;
@@ -127,16 +128,29 @@ module cpe_tracker
   assign lane_settled = settled;
 
   // INNOVATIONS
+  // The reference carries the half step that rounds the lane phase, so the root
+  // retiming takes its upper bits as they are. The phases carry it too, so the
+  // errors are unchanged.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [STATE_BITS-1:0] reference;
       logic [STATE_BITS-1:0] first_error;
       logic [STATE_BITS-1:0] second_error;
       lane_state[l] = state_q[group_of[l]];
-      reference     = lane_state[l] + offset_q[l];
-      first_error   = {first_phase[l], {FRAC_BITS{1'b0}}} - reference;
-      second_error  = {second_phase[l], {FRAC_BITS{1'b0}}} - reference;
+      reference[l]  = lane_state[l] + offset_q[l] + STATE_BITS'(HALF_STEP);
+      first_error   = {first_phase[l], HALF_STEP} - reference[l];
+      second_error  = {second_phase[l], HALF_STEP} - reference[l];
       innovation[l] = wrapped(first_error) + wrapped(second_error);
+    end
+  end
+
+  // GAIN TABLE
+  // Every group selects its weight from one table over the member counts, which
+  // depends on the gain alone.
+  always_comb begin
+    for (int n = 1; n <= LANES; n++) begin
+      logic [WEIGHT_BITS+GAIN_BITS-1:0] scaled;
+      scaled          = {{GAIN_BITS{1'b0}}, average_weight(MEMBER_BITS'(n))} * cfg_gain;
+      weight_table[n] = scaled[7 +: WEIGHT_BITS];
     end
   end
 
@@ -163,8 +177,7 @@ module cpe_tracker
           end
         end
       end
-      scaled_weight[g] = {{GAIN_BITS{1'b0}}, average_weight(members[g])} * cfg_gain;
-      weight[g]        = scaled_weight[g][7 +: WEIGHT_BITS];
+      weight[g] = (members[g] == '0) ? '0 : weight_table[members[g]];
     end
   end
 
@@ -218,7 +231,7 @@ module cpe_tracker
           offset_next[l] = '0;
           settle_next[l] = '0;
         end else if (!group_established[group_of[l]]) begin
-          offset_next[l] = seeded - state_next[group_of[l]];
+          offset_next[l] = seeded - {seed_phase[group_of[l]], {FRAC_BITS{1'b0}}};
           settle_next[l] = SETTLE_BITS'(SETTLE_UPDATES);
         end else begin
           offset_next[l] = seeded - lane_state[l];
@@ -257,8 +270,7 @@ module cpe_tracker
     end
   end
 
-  assign group_state = state_q;
-  assign lane_offset = offset_q;
-  assign lane_tag    = tag_q;
+  assign lane_reference = reference;
+  assign lane_tag       = tag_q;
 
 endmodule
