@@ -58,10 +58,15 @@ $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib &: build/cpe_lane/place
 	  || (tail -n 20 $(LANE_VIEWS)/abstract.log; exit 1)
 
 # PICTURES AND CHECKS
+# The top's picture shows its north-east corner, where cells are still large enough to be drawn.
+PICTURE_WIDTH_cpe_lane := 420
+PICTURE_WIDTH_cpe_top  := 330
+PICTURE_WINDOW_cpe_top := 60 110
+
 build/%/place.png: build/%/place.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=build/$*/place.def \
-	  PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl >build/$*/picture.log 2>&1
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_WINDOW="$(PICTURE_WINDOW_$*)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl >build/$*/picture.log 2>&1
 
 check-floorplan-%: build/%/place.odb scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$*.tcl \

@@ -8,7 +8,20 @@ foreach lef [concat $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} \
-  $::env(PICTURE_PNG)
+# Supply wires and cell layers are left out, so that cells show as outlines.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+
+# A window, width and height in microns, is taken at the die's north-east corner.
+if {$::env(PICTURE_WINDOW) ne ""} {
+  lassign $::env(PICTURE_WINDOW) width height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set east [expr {[$die xMax] / double($dbu)}]
+  set north [expr {[$die yMax] / double($dbu)}]
+  lappend options -area [list [expr {$east - $width}] [expr {$north - $height}] $east $north]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -39,18 +39,36 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
   -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+check_setup -verbose > $reports/check_setup.rpt
+
+set summary [open $reports/summary.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
   if {[llength $worst]} {
-    puts "place: $name worst setup slack [sta::format_time [[lindex $worst 0] slack] 1] ps"
+    puts $summary "wns_$name [sta::format_time [[lindex $worst 0] slack] 1]"
   }
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts $summary "hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+set cells 0
+set area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+puts $summary "cells $cells"
+puts $summary "area [format %.1f $area]"
+close $summary
+puts "place: [string map {"\n" ", "} [string trim [read [open $reports/summary.txt]]]]"
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 write_db $::env(BUILD_DIR)/place.odb
 write_def $::env(BUILD_DIR)/place.def

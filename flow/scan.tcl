@@ -201,7 +201,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # SCAN ENABLE TREE
 # Loads are taken in chain order, which keeps each group close together; a buffer stands at the
-# middle of its group, and the levels repeat until the port drives few enough.
+# middle of its group, and the levels repeat until the port drives few enough. The tree is kept
+# from later repair, which would otherwise take its buffers out during placement.
 set loads {}
 foreach order $chains {
   foreach inst $order {
@@ -209,6 +210,7 @@ foreach order $chains {
   }
 }
 set level 0
+set tree {}
 while {[llength $loads] > $scan_enable_fanout} {
   set drivers {}
   for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
@@ -229,10 +231,14 @@ while {[llength $loads] > $scan_enable_fanout} {
     $tree_buffer setPlacementStatus PLACED
     [$tree_buffer findITerm Y] connect $net
     [$tree_buffer findITerm A] connect $scan_enable
+    lappend tree $tree_buffer $net
     lappend drivers [$tree_buffer findITerm A]
   }
   set loads $drivers
   incr level
+}
+foreach object $tree {
+  $object setDoNotTouch 1
 }
 global_connect
 puts "scan: scan enable tree of $level levels"

@@ -252,6 +252,28 @@ def trace_chains(layout, masters, in_port, out_port, count):
     return chains
 
 
+def enable_tree(layout, masters, port):
+    """Scan enable pins reached from the port through buffers, and the widest net on the way."""
+    outputs = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and pin == "Y":
+                outputs[inst] = net
+    start = next((net for net, connections in layout["nets"].items()
+                  if ("PIN", port) in connections), None)
+    reached, widest, frontier = 0, 0, [start] if start else []
+    while frontier:
+        net = frontier.pop()
+        loads = [(inst, pin) for inst, pin in layout["nets"][net] if inst != "PIN" and pin != "Y"]
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            if pin == "SE":
+                reached += 1
+            elif pin == "A" and inst in outputs:
+                frontier.append(outputs[inst])
+    return reached, widest
+
+
 def index_of(name):
     match = re.search(r"\[(\d+)\]", name)
     return int(match.group(1)) if match else None
@@ -466,6 +488,15 @@ def main():
                          f"scan: chain {number} passes {len(chain['blocks'])} block chains "
                          f"({', '.join(chain['blocks'][:4])}), target {want} of one block")
         print(f"check_floorplan: scan chains of {', '.join(str(n) for n in lengths)} flops")
+
+        enable = settings.get("scan_enable_port", "scan_en")
+        fanout = int(settings.get("scan_enable_fanout", 24))
+        reached, widest = enable_tree(layout, masters, enable)
+        flop_pins = sum(1 for n in scan_flops)
+        check.expect(reached == flop_pins,
+                     f"scan: {enable} reaches {reached} of {flop_pins} scan enable pins")
+        check.expect(widest <= fanout,
+                     f"scan: a net of the {enable} tree drives {widest} pins, limit {fanout}")
 
     if args.stage == "floorplan":
         print("check_floorplan: placement, supply and scan are left to the placed layout")

@@ -83,7 +83,11 @@ def write_def(path, bad_pin):
         y = 2.7 * row + (2.7 if row >= 10 else 0.0)
         components.append(f"    - logic_{block} LOGIC_BLOCK + PLACED ( {um(x)} {um(y)} ) N ;\n")
 
+    flops = [f"flop_{chain}_{position}" for chain in range(CHAINS) for position in range(CHAIN_LENGTH)]
+    nets.extend(((("scan_en", "PIN")), (flop, "SE")) for flop in flops)
+
     pins = [pin("rx_valid", "INPUT", "east" if bad_pin else "west", 10.0),
+            pin("scan_en", "INPUT", "east", 12.0),
             pin("dec_bits[0]", "OUTPUT", "west", 20.0)]
     for chain in range(CHAINS):
         pins.append(pin(f"scan_in[{chain}]", "INPUT", "east", 1.0 + chain))
