@@ -108,6 +108,30 @@ if {$floorplan_style eq "pair"} {
     }
     place_one $inst $sram_x $y $macro_orientation
   }
+
+  # The tracker and the slip detector serve every lane, so their registers are held to the
+  # middle of the logic column, where the longest trip to a lane's corrector is half the column.
+  # The clock unit and the register file are held to the north strip, beside their pins.
+  set boxes [dict create \
+    middle [list [expr {$lane_x + $lane_width}] [expr {($height - $middle_height) / 2}] \
+      [expr {$sram_x - $macro_halo}] [expr {($height + $middle_height) / 2}]] \
+    north [list 0 [expr {$height - $north_strip}] $width $height]]
+  foreach {name units} $unit_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+      foreach unit $units {
+        if {[string first "$unit." [$inst getName]] == 0} {
+          $group addInst $inst
+        }
+      }
+    }
+    puts "floorplan: [llength [$group getInsts]] cells held to the $name region"
+  }
 }
 
 # TAPS

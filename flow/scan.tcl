@@ -44,8 +44,12 @@ foreach inst [$block getInsts] {
       lappend pins [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   foreach {pin net} $pins {
     [$flop findITerm $pin] connect $net
   }
