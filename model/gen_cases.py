@@ -410,18 +410,22 @@ def pi_crossings(result, group):
     return crossings
 
 
-def throughput_window(case, result):
+def throughput_window(case, results):
+    """Longest stretch in which fec_valid is steady, nonzero and the same in every variant."""
     n = case.cycles
+    valid = [tuple(result.fec_valid[t] for result in results) for t in range(n)]
     if case.window_all_lanes:
-        first = next(t for t in range(TRAFFIC + 250, n) if result.fec_valid[t] == 0xFF)
-        if any(result.fec_valid[t] != 0xFF for t in range(first, n)):
+        full = tuple(0xFF for _ in results)
+        first = next(t for t in range(TRAFFIC + 250, n) if valid[t] == full)
+        if any(valid[t] != full for t in range(first, n)):
             raise AssertionError(f"{case.name}: fec_valid drops inside the window")
         return first, n
     best = (0, 0)
     start = 0
     for t in range(1, n + 1):
-        if t == n or result.fec_valid[t] != result.fec_valid[start]:
-            if result.fec_valid[start] and t - start > best[1] - best[0]:
+        if t == n or valid[t] != valid[start]:
+            steady = len(set(valid[start])) == 1 and valid[start][0]
+            if steady and t - start > best[1] - best[0]:
                 best = (start, t)
             start = t
     return best
@@ -965,7 +969,7 @@ def main():
     for name in names:
         case = RUNS[name]()
         stimulus, symbols, tone, sent, carrier, results, base = simulate_case(case)
-        window = throughput_window(case, results[0])
+        window = throughput_window(case, results)
         write_case(Path(args.out) / name, case, stimulus, symbols, tone, results, window)
         if args.trace:
             Path(args.trace).mkdir(parents=True, exist_ok=True)
