@@ -110,6 +110,8 @@ module cpe_regfile
   logic                   busy;
   logic                   busy_now;
   logic [STAMP_BITS-1:0]  stamp_fabric;
+  logic                   clear_armed;       // fabric reset not yet followed by a running root
+  logic                   copy_clear;
 
   // SNAPSHOT, FABRIC SIDE
   logic                   snapshot_request_q;
@@ -285,12 +287,23 @@ module cpe_regfile
 
   // COMMITTED COPY
   // A fabric reset alone keeps the committed copy and a pending send. They are
-  // cleared only while the root is in reset as well.
+  // cleared only while the root is in reset as well. The root's reset shows here
+  // two edges late, so a fabric reset stays armed until the root is seen running.
+  // A power-on with the shorter fabric reset then still clears them.
   assign commit_accept = rst_fabric_n && write_ctrl_q && ahb_hwdata[0];
   assign busy          = send_pending || commit_request_q || commit_release_q;
+  assign copy_clear    = root_in_reset && clear_armed;
 
   always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n && root_in_reset) begin
+    if (!rst_fabric_n) begin
+      clear_armed <= 1'b1;
+    end else if (!root_in_reset) begin
+      clear_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (copy_clear) begin
       committed_map   <= '0;
       committed_gain  <= '0;
       committed_pilot <= '0;
@@ -305,16 +318,16 @@ module cpe_regfile
 
   // A root that has lost its configuration gets the committed copy again.
   always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n) begin
-      if (root_in_reset) begin
-        send_pending <= 1'b0;
-      end
-    end else if (commit_accept) begin
-      send_pending <= 1'b1;
-    end else if (commit_request_q && commit_ack_fabric && !root_in_reset) begin
+    if (copy_clear) begin
       send_pending <= 1'b0;
-    end else if (!commit_request_q && !commit_release_q && committed_valid && !configured_fabric) begin
-      send_pending <= 1'b1;
+    end else if (rst_fabric_n) begin
+      if (commit_accept) begin
+        send_pending <= 1'b1;
+      end else if (commit_request_q && commit_ack_fabric && !root_in_reset) begin
+        send_pending <= 1'b0;
+      end else if (!commit_request_q && !commit_release_q && committed_valid && !configured_fabric) begin
+        send_pending <= 1'b1;
+      end
     end
   end
 
