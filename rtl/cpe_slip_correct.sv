@@ -174,12 +174,15 @@ module cpe_slip_correct
     .read_data    (read_data[HALF_BITS +: HALF_BITS])
   );
 
+  // The read trails the write by a fixed distance, so the two never meet on one
+  // address, whose result the macro leaves to its model.
   always_ff @(posedge clk_lane) begin
     if (write_enable && read_enable) begin
       assert (write_addr != read_addr);
     end
   end
 
+  // READ REGISTER
   always_ff @(posedge clk_lane) begin
     held_symbols <= read_data;
   end
