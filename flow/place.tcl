@@ -31,7 +31,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
-check_placement -verbose
+set placement_faults [catch {check_placement -verbose} placement_report]
 
 # REPORTS
 estimate_parasitics -placement
@@ -64,11 +64,18 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
+puts $summary "placement_faults $placement_faults"
 puts $summary "cells $cells"
 puts $summary "area [format %.1f $area]"
 close $summary
 puts "place: [string map {"\n" ", "} [string trim [read [open $reports/summary.txt]]]]"
 report_design_area
 
+# A layout that fails the placement check is kept aside for a look, and the stage fails.
+if {$placement_faults} {
+  write_db $::env(BUILD_DIR)/place_failed.odb
+  write_def $::env(BUILD_DIR)/place_failed.def
+  error "place: check_placement failed: $placement_report"
+}
 write_db $::env(BUILD_DIR)/place.odb
 write_def $::env(BUILD_DIR)/place.def

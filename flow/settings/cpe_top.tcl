@@ -22,7 +22,7 @@ set logic_min_width 12.0
 set fec_strip 6.0
 set north_strip 24.0
 set middle_height 120.0
-set unit_regions {middle {u_tracker u_slip_detect}}
+set unit_regions {middle {u_tracker u_slip_detect} north {u_clocks}}
 set pin_sides {left {rx_* dec_*} right {fec_*} top *}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

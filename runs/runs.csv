@@ -1,0 +1,12 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+cpe_lane-place-1-before,cpe_lane,place,8.8,0.0,4.2,0.0996,0,2646.2,15610,scan_en tree rebuilt by repair; widest net 44 enable pins
+cpe_lane-place-1,cpe_lane,place,12.4,0.0,4.0,0.0985,0,2622.8,15411,scan_en tree kept dont_touch; clk_half 20.4 ps
+cpe_top-place-1-none,cpe_top,place,-74.3,-2173.7,23.5,0.0987,0,45961.6,42615,no regions; clk_root 45.4 ps
+cpe_top-place-1-middle-s1,cpe_top,place,-67.3,-995.4,21.7,0.0994,0,46098.2,44003,middle region 120 um; clk_root 76.2 ps
+cpe_top-place-1-middle-s2,cpe_top,place,-67.0,-1105.3,23.8,0.0985,0,46074.2,43831,middle region seed 2; clk_root 66.0 ps
+cpe_top-place-1-middle-s3,cpe_top,place,-38.0,-733.7,22.8,0.0983,0,46110.7,44131,middle region seed 3; clk_root 61.2 ps
+cpe_top-place-1-tall,cpe_top,place,-103.3,-4808.2,22.5,0.0989,0,46436.0,47166,middle region 240 um; clk_root 32.0 ps
+cpe_top-place-1-regfile,cpe_top,place,-43.6,-597.9,23.3,0.0982,0,46134.3,44398,middle and north with u_regfile; clk_root -43.6 ps clk_quarter -34.8 ps
+cpe_top-place-1,cpe_top,place,-39.7,-707.0,23.3,0.0968,0,46091.0,43943,middle and north with u_clocks; clk_root 65.4 ps
+cpe_top-place-1-clocks-s2,cpe_top,place,-38.2,-506.2,23.6,0.0947,0,46120.6,44149,kept regions seed 2; clk_root 76.2 ps
+cpe_top-place-1-clocks-s3,cpe_top,place,-41.7,-1199.9,21.6,0.0996,0,46086.7,43783,kept regions seed 3; clk_root 69.2 ps
