@@ -3,26 +3,31 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # TIMING VIEW
-estimate_parasitics -placement
-write_timing_model -library_name ${top_module}_[string tolower $::env(CORNER)] \
-  -cell_name $top_module $::env(VIEW_DIR)/${top_module}_[string tolower $::env(CORNER)].lib
+if {$::env(VIEW) eq "timing"} {
+  set corner [string tolower $::env(CORNER)]
+  estimate_parasitics -placement
+  write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
+    $::env(VIEW_DIR)/${top_module}_$corner.lib
+}
 
 # LEF VIEW
 # The lane is only placed, so its signal layers are closed over the whole die here, to keep the
 # top's wires off the routes that the lane will need.
-set die [$block getDieArea]
-lassign [lindex $signal_layers] bottom top
-set inside 0
-foreach layer [$tech getLayers] {
-  set name [$layer getName]
-  if {$name eq $bottom} {
-    set inside 1
+if {$::env(VIEW) eq "lef"} {
+  set die [$block getDieArea]
+  lassign $signal_layers bottom top
+  set inside 0
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {$name eq $bottom} {
+      set inside 1
+    }
+    if {$inside && [$layer getType] eq "ROUTING"} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+    if {$name eq $top} {
+      set inside 0
+    }
   }
-  if {$inside && [$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-  }
-  if {$name eq $top} {
-    set inside 0
-  }
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top_module.lef
 }
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top_module.lef

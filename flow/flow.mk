@@ -47,15 +47,28 @@ build/%/place.odb: build/%/scan.odb flow/place.tcl $(STAGE_DEPS)
 build/cpe_top/floorplan.odb: $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib
 
 # LANE VIEWS
-# The timing view is written from a copy of the SDC without its driving cells, which would
-# otherwise be counted into every arc.
-$(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib: private THREADS = $(PNR_THREADS)
-$(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib &: build/cpe_lane/place.odb flow/abstract.tcl
+# Each corner's timing view is written in a session of its own, from a copy of the SDC without
+# its driving cells, which would otherwise be counted into every arc.
+$(LANE_VIEWS)/cpe_lane.view.sdc: constraints/cpe_lane.func.sdc
 	@mkdir -p $(LANE_VIEWS)
-	grep -v set_driving_cell constraints/cpe_lane.func.sdc >$(LANE_VIEWS)/cpe_lane.view.sdc
-	$(call layout_env,cpe_lane) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc VIEW_DIR=$(LANE_VIEWS) \
-	  STAGE_IN=build/cpe_lane/place.odb $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/abstract.log 2>&1 \
-	  || (tail -n 20 $(LANE_VIEWS)/abstract.log; exit 1)
+	grep -v set_driving_cell $< >$@
+
+$(LANE_VIEWS)/cpe_lane_%.lib: private THREADS = $(PNR_THREADS)
+$(LANE_VIEWS)/cpe_lane_%.lib: build/cpe_lane/place.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
+	$(call layout_env,cpe_lane) CORNER=$(call upper,$*) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc \
+	  VIEW=timing VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/place.odb \
+	  $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/$*.log 2>&1 \
+	  || (tail -n 20 $(LANE_VIEWS)/$*.log; exit 1)
+
+$(LANE_VIEWS)/cpe_lane.lef: private THREADS = $(PNR_THREADS)
+$(LANE_VIEWS)/cpe_lane.lef: build/cpe_lane/place.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
+	$(call layout_env,cpe_lane) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc \
+	  VIEW=lef VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/place.odb \
+	  $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/lef.log 2>&1 \
+	  || (tail -n 20 $(LANE_VIEWS)/lef.log; exit 1)
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+lane-views: $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib $(LANE_VIEWS)/cpe_lane_ff.lib
 
 # PICTURES AND CHECKS
 # The top's picture shows its north-east corner, where cells are still large enough to be drawn.
@@ -80,5 +93,5 @@ $(foreach level,cpe_lane cpe_top,$(foreach stage,$(LAYOUT_STAGES),\
   $(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
 $(foreach level,cpe_lane cpe_top,$(eval $(level)-picture: build/$(level)/place.png))
 
-.PHONY: $(foreach level,cpe_lane cpe_top,$(addprefix $(level)-,$(LAYOUT_STAGES) picture))
+.PHONY: lane-views $(foreach level,cpe_lane cpe_top,$(addprefix $(level)-,$(LAYOUT_STAGES) picture))
 .PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb

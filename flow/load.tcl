@@ -12,12 +12,11 @@ foreach lef [concat $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 foreach vt $cell_vts {
   set vt_name [string map {R RVT L LVT SL SLVT} $vt]
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_SS_nldm_2*] {
-      read_liberty $lib
-    }
+  dict for {group release} $releases {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_$::env(CORNER)_nldm_$release
   }
 }
 foreach lib [concat $::env(MACRO_LIBS)] {

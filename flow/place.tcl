@@ -42,6 +42,10 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 check_setup -verbose > $reports/check_setup.rpt
 
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 set summary [open $reports/summary.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
