@@ -7,8 +7,15 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc snap {value step} {
-  return [expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0}]
+# A multiple of step, in whole nanometres; mode is ceil, floor or round.
+proc snap {value step {mode ceil}} {
+  set steps [expr {$value / $step}]
+  switch $mode {
+    ceil {set steps [expr {ceil($steps - 1e-6)}]}
+    floor {set steps [expr {floor($steps + 1e-6)}]}
+    round {set steps [expr {round($steps)}]}
+  }
+  return [expr {round($steps * $step * 1000) / 1000.0}]
 }
 
 # The number in an instance name, such as the lane in u_lane[3] or u_slip_correct[3].
@@ -82,16 +89,15 @@ if {$floorplan_style eq "pair"} {
   # The pair stands in the middle, one at each edge, mirrored so that the pins face east.
   set pair [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [dict get $macros fakeregfile_64x64]]
-  set x [snap [expr {($width - $sram_width) / 2.0 - $step_x / 2}] $step_x]
-  set north_y [expr {floor(($height - $sram_height) / $pin_pitch) * $pin_pitch}]
+  set x [snap [expr {($width - $sram_width) / 2.0}] $step_x round]
+  set north_y [snap [expr {$height - $sram_height}] $pin_pitch floor]
   place_one [lindex $pair 0] $x $north_y $macro_orientation
   place_one [lindex $pair 1] $x 0.0 $macro_orientation
 } else {
   # Lane 0 is at the north. Each lane's SRAM pair stands in the lookback column beside it,
   # pins facing west to the correctors.
   set lane_x [snap $port_strip $step_x]
-  set sram_x [snap [expr {$width - $fec_strip - $macro_halo - $sram_width}] $step_x]
-  set sram_x [expr {$sram_x > $width - $fec_strip - $sram_width ? $sram_x - $step_x : $sram_x}]
+  set sram_x [snap [expr {$width - $fec_strip - $macro_halo - $sram_width}] $step_x floor]
   foreach inst [dict get $macros $lane_master] {
     set index [index_of $inst]
     set y [expr {($lanes - 1 - $index) * $lane_pitch}]
@@ -102,16 +108,16 @@ if {$floorplan_style eq "pair"} {
     set index [index_of $inst]
     set base [dict get $lane_y $index]
     if {[string match *_high* [$inst getName]]} {
-      set y [expr {floor(($base + $lane_height - $sram_height) / $pin_pitch) * $pin_pitch}]
+      set y [snap [expr {$base + $lane_height - $sram_height}] $pin_pitch floor]
     } else {
-      set y [expr {ceil($base / $pin_pitch) * $pin_pitch}]
+      set y [snap $base $pin_pitch]
     }
     place_one $inst $sram_x $y $macro_orientation
   }
 
-  # The tracker and the slip detector serve every lane, so their registers are held to the
-  # middle of the logic column, where the longest trip to a lane's corrector is half the column.
-  # The clock unit and the register file are held to the north strip, beside their pins.
+  # Units that serve every lane are held to the middle of the logic column, where the longest
+  # trip to a lane's corrector is half the column, and the clock unit to the north strip. Only
+  # registers keep their unit's name after synthesis, so the rest of each unit follows them.
   set boxes [dict create \
     middle [list [expr {$lane_x + $lane_width}] [expr {($height - $middle_height) / 2}] \
       [expr {$sram_x - $macro_halo}] [expr {($height + $middle_height) / 2}]] \

@@ -7,18 +7,18 @@ the time of the run, with the lane as a black box (28,938 cells, 5,119
 registers). The flow and the regions are those kept in cpe_top-place-1. The
 lane views were written again from this run's placed lane, one session for
 each of SS and FF. Dies: lane 76.032 um by 60.480 um, top 124.416 um by
-579.072 um. Timing is at SS with ideal clocks, after scan replacement.
+579.072 um, with the lookback column at x = 107.136 um. Timing is at SS with ideal clocks, after scan replacement.
 
 Result
 ------
 
 Both levels are within the placement target in all three draws. The lane
 meets on both clocks. The top meets on ``clk_root``, ``clk_half`` and
-``clk_fabric``, and in two draws misses on ``clk_quarter`` by 3.6 and 12.5 ps,
-well inside 5% of the root period. No floorplan change was needed. The top's worst paths are still the corrector's
+``clk_fabric``, and misses on ``clk_quarter`` by 3.0 to 13.9 ps, well inside
+5% of the root period. No floorplan change was needed. The top's worst paths are still the corrector's
 ``pilot_symbols`` into ``u_slip_detect.slip_count`` and
 ``u_slip_detect.snapshot_count``. With the same seed their slack moved from
--39.7 ps in cpe_top-place-1 to 3.5 ps, with the RTL's changes in between. The
+-39.7 ps in cpe_top-place-1 to -3.0 ps, with the RTL's changes in between. The
 request to register the quadrant error beside each corrector stands, since a
 few picoseconds will not survive the clock tree.
 
@@ -63,37 +63,38 @@ few picoseconds will not survive the clock tree.
      - 2,652.8
    * - cpe_top
      - 1
-     - 85.0
-     - 10.6
-     - 3.5
-     - 0.0
-     - 24.4
-     - 44,438
-     - 46,221.4
+     - 92.8
+     - 11.6
+     - -3.0
+     - -7.2
+     - 20.1
+     - 44,358
+     - 46,173.4
    * - cpe_top
      - 2
-     - 71.5
-     - 11.6
-     - -3.6
-     - -18.9
-     - 24.2
-     - 43,821
-     - 46,147.1
+     - 74.2
+     - 30.5
+     - -13.9
+     - -80.6
+     - 22.3
+     - 44,288
+     - 46,203.7
    * - cpe_top
      - 3
-     - 45.0
-     - 9.4
-     - -12.5
-     - -70.4
-     - 23.5
-     - 43,881
-     - 46,144.0
+     - 92.8
+     - 11.0
+     - -12.0
+     - -51.1
+     - 23.7
+     - 44,012
+     - 46,158.4
 
-The top's worst ``clk_half`` path is ``scan_in[7]`` at the north edge to the
-first flop of lane 7's chain at the south, through 12 repeaters. The lane's
-timing view keeps the scan input's setup check, although ``scan_en`` is held
-at 0 in the functional SDC, so this shift path is timed in the functional mode
-at the top. It meets (10.6 ps).
+The top's worst ``clk_half`` path runs from a ``scan_in`` port at the north
+edge down to the first flop of a southern lane's chain (``scan_in[5]`` to lane 5
+in the first draw), through a string of repeaters. The lane's timing view
+keeps the scan input's setup check, although ``scan_en`` is held at 0 in the
+functional SDC, so this shift path is timed in the functional mode at the top.
+It meets (11.6 ps).
 
 Both layouts pass scripts/check_floorplan.py (lane 42 checks, top 159), the
 placement check, and check_power_grid on VDD and VSS. The early sign-off run

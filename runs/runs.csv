@@ -13,6 +13,6 @@ cpe_top-place-1-clocks-s3,cpe_top,place,-41.7,-1199.9,21.6,0.0996,0,46086.7,4378
 cpe_lane-place-2,cpe_lane,place,39.3,0.0,4.3,0.0994,0,2636.1,15389,committed lane RTL; clk_half 111.0 ps
 cpe_lane-place-2-s2,cpe_lane,place,18.3,0.0,4.5,0.0997,0,2659.7,15614,seed 2; clk_half 131.1 ps
 cpe_lane-place-2-s3,cpe_lane,place,15.3,0.0,4.5,0.0987,0,2652.8,15572,seed 3; clk_half 117.6 ps
-cpe_top-place-2,cpe_top,place,3.5,0.0,24.4,0.0967,0,46221.4,44438,lane views of cpe_lane-place-2; clk_root 85.0 ps clk_half 10.6 ps
-cpe_top-place-2-s2,cpe_top,place,-3.6,-18.9,24.2,0.0991,0,46147.1,43821,seed 2; clk_root 71.5 ps clk_half 11.6 ps
-cpe_top-place-2-s3,cpe_top,place,-12.5,-70.4,23.5,0.0995,0,46144.0,43881,seed 3; clk_root 45.0 ps clk_half 9.4 ps
+cpe_top-place-2,cpe_top,place,-3.0,-7.2,20.1,0.0991,0,46173.4,44358,lane views of cpe_lane-place-2; clk_root 92.8 ps clk_half 11.6 ps
+cpe_top-place-2-s2,cpe_top,place,-13.9,-80.6,22.3,0.0984,0,46203.7,44288,seed 2; clk_root 74.2 ps clk_half 30.5 ps
+cpe_top-place-2-s3,cpe_top,place,-12.0,-51.1,23.7,0.0972,0,46158.4,44012,seed 3; clk_root 92.8 ps clk_half 11.0 ps
