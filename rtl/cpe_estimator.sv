@@ -33,8 +33,7 @@ module cpe_estimator
   // because c*c is 0 or 1 modulo 4, so that bit is not stored either.
   localparam int SQUARE_BITS = 2 * TRUNC_BITS;       // c = a*a - b*b and a*b
   localparam int RE_BITS     = 4 * TRUNC_BITS - 1;   // c*c - 4*(a*b)^2
-  localparam int C_AB_BITS   = 4 * TRUNC_BITS - 4;   // c*a*b
-  localparam int IM_BITS     = C_AB_BITS - 1;        // 4*c*a*b / 8
+  localparam int IM_BITS     = 4 * TRUNC_BITS - 5;   // 4*c*a*b / 8
   localparam int FOUR_RE_BITS = RE_BITS + 2;
   localparam int FOUR_IM_BITS = IM_BITS + 2;
   localparam int WORD_RE_BITS = RE_BITS + 3;
@@ -46,14 +45,18 @@ module cpe_estimator
   logic                          valid_square;
 
   for (genvar k = 0; k < SYMBOLS; k++) begin : g_square
-    logic signed [SQUARE_BITS-1:0] a;
-    logic signed [SQUARE_BITS-1:0] b;
+    logic signed [TRUNC_BITS-1:0]  a;
+    logic signed [TRUNC_BITS-1:0]  b;
+    logic signed [SQUARE_BITS:0]   a_a;
+    logic signed [SQUARE_BITS:0]   b_b;
 
-    assign a = SQUARE_BITS'(signed'(truncated[2*TRUNC_BITS*k +: TRUNC_BITS]));
-    assign b = SQUARE_BITS'(signed'(truncated[2*TRUNC_BITS*k+TRUNC_BITS +: TRUNC_BITS]));
+    assign a   = truncated[2*TRUNC_BITS*k +: TRUNC_BITS];
+    assign b   = truncated[2*TRUNC_BITS*k+TRUNC_BITS +: TRUNC_BITS];
+    assign a_a = a * a;
+    assign b_b = b * b;
 
     always_ff @(posedge clk) begin
-      square_c[k]  <= a * a - b * b;
+      square_c[k]  <= SQUARE_BITS'(a_a - b_b);
       square_ab[k] <= a * b;
     end
   end
@@ -68,17 +71,18 @@ module cpe_estimator
   logic                           valid_power;
 
   for (genvar k = 0; k < SYMBOLS; k++) begin : g_power
-    logic signed [RE_BITS-1:0]   c;
-    logic signed [RE_BITS-1:0]   ab;
-    logic signed [C_AB_BITS-1:0] c_ab;
+    logic signed [2*SQUARE_BITS-1:0] c_c;
+    logic signed [2*SQUARE_BITS-1:0] ab_ab;
+    logic signed [2*SQUARE_BITS-1:0] c_ab;
 
-    // The results fit their widths, so the products may wrap there.
-    assign c    = RE_BITS'(square_c[k]);
-    assign ab   = RE_BITS'(square_ab[k]);
-    assign c_ab = C_AB_BITS'(square_c[k]) * C_AB_BITS'(square_ab[k]);
+    // Products at their natural widths. The results fit their own widths, so the differences may
+    // wrap there.
+    assign c_c   = square_c[k] * square_c[k];
+    assign ab_ab = square_ab[k] * square_ab[k];
+    assign c_ab  = square_c[k] * square_ab[k];
 
     always_ff @(posedge clk) begin
-      power_re_high[k] <= RE_HIGH_BITS'(((c * c) >>> 2) - (ab * ab));
+      power_re_high[k] <= RE_HIGH_BITS'((c_c >>> 2) - ab_ab);
       power_re_odd[k]  <= square_c[k][0];
       power_im[k]      <= IM_BITS'(c_ab >>> 1);
     end

@@ -5,7 +5,7 @@ module cpe_slicer
   input  logic                              clk,
   input  logic                              reset,
 
-  // DEROTATED WORD, ITS FLAGS ONE CYCLE AHEAD
+  // DEROTATED WORD, ITS FLAGS TWO CYCLES AHEAD
   input  logic [2*SYMBOLS*(SYM_BITS+1)-1:0] rounded,
   input  logic                              word_valid,
   input  logic                              word_pilot,
@@ -46,35 +46,27 @@ module cpe_slicer
 
   // SATURATE
   logic [WORD_BITS-1:0] saturated;
+  logic [DEC_BITS-1:0]  signs;
 
   for (genvar v = 0; v < VALUES; v++) begin : g_value
     logic signed [ROUNDED_BITS-1:0] value;
-    logic                           high;
-    logic                           low;
 
-    assign value = rounded[ROUNDED_BITS*v +: ROUNDED_BITS];
-    assign high  = value > LARGEST;
-    assign low   = value < SMALLEST;
+    assign value    = rounded[ROUNDED_BITS*v +: ROUNDED_BITS];
+    assign signs[v] = value[ROUNDED_BITS-1];
 
-    always_ff @(posedge clk) begin
-      if (high) begin
-        saturated[SYM_BITS*v +: SYM_BITS] <= LARGEST[SYM_BITS-1:0];
-      end else if (low) begin
-        saturated[SYM_BITS*v +: SYM_BITS] <= SMALLEST[SYM_BITS-1:0];
+    always_comb begin
+      if (value > LARGEST) begin
+        saturated[SYM_BITS*v +: SYM_BITS] = LARGEST[SYM_BITS-1:0];
+      end else if (value < SMALLEST) begin
+        saturated[SYM_BITS*v +: SYM_BITS] = SMALLEST[SYM_BITS-1:0];
       end else begin
-        saturated[SYM_BITS*v +: SYM_BITS] <= value[SYM_BITS-1:0];
+        saturated[SYM_BITS*v +: SYM_BITS] = value[SYM_BITS-1:0];
       end
     end
   end
 
   // OUTPUT REGISTERS
   // The decisions have their own flops because they leave on the west edge and the soft word on the east.
-  logic [DEC_BITS-1:0] signs;
-
-  for (genvar v = 0; v < VALUES; v++) begin : g_sign
-    assign signs[v] = saturated[SYM_BITS*v+SYM_BITS-1];
-  end
-
   always_ff @(posedge clk) begin
     if (reset || !valid_step[1]) begin
       dec_bits     <= '0;
