@@ -17,7 +17,6 @@ module cpe_regfile
   output logic                       ahb_hresp,
 
   // ROOT
-  input  logic                       clk_root,
   input  logic                       clk_quarter,
   input  logic                       root_rst_n,
   input  logic [STAMP_BITS-1:0]      quarter_count,
@@ -25,6 +24,7 @@ module cpe_regfile
   // ACTIVE CONFIGURATION
   output logic [LANES-1:0]           cfg_assigned,
   output logic [LANES*3-1:0]         cfg_group,
+  output logic [LANES*3-1:0]         cfg_group_next,   // groups after the coming quarter edge
   output logic [GAIN_BITS-1:0]       cfg_gain,
   output logic [SHIFT_BITS-1:0]      cfg_shift,
   output logic [3:0]                 cfg_pilot,
@@ -124,8 +124,13 @@ module cpe_regfile
   logic [3:0]             active_pilot;
   logic [STAMP_BITS-1:0]  stamp_root;
   logic                   root_configured;
+  logic [MAP_BITS-1:0]    staged_map;
+  logic [GAIN_FIELDS-1:0] staged_gain;
+  logic [3:0]             staged_pilot;
+  logic                   commit_staged_q;
+  logic                   commit_stage;
+  logic                   commit_apply;
   logic                   commit_ack_q;
-  logic                   commit_take;
   logic                   snapshot_ack_q;
 
   // SYNCHRONIZERS INTO THE FABRIC
@@ -156,8 +161,8 @@ module cpe_regfile
   assign root_in_reset = !root_ready_fabric;
 
   // ADDRESS DECODE
-  // Our own hreadyout is included so that a stalled data phase never takes the
-  // next address even if ahb_hready is tied high.
+  // The slave's own hreadyout is included so that a stalled data phase never
+  // takes the next address, even where ahb_hready is tied high.
   assign transfer      = ahb_hsel && ahb_hready && hreadyout_q && ahb_htrans[1];
   assign select_id     = (ahb_haddr == ADDR_ID);
   assign select_ctrl   = (ahb_haddr == ADDR_CTRL);
@@ -382,28 +387,48 @@ module cpe_regfile
   end
 
   // SYNCHRONIZERS INTO THE ROOT
+  // These run on the quarter clock, which is the only clock of their readers, so
+  // the commit and snapshot decisions have a whole quarter cycle to settle.
   cpe_sync u_fabric_reset_sync (
-    .clk      (clk_root),
+    .clk      (clk_quarter),
     .async_in (rst_fabric_n),
     .sync_out (fabric_ready_root)
   );
 
   cpe_sync u_commit_request_sync (
-    .clk      (clk_root),
+    .clk      (clk_quarter),
     .async_in (commit_request_q),
     .sync_out (commit_request_root)
   );
 
   cpe_sync u_snapshot_request_sync (
-    .clk      (clk_root),
+    .clk      (clk_quarter),
     .async_in (snapshot_request_q),
     .sync_out (snapshot_request_root)
   );
 
   // COMMIT HANDSHAKE, ROOT SIDE
-  // The committed copy is stable while the request is high, so it is loaded
-  // without synchronizers.
-  assign commit_take = commit_request_root && !commit_ack_q && fabric_ready_root;
+  // The committed copy is stable while the request is high, so it is staged
+  // without synchronizers at one quarter edge and applied at the next. The
+  // tracker then sees the coming groups from a root register.
+  assign commit_stage = commit_request_root && !commit_staged_q && !commit_ack_q && fabric_ready_root;
+  assign commit_apply = commit_staged_q && fabric_ready_root;
+
+  always_ff @(posedge clk_quarter) begin
+    if (!root_rst_n) begin
+      staged_map      <= '0;
+      staged_gain     <= '0;
+      staged_pilot    <= '0;
+      commit_staged_q <= 1'b0;
+    end else if (commit_stage) begin
+      staged_map      <= committed_map;
+      staged_gain     <= committed_gain;
+      staged_pilot    <= committed_pilot;
+      commit_staged_q <= 1'b1;
+    end else begin
+      commit_staged_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_quarter) begin
     if (!root_rst_n) begin
@@ -413,10 +438,10 @@ module cpe_regfile
       stamp_root      <= '0;
       root_configured <= 1'b0;
       commit_ack_q    <= 1'b0;
-    end else if (commit_take) begin
-      active_map      <= committed_map;
-      active_gain     <= committed_gain;
-      active_pilot    <= committed_pilot;
+    end else if (commit_apply) begin
+      active_map      <= staged_map;
+      active_gain     <= staged_gain;
+      active_pilot    <= staged_pilot;
       stamp_root      <= quarter_count + 1'b1;
       root_configured <= 1'b1;
       commit_ack_q    <= 1'b1;
@@ -427,8 +452,9 @@ module cpe_regfile
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      cfg_assigned[l]     = active_map[4*l+3];
-      cfg_group[3*l +: 3] = active_map[4*l +: 3];
+      cfg_assigned[l]          = active_map[4*l+3];
+      cfg_group[3*l +: 3]      = active_map[4*l +: 3];
+      cfg_group_next[3*l +: 3] = commit_apply ? staged_map[4*l +: 3] : active_map[4*l +: 3];
     end
   end
 

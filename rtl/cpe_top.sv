@@ -50,6 +50,7 @@ module cpe_top
   // ACTIVE CONFIGURATION
   logic [LANES-1:0]                   cfg_assigned;
   logic [LANES*3-1:0]                 cfg_group;
+  logic [LANES*3-1:0]                 cfg_group_next;
   logic [GAIN_BITS-1:0]               cfg_gain;
   logic [SHIFT_BITS-1:0]              cfg_shift;
   logic [3:0]                         cfg_pilot;
@@ -145,6 +146,7 @@ module cpe_top
     .root_rst_n     (root_rst_n),
     .cfg_assigned   (cfg_assigned),
     .cfg_group      (cfg_group),
+    .cfg_group_next (cfg_group_next),
     .cfg_gain       (cfg_gain),
     .cfg_shift      (cfg_shift),
     .est_phase      (est_phase),
@@ -206,12 +208,12 @@ module cpe_top
     .ahb_hrdata     (ahb_hrdata),
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
-    .clk_root       (clk_root),
     .clk_quarter    (clk_quarter),
     .root_rst_n     (root_rst_n),
     .quarter_count  (quarter_count),
     .cfg_assigned   (cfg_assigned),
     .cfg_group      (cfg_group),
+    .cfg_group_next (cfg_group_next),
     .cfg_gain       (cfg_gain),
     .cfg_shift      (cfg_shift),
     .cfg_pilot      (cfg_pilot),

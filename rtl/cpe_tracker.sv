@@ -8,6 +8,7 @@ module cpe_tracker
   // ACTIVE CONFIGURATION
   input  logic [LANES-1:0]              cfg_assigned,
   input  logic [LANES*3-1:0]            cfg_group,
+  input  logic [LANES*3-1:0]            cfg_group_next,   // groups after this quarter edge
   input  logic [GAIN_BITS-1:0]          cfg_gain,
   input  logic [SHIFT_BITS-1:0]         cfg_shift,
 
@@ -46,6 +47,7 @@ module cpe_tracker
   logic [LANES-1:0]                        seed_pending_q;
   logic [LANES-1:0]                        previous_assigned;
   logic [LANES-1:0][2:0]                   previous_group;
+  logic [LANES-1:0][STATE_BITS-1:0]        reference_q;      // rounded group state plus offset
 
   // LANE TERMS
   logic [LANES-1:0][2:0]                   group_of;
@@ -57,8 +59,7 @@ module cpe_tracker
   logic [LANES-1:0]                        seeding;
   logic [LANES-1:0][PHASE_BITS-1:0]        first_phase;
   logic [LANES-1:0][PHASE_BITS-1:0]        second_phase;
-  logic [LANES-1:0][STATE_BITS-1:0]        lane_state;
-  logic [LANES-1:0][STATE_BITS-1:0]        reference;
+  logic [LANES-1:0][STATE_BITS-1:0]        second_error;
   logic [LANES-1:0][NU_BITS-1:0]           innovation;
 
   // GROUP TERMS
@@ -67,7 +68,7 @@ module cpe_tracker
   logic [GROUPS-1:0][PHASE_BITS-1:0]       seed_phase;
   logic [GROUPS-1:0][MEMBER_BITS-1:0]      members;
   logic [GROUPS-1:0][SUM_NU_BITS-1:0]      innovation_sum;
-  logic [LANES:1][WEIGHT_BITS-1:0]         weight_table;
+  logic [2**MEMBER_BITS-1:0][WEIGHT_BITS-1:0] weight_table;
   logic [GROUPS-1:0][WEIGHT_BITS-1:0]      weight;
   logic [GROUPS-1:0][STATE_BITS-1:0]       state_next;
   logic [LANES-1:0]                        seeds_group;
@@ -77,6 +78,7 @@ module cpe_tracker
   logic [LANES-1:0][1:0]                   tag_next;
   logic [LANES-1:0][SETTLE_BITS-1:0]       settle_next;
   logic [LANES-1:0]                        seed_pending_next;
+  logic [LANES-1:0][STATE_BITS-1:0]        reference_next;
 
   // R(n) = round(2^15 / 2n)
   function automatic logic [WEIGHT_BITS-1:0] average_weight(input logic [MEMBER_BITS-1:0] count);
@@ -134,20 +136,17 @@ module cpe_tracker
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [STATE_BITS-1:0] first_error;
-      logic [STATE_BITS-1:0] second_error;
-      lane_state[l] = state_q[group_of[l]];
-      reference[l]  = lane_state[l] + offset_q[l] + STATE_BITS'(HALF_STEP);
-      first_error   = {first_phase[l], HALF_STEP} - reference[l];
-      second_error  = {second_phase[l], HALF_STEP} - reference[l];
-      innovation[l] = wrapped(first_error) + wrapped(second_error);
+      first_error     = {first_phase[l], HALF_STEP} - reference_q[l];
+      second_error[l] = {second_phase[l], HALF_STEP} - reference_q[l];
+      innovation[l]   = wrapped(first_error) + wrapped(second_error[l]);
     end
   end
 
   // GAIN TABLE
   // Every group selects its weight from one table over the member counts, which
-  // depends on the gain alone.
+  // depends on the gain alone. Counts of zero and above eight weigh nothing.
   always_comb begin
-    for (int n = 1; n <= LANES; n++) begin
+    for (int n = 0; n < 2**MEMBER_BITS; n++) begin
       logic [WEIGHT_BITS+GAIN_BITS-1:0] scaled;
       scaled          = {{GAIN_BITS{1'b0}}, average_weight(MEMBER_BITS'(n))} * cfg_gain;
       weight_table[n] = scaled[7 +: WEIGHT_BITS];
@@ -177,7 +176,7 @@ module cpe_tracker
           end
         end
       end
-      weight[g] = (members[g] == '0) ? '0 : weight_table[members[g]];
+      weight[g] = weight_table[members[g]];
     end
   end
 
@@ -234,7 +233,7 @@ module cpe_tracker
           offset_next[l] = seeded - {seed_phase[group_of[l]], {FRAC_BITS{1'b0}}};
           settle_next[l] = SETTLE_BITS'(SETTLE_UPDATES);
         end else begin
-          offset_next[l] = seeded - lane_state[l];
+          offset_next[l] = second_error[l] + offset_q[l];
           settle_next[l] = SETTLE_BITS'(SETTLE_UPDATES);
         end
       end else if (established[l]) begin
@@ -249,6 +248,15 @@ module cpe_tracker
     end
   end
 
+  // NEXT REFERENCE
+  // The reference is formed at the end of an update, with the groups that a commit
+  // at this edge brings, so the root retiming of every lane starts from a register.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      reference_next[l] = state_next[cfg_group_next[3*l +: 3]] + offset_next[l] + STATE_BITS'(HALF_STEP);
+    end
+  end
+
   // UPDATE
   always_ff @(posedge clk_quarter) begin
     if (!root_rst_n) begin
@@ -259,6 +267,7 @@ module cpe_tracker
       seed_pending_q    <= '0;
       previous_assigned <= '0;
       previous_group    <= '0;
+      reference_q       <= {LANES{STATE_BITS'(HALF_STEP)}};
     end else begin
       state_q           <= state_next;
       offset_q          <= offset_next;
@@ -267,10 +276,11 @@ module cpe_tracker
       seed_pending_q    <= seed_pending_next;
       previous_assigned <= cfg_assigned;
       previous_group    <= cfg_group;
+      reference_q       <= reference_next;
     end
   end
 
-  assign lane_reference = reference;
+  assign lane_reference = reference_q;
   assign lane_tag       = tag_q;
 
 endmodule
