@@ -94,16 +94,16 @@ module cpe_arctan
   function automatic logic [ANGLE_BITS-1:0] full_circle(input logic signed [ANGLE_WIDTH-1:0] z,
                                                         input logic x_is_negative,
                                                         input logic y_is_negative);
-    logic signed [ANGLE_WIDTH-1:0] rounded;
+    logic signed [ANGLE_WIDTH-1:0] z_rounded;
     logic [ANGLE_BITS-1:0]         first_quadrant;
 
-    rounded = (z + ROUNDING) >>> ATAN_GUARD;
-    if (rounded < 0) begin
+    z_rounded = (z + ROUNDING) >>> ATAN_GUARD;
+    if (z_rounded < 0) begin
       first_quadrant = '0;
-    end else if (rounded > QUARTER) begin
+    end else if (z_rounded > QUARTER) begin
       first_quadrant = ANGLE_BITS'(QUARTER);
     end else begin
-      first_quadrant = ANGLE_BITS'(rounded);
+      first_quadrant = ANGLE_BITS'(z_rounded);
     end
 
     case ({x_is_negative, y_is_negative})

@@ -31,9 +31,10 @@ module cpe_estimator
   // Widths are exact for 5-bit a and b. The imaginary part of a fourth power, 4 c a b, is always
   // a multiple of eight, so it is carried divided by eight. Bit 1 of the real part is always zero,
   // because c*c is 0 or 1 modulo 4, so that bit is not stored either.
-  localparam int SQUARE_BITS = 2 * TRUNC_BITS;       // c = a*a - b*b and a*b
-  localparam int RE_BITS     = 4 * TRUNC_BITS - 1;   // c*c - 4*(a*b)^2
-  localparam int IM_BITS     = 4 * TRUNC_BITS - 5;   // 4*c*a*b / 8
+  localparam int SQUARE_BITS  = 2 * TRUNC_BITS;       // c = a*a - b*b and a*b
+  localparam int RE_BITS      = 4 * TRUNC_BITS - 1;   // c*c - 4*(a*b)^2
+  localparam int RE_HIGH_BITS = RE_BITS - 2;
+  localparam int IM_BITS      = 4 * TRUNC_BITS - 5;   // 4*c*a*b / 8
   localparam int FOUR_RE_BITS = RE_BITS + 2;
   localparam int FOUR_IM_BITS = IM_BITS + 2;
   localparam int WORD_RE_BITS = RE_BITS + 3;
@@ -45,10 +46,10 @@ module cpe_estimator
   logic                          valid_square;
 
   for (genvar k = 0; k < SYMBOLS; k++) begin : g_square
-    logic signed [TRUNC_BITS-1:0]  a;
-    logic signed [TRUNC_BITS-1:0]  b;
-    logic signed [SQUARE_BITS:0]   a_a;
-    logic signed [SQUARE_BITS:0]   b_b;
+    logic signed [TRUNC_BITS-1:0] a;
+    logic signed [TRUNC_BITS-1:0] b;
+    logic signed [SQUARE_BITS:0]  a_a;
+    logic signed [SQUARE_BITS:0]  b_b;
 
     assign a   = truncated[2*TRUNC_BITS*k +: TRUNC_BITS];
     assign b   = truncated[2*TRUNC_BITS*k+TRUNC_BITS +: TRUNC_BITS];
@@ -62,8 +63,6 @@ module cpe_estimator
   end
 
   // FOURTH POWER
-  localparam int RE_HIGH_BITS = RE_BITS - 2;
-
   logic signed [RE_HIGH_BITS-1:0] power_re_high [SYMBOLS];  // re >>> 2
   logic                           power_re_odd [SYMBOLS];   // re[0], which is c[0]
   logic signed [IM_BITS-1:0]      power_im [SYMBOLS];
@@ -75,8 +74,6 @@ module cpe_estimator
     logic signed [2*SQUARE_BITS-1:0] ab_ab;
     logic signed [2*SQUARE_BITS-1:0] c_ab;
 
-    // Products at their natural widths. The results fit their own widths, so the differences may
-    // wrap there.
     assign c_c   = square_c[k] * square_c[k];
     assign ab_ab = square_ab[k] * square_ab[k];
     assign c_ab  = square_c[k] * square_ab[k];
