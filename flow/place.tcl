@@ -1,6 +1,10 @@
 source $::env(FLOW_DIR)/load.tcl
 set reports $::env(BUILD_DIR)/place
 
+# ROUTING LAYERS
+# M1 carries the cells' own pins, so signal routes start on M2.
+set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1]
+
 # CLOCK SPINE
 # The clock trunks run on M7 in the spine east of the lanes, so most of its M7 tracks there are
 # held back from signal routes.

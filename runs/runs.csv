@@ -10,9 +10,9 @@ cpe_top-place-1-regfile,cpe_top,place,-43.6,-597.9,23.3,0.0982,0,46134.3,44398,m
 cpe_top-place-1,cpe_top,place,-39.7,-707.0,23.3,0.0968,0,46091.0,43943,middle and north with u_clocks; clk_root 65.4 ps
 cpe_top-place-1-clocks-s2,cpe_top,place,-38.2,-506.2,23.6,0.0947,0,46120.6,44149,kept regions seed 2; clk_root 76.2 ps
 cpe_top-place-1-clocks-s3,cpe_top,place,-41.7,-1199.9,21.6,0.0996,0,46086.7,43783,kept regions seed 3; clk_root 69.2 ps
-cpe_lane-place-2,cpe_lane,place,39.3,0.0,4.3,0.0994,0,2636.1,15389,committed lane RTL; clk_half 111.0 ps
-cpe_lane-place-2-s2,cpe_lane,place,18.3,0.0,4.5,0.0997,0,2659.7,15614,seed 2; clk_half 131.1 ps
-cpe_lane-place-2-s3,cpe_lane,place,15.3,0.0,4.5,0.0987,0,2652.8,15572,seed 3; clk_half 117.6 ps
-cpe_top-place-2,cpe_top,place,-3.0,-7.2,20.1,0.0991,0,46173.4,44358,lane views of cpe_lane-place-2; clk_root 92.8 ps clk_half 11.6 ps
-cpe_top-place-2-s2,cpe_top,place,-13.9,-80.6,22.3,0.0984,0,46203.7,44288,seed 2; clk_root 74.2 ps clk_half 30.5 ps
-cpe_top-place-2-s3,cpe_top,place,-12.0,-51.1,23.7,0.0972,0,46158.4,44012,seed 3; clk_root 92.8 ps clk_half 11.0 ps
+cpe_lane-place-2,cpe_lane,place,13.8,0.0,4.4,0.0990,0,2647.8,15475,committed lane RTL; routes on M2 to M6; clk_half 74.7 ps
+cpe_lane-place-2-s2,cpe_lane,place,29.7,0.0,4.3,0.0993,0,2676.2,15683,seed 2; clk_half 133.3 ps
+cpe_lane-place-2-s3,cpe_lane,place,8.8,0.0,4.2,0.0994,0,2644.9,15438,seed 3; clk_half 107.8 ps
+cpe_top-place-2,cpe_top,place,-13.2,-13.2,19.8,0.0972,0,46401.0,45691,lane views of cpe_lane-place-2; routes on M2 to M7; clk_root 38.9 ps clk_quarter 12.7 ps; miss is scan_in to lane
+cpe_top-place-2-s2,cpe_top,place,-3.2,-3.2,24.8,0.0948,0,46231.5,44483,seed 2; clk_root 62.1 ps clk_quarter 9.5 ps
+cpe_top-place-2-s3,cpe_top,place,-25.0,-25.0,25.5,0.0970,0,46158.0,43951,seed 3; clk_root 49.0 ps clk_quarter 4.5 ps

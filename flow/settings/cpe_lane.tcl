@@ -40,6 +40,7 @@ set sync_first_stage first_stage
 set sync_second_stage sync_out
 
 # PLACE
+set min_route_layer M2
 set place_density 0.62
 set place_seed 1
 set setup_margin 0
