@@ -5,7 +5,6 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set buffer_master BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx1_ASAP7*}
-set macro_masters {fakeregfile_64x64}
 set signal_layers {M1 M6}
 set clock_wire_layer M5
 
@@ -44,6 +43,5 @@ set min_route_layer M2
 set place_density 0.62
 set place_seed 1
 set setup_margin 0
-set hold_margin 0
 set max_utilization 80
 set max_wire_length 60
