@@ -32,7 +32,7 @@
       "tb/fakeregfile_64x64.sv",
       "tb/cpe_tb.sv"
     ],
-    "instance": "dut.g_lane[0].u_lane",
+    "instance": "dut.u_lane[0]",
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

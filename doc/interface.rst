@@ -223,7 +223,8 @@ is zero. A lane is ready in an update when it is active and its captured
   differs from its tag. A lane that is seeded in an update takes no slip step in it.
 * An inactive lane and an empty group keep their values.
 
-``grp_phase`` and ``grp_tag`` follow the updated values from edge Q+2 at the lane.
+``grp_phase`` and ``grp_tag`` follow the updated values from edge Q+2 at the lane,
+with the state of the group that the configuration gives after edge Q.
 After a root reset all states, offsets, tags and decisions are zero and no lane is
 active. A commit that changes only gains or the known pilot changes no state.
 
@@ -244,7 +245,8 @@ pilot word. The corrector rotates each word by ``(D' - tag) mod 4``, where tag i
 word's own ``soft_tag`` and D' is the decision held in the cycle in which the
 interval's pilot word is rotated (cycle t_p+49). Because the next pilot's decision is
 ready by then, each interval is corrected by the decision that its successor
-confirmed. Words before the first pilot after a reset or clear use D' = 0.
+confirmed. Words before the first valid pilot word after a reset or clear are
+not rotated, because a lane's tag survives the clear.
 
 Lane enable and clear
 ---------------------
@@ -265,8 +267,9 @@ Root reset
   ``rst_root_n`` is synchronized by two root flops. If it is low at edge A, the top's
   root flops are held in reset from edge A+2 and the lanes' from A+3. If it is high
   at edge R after being low, the top's root flops take data from edge R+2 and the
-  lanes' from R+3, so the first ``rx_`` word is taken at edge R+3, and s(R+1) = 0,
-  s(R+3) = 2, which starts a pair. Every clock gate is open during the reset, and all
+  lanes' from R+3, and s(R+1) = 0, s(R+3) = 2, which starts a pair. The reset
+  leaves every lane unassigned, so a lane takes its first ``rx_`` word at C+5 after
+  the quarter edge C that applies the configuration again. Every clock gate is open during the reset, and all
   outputs of the root domain are zero. The active configuration is lost, and the
   fabric side sends its committed copy again once the root has left reset (see
   Commit).
@@ -359,7 +362,11 @@ Commit
   either domain is in reset. The root side loads the active configuration at the
   first quarter edge after it sees the request, records the quarter count in
   ``STAMP`` and acknowledges. ``COMMIT_BUSY`` clears once the handshake has returned
-  to idle. When the root leaves reset the fabric side sends the committed copy again
+  to idle. It is also set while a send after a root reset is waiting, so it reads 1
+  during a root reset once a configuration has been committed. A write to ``CTRL``
+  while ``COMMIT_BUSY`` is set or the root is in reset has one wait state, because
+  only its data tells whether it commits, and then gets ERROR if bit 0 is set and
+  OKAY otherwise. When the root leaves reset the fabric side sends the committed copy again
   without a write. The quarter count is zero in reset and counts quarter edges after
   it, so the edge that applied a configuration is ``R + 1 + 4 * STAMP``.
 
@@ -381,5 +388,5 @@ SRAMs
 
 Each ``cpe_sram_64x64`` has one write port and one read port on the same clock. A
 read and a write of the same address at one edge return the old word. Neither the
-delay line nor the lookback buffer does this, and the wrapper's assertion fails if
-one does.
+delay line nor the lookback buffer does this, and an assertion in the wrapper fails
+if one does.

@@ -601,10 +601,10 @@ def simulate(stimulus, commits, count_clears=()):
     # SLIP CORRECTION
     through = FEC_DELAY - DEC_DELAY
     for lane in range(LANES):
-        held = 0
+        held = None
         for edge in range(n):
             if corrector_off[lane].flags[edge]:
-                held = 0
+                held = None
                 continue
             if edge < through:
                 continue
@@ -614,7 +614,9 @@ def simulate(stimulus, commits, count_clears=()):
             soft, word_tag, is_pilot = word
             if is_pilot:
                 held = decision_in[edge - 1][lane]
-            result.fec[edge][lane] = rotate(soft, (held - word_tag) % 4)
+            # Words ahead of the first pilot after a clear are not rotated.
+            turn = 0 if held is None else (held - word_tag) % 4
+            result.fec[edge][lane] = rotate(soft, turn)
             result.fec_valid[edge] |= 1 << lane
     return result
 

@@ -60,6 +60,8 @@ module cpe_slip_correct
   logic                        rotate_pilot;
   logic [1:0]                  rotate_tag;
   logic [1:0]                  held_decision;     // decision of the current pilot interval
+  logic                        held_known;        // a pilot has been rotated since the clear
+  logic                        interval_known;
   logic [1:0]                  interval_decision;
   logic [1:0]                  rotation;
   logic [WORD_BITS-1:0]        rotated;
@@ -194,13 +196,19 @@ module cpe_slip_correct
   assign rotate_pilot      = side_pilot[SIDE_STAGES-1];
   assign rotate_tag        = side_tag[SIDE_STAGES-1];
   assign interval_decision = (rotate_valid && rotate_pilot) ? decision : held_decision;
-  assign rotation          = interval_decision - rotate_tag;
+  assign interval_known    = (rotate_valid && rotate_pilot) || held_known;
+
+  // Words ahead of the first pilot after a clear keep their own tag, which
+  // survives the clear, so they are not rotated.
+  assign rotation          = interval_known ? interval_decision - rotate_tag : 2'd0;
 
   always_ff @(posedge clk_lane) begin
     if (clear) begin
       held_decision <= 2'd0;
+      held_known    <= 1'b0;
     end else if (rotate_valid && rotate_pilot) begin
       held_decision <= decision;
+      held_known    <= 1'b1;
     end
   end
 
