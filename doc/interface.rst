@@ -388,5 +388,5 @@ SRAMs
 
 Each ``cpe_sram_64x64`` has one write port and one read port on the same clock. A
 read and a write of the same address at one edge return the old word. Neither the
-delay line nor the lookback buffer does this, and an assertion in the wrapper fails
-if one does.
+delay line nor the lookback buffer does this, and an assertion in each of them
+fails if one does outside reset.

@@ -21,10 +21,4 @@ module cpe_sram_64x64 (
     .rdata_out (read_data)
   );
 
-  // Neither user reads a word in the cycle it is written
-  always_ff @(posedge clk) begin
-    assert (!(write_enable && read_enable && (write_addr == read_addr)))
-      else $error("read and write meet on address %0d", read_addr);
-  end
-
 endmodule
