@@ -16,3 +16,9 @@ cpe_lane-place-2-s3,cpe_lane,place,8.8,0.0,4.2,0.0994,0,2644.9,15438,seed 3; clk
 cpe_top-place-2,cpe_top,place,-13.2,-13.2,19.8,0.0972,0,46401.0,45691,lane views of cpe_lane-place-2; routes on M2 to M7; clk_root 38.9 ps clk_quarter 12.7 ps; miss is scan_in to lane
 cpe_top-place-2-s2,cpe_top,place,-3.2,-3.2,24.8,0.0948,0,46231.5,44483,seed 2; clk_root 62.1 ps clk_quarter 9.5 ps
 cpe_top-place-2-s3,cpe_top,place,-25.0,-25.0,25.5,0.0970,0,46158.0,43951,seed 3; clk_root 49.0 ps clk_quarter 4.5 ps
+cpe_lane-place-3,cpe_lane,place,15.7,0.0,4.8,0.0994,0,2835.9,16550,RTL of 44c461c synthesized in scratch; clk_half 153.3 ps
+cpe_lane-place-3-s2,cpe_lane,place,9.5,0.0,10.3,0.0986,0,2800.2,16253,seed 2; clk_half 34.8 ps
+cpe_lane-place-3-s3,cpe_lane,place,37.0,0.0,15.3,0.0995,0,2820.6,16428,seed 3; clk_half 164.0 ps
+cpe_top-place-3,cpe_top,place,-36.7,-471.1,25.3,0.0960,0,48784.1,44965,RTL of 44c461c; clk_root 17.8 ps; misses are pilot_symbols to snapshot_count
+cpe_top-place-3-s2,cpe_top,place,-48.2,-497.6,25.4,0.0956,0,48772.2,44920,seed 2; clk_root 8.4 ps
+cpe_top-place-3-s3,cpe_top,place,-45.1,-478.9,10.7,0.0957,0,48795.0,45018,seed 3; clk_root 12.5 ps
