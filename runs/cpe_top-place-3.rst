@@ -99,8 +99,8 @@ path really has. It is the RTL path of cpe_top-place-1 again::
     clock uncertainty                                                  -106.7
     slack (VIOLATED)                                                    -36.7
 
-Lane 0's corrector sits at the north end and the detector at mid-height, so a
-quarter of the path is wire; the rest is the quadrant decision, the count
+Lane 0's corrector sits at the north end and the detector at mid-height, so about a
+sixth of the path is wire; the rest is the quadrant decision, the count
 increment and the snapshot lane select in one root period. We do not expect
 placement to recover it. It goes back to the RTL: register the quadrant error
 (or the confirmed flag) beside each corrector at a root edge, or take
