@@ -81,8 +81,8 @@ link_design $top
 # DFFHQx4 has no scan twin. Of the clock gates only those that the RTL places may stay.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set placed_gates {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  lappend placed_gates [get_property $cell ref_name]
+foreach pin [get_pins -hierarchical */GCLK] {
+  lappend placed_gates [get_property [get_cells -of_objects $pin] ref_name]
 }
 foreach gate [lsort -unique $placed_gates] {
   unset_dont_use $gate
@@ -92,7 +92,7 @@ foreach gate [lsort -unique $placed_gates] {
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # BUILD
-synthesize -stages $out/stages
+synthesize -stages $out/$name.stages
 
 # RESULTS
 write_netlist $out/$name.v
