@@ -235,8 +235,8 @@ The corrector of lane l takes each valid word with ``soft_pilot`` set, holds its
 pilot symbols and tag, and the detector judges it at the first quarter edge at or
 after cycle t+30 (t being the edge at which the word entered the lane). The detector
 keeps, for each lane, the last pilot's absolute quadrant ``q_prev`` and the decision
-D. When a new pilot gives q equal to ``q_prev`` and different from D, D takes q and
-the lane's slip counter counts one. ``q_prev`` always takes q. While a lane is not a
+D. When a new pilot gives q equal to ``q_prev`` and different from D, D takes q, and
+the lane's slip counter counts one at the next quarter edge. ``q_prev`` always takes q. While a lane is not a
 settled, established lane, the detector sets ``q_prev`` and D to its tag and judges
 nothing.
 

@@ -507,16 +507,17 @@ def simulate(stimulus, commits, count_clears=()):
     # TRACKER, DETECTOR AND QUARTER COUNT
     phase_after = {}
     decision_in = []
-    tracker = captured = previous = decision = slip_count = None
+    tracker = captured = previous = decision = slip_count = slip_seen = None
     quarter_count = 0
 
     def reset_top():
-        nonlocal tracker, captured, previous, decision, slip_count, quarter_count
+        nonlocal tracker, captured, previous, decision, slip_count, slip_seen, quarter_count
         tracker = Tracker()
         captured = [None] * LANES
         previous = [0] * LANES
         decision = [0] * LANES
         slip_count = [0] * LANES
+        slip_seen = [False] * LANES
         quarter_count = 0
 
     reset_top()
@@ -536,7 +537,11 @@ def simulate(stimulus, commits, count_clears=()):
         result.seeds.extend((t, lane, group, kind) for lane, group, kind in seeds)
         result.notes.extend(f"edge {t}: lane {lane} settling without a valid pair" for lane in idle)
 
-        # detector
+        # detector; a slip is counted at the quarter edge after its decision
+        for lane in range(LANES):
+            if slip_seen[lane]:
+                slip_count[lane] = (slip_count[lane] + 1) % (1 << COUNT_BITS)
+        slip_seen = [False] * LANES
         judged = judge_at.get(t, {})
         for lane in range(LANES):
             if not settled[lane]:
@@ -553,7 +558,7 @@ def simulate(stimulus, commits, count_clears=()):
             if quadrant == previous[lane] and quadrant != decision[lane]:
                 result.slips.append((t, lane, decision[lane], quadrant))
                 decision[lane] = quadrant
-                slip_count[lane] = (slip_count[lane] + 1) % (1 << COUNT_BITS)
+                slip_seen[lane] = True
             previous[lane] = quadrant
 
         # capture for the next update

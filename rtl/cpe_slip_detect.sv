@@ -30,6 +30,7 @@ module cpe_slip_detect
   logic [LANES-1:0][1:0]                 quadrant_prev;
   logic [LANES-1:0][1:0]                 decision_q;
   logic [LANES-1:0][SLIP_COUNT_BITS-1:0] slip_count;
+  logic [LANES-1:0]                      slip_seen;        // decision changed at the last edge
 
   logic [LANES-1:0][1:0]                 quadrant;
   logic [LANES-1:0]                      confirmed;
@@ -138,12 +139,22 @@ module cpe_slip_detect
   end
 
   // SLIP COUNTS
-  // A snapshot takes the count with this edge's slip included, and a clearing
-  // snapshot restarts the count after it, so no slip is lost or counted twice.
+  // A slip is counted one quarter edge after its decision, which keeps the
+  // counter off the pilot-to-decision path. A snapshot takes the count with
+  // this edge's increment included, and a clearing snapshot restarts the count
+  // after it, so no slip is lost or counted twice.
+  always_ff @(posedge clk_quarter) begin
+    if (!root_rst_n) begin
+      slip_seen <= '0;
+    end else begin
+      slip_seen <= confirmed;
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       count_plus[l] = slip_count[l] + 1'b1;
-      count_next[l] = confirmed[l] ? count_plus[l] : slip_count[l];
+      count_next[l] = slip_seen[l] ? count_plus[l] : slip_count[l];
     end
   end
 
@@ -165,7 +176,7 @@ module cpe_slip_detect
     if (!root_rst_n) begin
       snapshot_count <= '0;
     end else if (snapshot_take) begin
-      snapshot_count <= confirmed[snapshot_lane] ? count_plus[snapshot_lane] : slip_count[snapshot_lane];
+      snapshot_count <= count_next[snapshot_lane];
     end
   end
 
