@@ -69,17 +69,21 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_root_n]
 set_false_path -hold -from [get_ports rst_root_n] -to $root_reset_first
 
 # FABRIC AND ROOT CROSSINGS
-set handshake_first [get_cells u_regfile.u_*_sync.first_stage*]
+set to_root_first [get_cells {u_regfile.u_fabric_reset_sync.first_stage*
+  u_regfile.u_commit_request_sync.first_stage* u_regfile.u_snapshot_request_sync.first_stage*}]
+set to_fabric_first [get_cells {u_regfile.u_root_reset_sync.first_stage*
+  u_regfile.u_commit_ack_sync.first_stage* u_regfile.u_snapshot_ack_sync.first_stage*
+  u_regfile.u_configured_sync.first_stage*}]
 
 # Every synchronizer in the register file samples a level from the other domain.
 # One functional root period bounds each crossing wire.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fabric] -to $handshake_first
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fabric] -to $to_root_first
 # Crossing into the root: hold is cut because the synchronizer tolerates any arrival.
-set_false_path -hold -from [get_clocks clk_fabric] -to $handshake_first
+set_false_path -hold -from [get_clocks clk_fabric] -to $to_root_first
 # Crossing into the fabric: one functional root period bounds each crossing wire.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_root] -to $handshake_first
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_root] -to $to_fabric_first
 # Crossing into the fabric: hold is cut because the synchronizer tolerates any arrival.
-set_false_path -hold -from [get_clocks clk_root] -to $handshake_first
+set_false_path -hold -from [get_clocks clk_root] -to $to_fabric_first
 
 # rst_fabric_n reaches the root as a level through its own synchronizer. Its bound counts
 # from the fabric edge, so it holds the port budget and one root period for the wire.

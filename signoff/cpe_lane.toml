@@ -18,7 +18,12 @@ sdc = ["constraints/cpe_lane.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.sv"]
 
-# West budgets: the top's 65% plus the top's own share of the path (doc: design plan, Budgets)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# West budgets: the top's 65% plus the top's own share of the path (design plan, Budgets)
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
@@ -34,3 +39,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "sync_phase*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "cfg_lane_enable"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "grp_*"
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "soft_*"
+modes = ["func"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0, 2.0]
+output_ns = [0, 2.0]
