@@ -8,7 +8,7 @@ CELL_MODELS    = $(PLATFORM_DIR)/verilog/stdcell
 SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: checks checks-test check-reset_sim check-latency check-slvt_share check-floorplan_figures \
-        check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top
+        check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case
 
 checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures
 
@@ -25,3 +25,29 @@ check-reset_sim:
 check-latency:
 	$(PYTHON) scripts/latency.py --verilate "$(VERILATE)" --library $(SEQ_MODELS) \
 	  --jobs $(CHECK_THREADS) --work $(CHECK_DIR)/latency $(ARGS_latency)
+
+# SCAN SHIFT
+# The placed netlist is written from the layout database by a step of our own.
+$(CHECK_DIR)/netlists/%.v: build/%/place.odb scripts/export_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE_IN=$< NETLIST_OUT=$@ $(PNR_RUN) scripts/export_netlist.tcl >$(@D)/$*.log 2>&1 \
+	  || (tail -n 20 $(@D)/$*.log; rm -f $@; exit 1)
+
+check-scan_shift: check-scan_shift-cpe_lane check-scan_shift-cpe_top
+
+check-scan_shift-cpe_lane: $(CHECK_DIR)/netlists/cpe_lane.v
+	$(PYTHON) scripts/scan_shift.py --simulate "$(SIMULATE)" --kit-models $(CELL_MODELS) \
+	  --netlist $< --chains build/cpe_lane/scan.log \
+	  --work $(CHECK_DIR)/scan_shift/cpe_lane $(ARGS_scan_shift)
+
+# Top chains 0 to 7 run through their lane's four chains.
+check-scan_shift-cpe_top: $(CHECK_DIR)/netlists/cpe_top.v $(CHECK_DIR)/netlists/cpe_lane.v
+	$(PYTHON) scripts/scan_shift.py --simulate "$(SIMULATE)" --kit-models $(CELL_MODELS) --top \
+	  $(foreach netlist,$^,--netlist $(netlist)) --chains build/cpe_top/scan.log \
+	  --block build/cpe_lane/scan.log:0-7 \
+	  --work $(CHECK_DIR)/scan_shift/cpe_top $(ARGS_scan_shift)
+
+# A small netlist of the lane's ports with its own scan log, for the tests.
+check-scan_shift-case:
+	$(PYTHON) scripts/scan_shift.py --simulate "$(SIMULATE)" --kit-models $(CELL_MODELS) \
+	  --netlist $(CASE_NETLIST) --chains $(CASE_CHAINS) --work $(CASE_WORK)
