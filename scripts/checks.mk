@@ -7,7 +7,9 @@ CHECK_DIR     := build/checks
 CELL_MODELS    = $(PLATFORM_DIR)/verilog/stdcell
 SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: checks checks-test check-reset_sim check-latency check-slvt_share check-floorplan_figures \
+.PHONY: checks checks-test check-reset_sim check-latency check-slvt_share check-slvt_share-cpe_lane \
+        check-slvt_share-cpe_top check-floorplan_figures check-floorplan_figures-cpe_lane \
+        check-floorplan_figures-cpe_top \
         check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case
 
 checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures
@@ -51,3 +53,16 @@ check-scan_shift-cpe_top: $(CHECK_DIR)/netlists/cpe_top.v $(CHECK_DIR)/netlists/
 check-scan_shift-case:
 	$(PYTHON) scripts/scan_shift.py --simulate "$(SIMULATE)" --kit-models $(CELL_MODELS) \
 	  --netlist $(CASE_NETLIST) --chains $(CASE_CHAINS) --work $(CASE_WORK)
+
+# SLVT SHARE
+# The top is counted with each lane's cells at every instance.
+LAYOUT_STAGE ?= place
+
+check-slvt_share: check-slvt_share-cpe_lane check-slvt_share-cpe_top
+
+check-slvt_share-cpe_lane:
+	$(PYTHON) scripts/slvt_share.py build/cpe_lane/$(LAYOUT_STAGE).def $(ARGS_slvt_share)
+
+check-slvt_share-cpe_top:
+	$(PYTHON) scripts/slvt_share.py build/cpe_top/$(LAYOUT_STAGE).def \
+	  build/cpe_lane/$(LAYOUT_STAGE).def $(ARGS_slvt_share)
