@@ -9,7 +9,7 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: checks checks-test check-reset_sim check-latency check-slvt_share check-slvt_share-cpe_lane \
         check-slvt_share-cpe_top check-floorplan_figures check-floorplan_figures-cpe_lane \
-        check-floorplan_figures-cpe_top \
+        check-floorplan_figures-cpe_top check-floorplan_figures-cpe_lane-floorplan \
         check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case
 
 checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures
@@ -66,3 +66,23 @@ check-slvt_share-cpe_lane:
 check-slvt_share-cpe_top:
 	$(PYTHON) scripts/slvt_share.py build/cpe_top/$(LAYOUT_STAGE).def \
 	  build/cpe_lane/$(LAYOUT_STAGE).def $(ARGS_slvt_share)
+
+# FLOORPLAN FIGURES
+# The lane is sized at the floorplan and checked again as placed, after repair has added cells.
+CELL_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+check-floorplan_figures: check-floorplan_figures-cpe_lane-floorplan check-floorplan_figures-cpe_lane \
+                         check-floorplan_figures-cpe_top
+
+check-floorplan_figures-cpe_lane-floorplan:
+	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) build/cpe_lane/floorplan.def \
+	  $(ARGS_floorplan_figures)
+
+check-floorplan_figures-cpe_lane:
+	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) build/cpe_lane/$(LAYOUT_STAGE).def \
+	  $(ARGS_floorplan_figures)
+
+check-floorplan_figures-cpe_top:
+	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) --lef build/cpe_lane/abstract/cpe_lane.lef \
+	  --partition cpe_lane build/cpe_top/$(LAYOUT_STAGE).def $(ARGS_floorplan_figures)
