@@ -47,25 +47,34 @@ rising edge 1.3 ns after the root's.
        compared through the outputs
      - DR-4
    * - ``acquire``
-     - acquisition from ``rx_tone`` in each quadrant
+     - acquisition from ``rx_tone`` in each quadrant, then nine re-acquisitions of every
+       lane, each after the lanes are unassigned and assigned again while idle. The
+       seeding word's tone is one angle step inside a quadrant boundary (some with I or Q
+       at -512) and the tones of its neighbours are across it. Seeds up to three quadrants
+       off slip once settled, every pair of lanes seeds an empty group together once, a
+       block with a fourth-power sum of zero or on an axis follows each seed, and one
+       re-acquisition is overdriven so that every derotated value saturates
      - DR-5
    * - ``tracker``
      - a phase step with K = 1 (settles in one update), and a group whose phase
-       crosses +-pi
+       crosses +-pi; then regroupings while idle in which every lane seeds an empty
+       group alone, lane 7 in each group with the unassigned lanes parked there
      - DR-1
    * - ``noisy_pilot``
-     - one bad pilot changes nothing; a slip seen by two pilots counts once
+     - one bad pilot changes nothing; a slip seen by two pilots counts once; on every
+       lane a slip confirmed by a second pilot four words after the first
      - review cases 2 and 6
    * - ``seeding``
      - two lanes starting an empty group together, a one-lane group, a lane
-       assigned while its group runs, an offset near a quadrant boundary
+       assigned while its group runs, two lanes assigned together as a new group in
+       mid-traffic, an offset near a quadrant boundary
      - review cases 1, 4, 5
    * - ``config_resets``
      - commit, fabric reset alone, then root reset alone: the committed map returns
      - review case 3
    * - ``ahb``
-     - every register, errors, back-to-back transfers, a commit while busy, slip
-       count read and clear
+     - every register, errors, byte and halfword transfers, back-to-back transfers, a
+       commit while busy, slip count read and clear
      - DR-6, DR-12
 
 Vector files
@@ -126,10 +135,11 @@ back, with the next address phase in the current data phase:
      -
    * - 1
      - write
-     - address, data; op[8] is the expected ``ahb_hresp``
+     - address, data; op[8] is the expected ``ahb_hresp``, op[11:9] is ``ahb_hsize``
+       when op[12] is set (2 otherwise)
    * - 2
      - read
-     - address, expected data, compare mask; op[8] is the expected ``ahb_hresp``
+     - address, expected data, compare mask; op[8] and op[12:9] as for a write
    * - 3
      - wait for root cycle
      - cycle number; waits until the bench's root cycle count reaches it

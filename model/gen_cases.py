@@ -15,6 +15,10 @@ AMPLITUDE = 55
 TONE_AMPLITUDE = 300
 TONE_NOISE = 3.0
 IDLE_NOISE = 30.0
+LOUD_AMPLITUDE = 127        # overdriven traffic, so derotated values saturate
+LOUD_NOISE = 10.0
+LOUD_ANGLE = math.radians(8)  # carrier off a corner, where the estimate of clipped symbols lags
+TONE_LIMIT = 512
 
 # RUN TIMING IN ROOT CYCLES
 RELEASE = 16
@@ -22,6 +26,10 @@ SETUP_WAIT = 100
 TRAFFIC = 300
 VARIANTS = 8
 FABRIC_CYCLE = 4.5
+DRAIN = 50                  # last word in to its fec_ word out
+EPOCH_TRAFFIC = 200         # a re-acquisition's traffic, long enough to settle and slip
+REGROUP_TRAFFIC = 100
+LONE_TRAFFIC = 40
 
 # REGISTERS
 ID = 0x000
@@ -34,6 +42,12 @@ PILOT = 0x018
 ID_VALUE = 0x43504501
 COMMIT_BUSY = 0x1
 ROOT_IN_RESET = 0x2
+
+
+# TRANSFER SIZES
+BYTE = 0
+HALFWORD = 1
+SIZE_GIVEN = 0x1000
 
 
 def slip_count_address(lane, clear=False):
@@ -49,16 +63,18 @@ class Commands:
         self.earliest = 0
         self.latest = 0.0
 
-    def _add(self, op, a=0, b=0, c=0, error=False, cost=5.0):
+    def _add(self, op, a=0, b=0, c=0, error=False, cost=5.0, size=None):
+        if size is not None:
+            op |= SIZE_GIVEN | size << 9
         self.lines.append([op | (0x100 if error else 0), a, b, c])
         self.latest += cost
         return self.lines[-1]
 
-    def write(self, address, data, error=False):
-        self._add(1, address, data, error=error)
+    def write(self, address, data, error=False, size=None):
+        self._add(1, address, data, error=error, size=size)
 
-    def read(self, address, data=0, mask=0xFFFFFFFF, error=False):
-        self._add(2, address, data, mask if not error else 0, error=error)
+    def read(self, address, data=0, mask=0xFFFFFFFF, error=False, size=None):
+        self._add(2, address, data, mask if not error else 0, error=error, size=size)
 
     def wait(self, cycle):
         if cycle < self.latest:
@@ -119,11 +135,82 @@ class Traffic:
     jumps: tuple = ()           # (cycle, symbol, quarter turns)
     bad_pilots: tuple = ()      # (cycle, quarter turns) on the pilot symbols alone
     moved_pilots: tuple = ()    # (cycle, new cycle)
+    extra_pilots: tuple = ()    # cycles that carry a pilot as well
+    shifts: tuple = ()          # (cycle, radians) added to the carrier from that cycle on
+    loud: tuple = ()            # (first, end) cycles at LOUD_AMPLITUDE and LOUD_NOISE, from LOUD_ANGLE
+    faint: tuple = ()           # (cycle, kind) blocks with a tiny fourth-power sum, see FAINT
+    seeds: tuple = ()           # (cycle, quarter turns, side, clipped part) tone at a seeding block
 
 
 def pilot_signs(pilot, polarization):
     bits = pilot >> (2 * polarization)
     return (-1 if bits & 1 else 1, -1 if bits & 2 else 1)
+
+
+# BLOCKS WITH A TINY SUM
+# Symbols of 8 and 16 truncate to 1 and 2, everything else in a faint block to 0. The sums
+# exercise the arctangent at zero and on its axes, where the rounding gives 1 and not 0.
+FAINT = {
+    "zero": (),                                 # S = 0
+    "cancel": ((8, 0),) * 4 + ((8, 8),),        # 4 * 1 - 4 = 0
+    "axis": ((8, 0),) * 5,                      # S = 5, so x = -5 and y = 0
+    "negative": ((8, 8),) * 2,                  # S = -8
+    "imaginary": ((16, 8),) + ((8, 0),) * 7,    # S = -7 + 24j + 7 = 24j
+}
+
+
+def faint_block(rng, kind):
+    """Two words whose sixteen symbols carry the pairs of FAINT[kind] among near-zero ones."""
+    values = rng.integers(0, 8, (16, 2))
+    places = rng.permutation(16)[:len(FAINT[kind])]
+    for place, pair in zip(places, FAINT[kind]):
+        values[place] = pair
+    return values.reshape(2, 16)
+
+
+# TONE AT A SEEDING BLOCK
+def seed_index(estimate, quadrant, side):
+    """Tone angle index that seeds the given quadrant, one index inside the boundary on a side.
+
+    One index further out, toward side, the seed moves to the neighbouring quadrant.
+    """
+    low = -((32 - estimate - 64 * quadrant) // 4)
+    high = (estimate + 31 + 64 * quadrant) // 4
+    return (low if side < 0 else high) % 64
+
+
+def toward_axis(index, clipped):
+    """Side of a -512 tone toward the nearer axis that the clipped part does not lie on.
+
+    A magnitude of 512 is the one that needs the top bit, so a fault there moves the angle
+    onto that axis.
+    """
+    pivot = 32 if clipped == "i" else 48
+    return 0 if index == pivot else (1 if index > pivot else -1)
+
+
+def tone_vector(rng, index, clipped=None):
+    """Tone (I, Q) whose angle index is index, with I or Q at -512 when clipped names it.
+
+    Returns None when the clipped part cannot be -512 at that angle.
+    """
+    centre = index * 2 * math.pi / 64
+    if clipped == "i" and not (math.cos(centre) < 0 and abs(math.tan(centre)) < 0.95):
+        return None
+    if clipped == "q" and not (math.sin(centre) < 0 and abs(1 / math.tan(centre)) < 0.95):
+        return None
+    for _ in range(200):
+        angle = centre + rng.uniform(-0.45, 0.45) * 2 * math.pi / 64
+        if clipped == "i":
+            vector = (-TONE_LIMIT, round(-TONE_LIMIT * math.tan(angle)))
+        elif clipped == "q":
+            vector = (round(-TONE_LIMIT / math.tan(angle)), -TONE_LIMIT)
+        else:
+            size = rng.uniform(120, 500)
+            vector = (round(size * math.cos(angle)), round(size * math.sin(angle)))
+        if -TONE_LIMIT <= min(vector) and max(vector) < TONE_LIMIT and model.atan_index(*vector) == index:
+            return vector
+    raise AssertionError(f"no tone vector for index {index}")
 
 
 def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
@@ -145,6 +232,7 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
     pilots = np.zeros(cycles, dtype=np.int64)
     slot = np.arange(model.SYMBOLS) % 4
 
+    seeded = []
     for lane, spec in enumerate(traffic):
         if spec is None:
             symbols[:, lane] = np.clip(np.rint(rng.normal(0.0, IDLE_NOISE, (cycles, 16))), -128, 127)
@@ -153,13 +241,23 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
         phase = laser_phase[spec.laser] + spec.offset
         for cycle, symbol, turns in spec.jumps:
             phase[4 * cycle + symbol:] += turns * math.pi / 2
+        for cycle, angle in spec.shifts:
+            phase[4 * cycle:] += angle
+        for first, _ in spec.loud:
+            phase[4 * first:] += (LOUD_ANGLE - phase[4 * first] + math.pi / 4) % (math.pi / 2) - math.pi / 4
         signs = rng.choice([-1, 1], size=(cycles, model.SYMBOLS, 2))
         is_pilot = (np.arange(cycles) % 16 == spec.align) & (np.arange(cycles) >= spec.start)
         for cycle, new in spec.moved_pilots:
             is_pilot[cycle], is_pilot[new] = False, True
+        is_pilot[list(spec.extra_pilots)] = True
         for polarization, k in ((0, 0), (1, 4)):
             signs[is_pilot, k] = pilot_signs(pilot, polarization)
-        points = AMPLITUDE * (signs[..., 0] + 1j * signs[..., 1])
+        amplitude = np.full(cycles, float(AMPLITUDE))
+        spread = np.full(cycles, float(noise))
+        for first, end in spec.loud:
+            amplitude[first:end] = LOUD_AMPLITUDE
+            spread[first:end] = LOUD_NOISE
+        points = amplitude[:, None] * (signs[..., 0] + 1j * signs[..., 1])
         for cycle, turns in spec.bad_pilots:
             if not is_pilot[cycle]:
                 raise ValueError(f"lane {lane}: cycle {cycle} carries no pilot")
@@ -167,14 +265,43 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
         sent[:, lane] = np.stack([np.sign(points.real), np.sign(points.imag)], axis=-1).reshape(cycles, 16)
         angle = phase[4 * np.arange(cycles)[:, None] + slot[None, :]]
         received = points * np.exp(1j * angle)
-        received += noise * (rng.normal(size=received.shape) + 1j * rng.normal(size=received.shape))
+        received += spread[:, None] * (rng.normal(size=received.shape) + 1j * rng.normal(size=received.shape))
         values = np.stack([received.real, received.imag], axis=-1).reshape(cycles, 16)
         symbols[:, lane] = np.clip(np.rint(values), -128, 127)
+        for cycle, kind in spec.faint:
+            symbols[cycle:cycle + 2, lane] = faint_block(rng, kind)
         phasor = TONE_AMPLITUDE * np.exp(1j * phase[4 * np.arange(cycles)])
         phasor += TONE_NOISE * (rng.normal(size=cycles) + 1j * rng.normal(size=cycles))
         tone[:, lane, 0] = np.clip(np.rint(phasor.real), -512, 511)
         tone[:, lane, 1] = np.clip(np.rint(phasor.imag), -512, 511)
         carrier[:, lane] = phase[4 * np.arange(cycles)]
+
+        # The seeding block's first word gets a tone one index inside a quadrant boundary and
+        # the words around it one index across, so a tone off by one index, or the tone of
+        # another word, seeds another quadrant. A clipped tone takes the first quadrant, from
+        # the one asked for, and the side at which its part can be -512 and the boundary lies
+        # toward the nearer axis.
+        for cycle, turns, side, clipped in spec.seeds:
+            estimate = model.block_phase(*model.block_sum(symbols[cycle, lane].tolist(),
+                                                          symbols[cycle + 1, lane].tolist()))
+            steps = carrier[cycle, lane] * model.PHASE_STEPS / (2 * math.pi)
+            truth = round((steps - estimate) / 64) + turns
+            choices = [((truth + more) % 4, way) for way in (side, -side) for more in range(4)]
+            if clipped:
+                choices.sort(key=lambda choice: toward_axis(seed_index(estimate, *choice), clipped)
+                             != choice[1])
+            for quadrant, side in choices[:8 if clipped else 1]:
+                index = seed_index(estimate, quadrant, side)
+                vector = tone_vector(rng, index, clipped)
+                if vector is not None:
+                    break
+            else:
+                raise ValueError(f"lane {lane}: no seed tone at cycle {cycle} with {clipped} clipped")
+            tone[cycle, lane] = vector
+            for other in range(cycle - 2, cycle + 6):
+                if other != cycle:
+                    tone[other, lane] = tone_vector(rng, (index + side) % 64)
+            seeded.append((lane, cycle, (estimate + 64 * quadrant) % model.PHASE_STEPS))
         live = np.arange(cycles) >= spec.start
         for first, end in spec.gaps:
             live[first:end] = False
@@ -188,7 +315,7 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
         rst_n=rst_n.tolist(), valid=valid.tolist(), pilot=pilots.tolist(),
         symbols=[[tuple(word) for word in row] for row in symbols.tolist()],
         tone=[[tuple(value) for value in row] for row in tone.tolist()])
-    return stimulus, symbols, tone, sent, carrier
+    return stimulus, symbols, tone, sent, carrier, seeded
 
 
 # CASE DESCRIPTION
@@ -222,9 +349,12 @@ class Case:
         return (edge - self.release - 1) // 4
 
     # configuration
-    def config(self, groups, gain=None, pilot=None):
-        return model.Config(lane_map=model.make_lane_map(groups),
-                            gain=self.gain if gain is None else gain,
+    def config(self, groups, gain=None, pilot=None, parked=None):
+        """Configuration for {lane: group}; parked lanes carry a group but are not assigned."""
+        lane_map = model.make_lane_map(groups)
+        for lane, group in (parked or {}).items():
+            lane_map |= group << (4 * lane)
+        return model.Config(lane_map=lane_map, gain=self.gain if gain is None else gain,
                             pilot=self.pilot if pilot is None else pilot)
 
     def write_config(self, config, check=True):
@@ -267,6 +397,22 @@ class Case:
         self.select_base = self.stamp(candidates[0])
         self.ahb.select(self.select_base)
 
+    def remap(self, stop, groups, clear=True, parked=None):
+        """Every lane idle from stop, unassigned when clear is set, then assigned to groups.
+
+        Returns the first cycle with s = 2 after the commits, at which traffic can resume.
+        """
+        gain, pilot = self.committed.gain, self.committed.pilot
+        self.ahb.wait(stop + DRAIN)
+        if clear:
+            self.ahb.write(LANE_MAP, 0)
+            self.commit_fixed(self.config({}, gain, pilot))
+            self.ahb.wait(math.ceil(self.ahb.latest))
+        config = self.config(groups, gain, pilot, parked)
+        self.ahb.write(LANE_MAP, config.lane_map)
+        self.commit_fixed(config)
+        return self.quarter_at_or_after(math.ceil(self.ahb.latest)) + 2
+
     def setup(self, config):
         self.ahb.fabric_reset(6)
         self.ahb.wait(SETUP_WAIT)
@@ -292,7 +438,7 @@ class Case:
 
 # SIMULATION OF A CASE
 def simulate_case(case):
-    stimulus, symbols, tone, sent, carrier = make_channel(
+    stimulus, symbols, tone, sent, carrier, seeded = make_channel(
         case.rng, case.cycles, case.lasers, case.traffic, case.noise, case.pilot, case.resets)
 
     nominal = {}
@@ -342,6 +488,14 @@ def simulate_case(case):
         if result.notes:
             raise AssertionError(f"{case.name} variant {index}: " + "; ".join(result.notes[:4]))
 
+    # every shaped tone seeds its lane where it was meant to
+    for lane, cycle, expected in seeded:
+        for result in results:
+            second = result.sync_phase[cycle] == 0
+            u0, u1, _ = result.estimates.get((lane, cycle - 2 if second else cycle), (None, None, None))
+            if (u1 if second else u0) != expected:
+                raise AssertionError(f"{case.name}: lane {lane} is not seeded by the tone at {cycle}")
+
     # slip-count reads
     for read in case.reads:
         values = set()
@@ -383,11 +537,11 @@ def count_at(result, read):
 
 
 # CHECKS AND FIGURES
-def symbol_errors(case, result, sent):
-    """Bit errors of dec_bits and fec_symbols against the sent data, per lane."""
+def symbol_errors(case, result, sent, until=None):
+    """Bit errors of dec_bits and fec_symbols against the sent data, per lane, for words before until."""
     dec_errors = [0] * model.LANES
     fec_errors = [0] * model.LANES
-    for t in range(case.cycles - model.FEC_DELAY):
+    for t in range(min(case.cycles - model.FEC_DELAY, until or case.cycles)):
         for lane in range(model.LANES):
             truth = [value < 0 for value in sent[t, lane]]
             if result.soft_valid[t + model.DEC_DELAY] >> lane & 1:
@@ -676,20 +830,70 @@ def run_pilots():
     return case
 
 
+# Lane maps that seed empty groups. In the first seven of the acquire run's re-acquisitions
+# every pair of lanes seeds a group together once. Every lane seeds each group alone once
+# over the eight rotations, two of them in the acquire run and six in the tracker run.
+def rotation(turn):
+    return {lane: (lane + turn) % model.GROUPS for lane in range(model.LANES)}
+
+
+REACQUIRE = (
+    {0: 1, 7: 1, 1: 0, 6: 0, 2: 7, 5: 7, 3: 5, 4: 5},
+    {0: 4, 2: 4, 1: 3, 7: 3, 3: 0, 6: 0, 4: 6, 5: 6},
+    {0: 7, 4: 7, 1: 5, 3: 5, 2: 3, 7: 3, 5: 1, 6: 1},
+    {0: 1, 6: 1, 1: 4, 5: 4, 2: 5, 4: 5, 3: 2, 7: 2},
+    {0: 3, 1: 3, 2: 6, 6: 6, 3: 7, 5: 7, 4: 2, 7: 2},
+    {0: 1, 3: 1, 1: 6, 2: 6, 4: 7, 6: 7, 5: 3, 7: 3},
+    {0: 6, 5: 6, 1: 2, 4: 2, 2: 3, 3: 3, 6: 7, 7: 7},
+    rotation(7),
+    rotation(0),
+)
+REGROUP = tuple(rotation(turn) for turn in range(1, 7))
+LOUD_EPOCH = 7
+
+
 def run_acquire():
     case = Case("acquire", 107, 1200)
     groups = {0: 0, 1: 1, 2: 2, 3: 3, 4: 4, 5: 4, 6: 4, 7: 4}
-    case.lasers = [Laser(linewidth=3e-5) for _ in range(5)]
+    case.lasers = [Laser(linewidth=3e-5)]
     degrees = [25, 115, 205, 295, 60, 150, 240, 330]
-    for lane, group in groups.items():
+    # pilots at s = 1 and 2, where a confirmed slip changes the decision inside the interval
+    # two pilots back
+    aligns = [2, 7, 10, 15, 6, 3, 14, 11]
+    for lane in groups:
         start = TRAFFIC + (200 if lane >= 6 else 0)
-        case.traffic[lane] = Traffic(laser=group, offset=math.radians(degrees[lane]),
-                                     align=(3 * lane) % 16, start=start)
-    case.traffic[1].gaps = ((700, 703),)
+        case.traffic[lane] = Traffic(laser=0, offset=math.radians(degrees[lane]), align=aligns[lane],
+                                     start=start)
+    gaps = {lane: [] for lane in range(model.LANES)}
+    gaps[1].append((700, 703))
     case.setup(case.config(groups))
-    case.ahb.wait(850)
+    case.ahb.wait(820)
     case.slip_reads(range(8))
-    case.expect = {"seeds": 8, "counts": {lane: 0 for lane in range(8)}}
+
+    # re-acquisitions: quarter turns of the seed, boundary side and clipped tone part by lane
+    stop = 1100
+    for epoch, remapped in enumerate(REACQUIRE):
+        resume = case.remap(stop, remapped)
+        for lane, spec in enumerate(case.traffic):
+            gaps[lane].append((stop, resume))
+            spec.shifts += ((stop + 10, case.rng.uniform(-math.pi, math.pi)),)
+            turns = (epoch + lane) % 4
+            side = 1 if (epoch // 2 + lane) % 2 else -1
+            clipped = {0: "i", 5: "i", 2: "q", 7: "q"}.get((epoch + 2 * lane) % 9)
+            spec.seeds += ((resume, turns, side, clipped),)
+            faint = resume + (96 if epoch % 2 else 98)
+            spec.faint += ((faint, tuple(FAINT)[(epoch + lane) % len(FAINT)]),)
+            if epoch == LOUD_EPOCH:
+                spec.loud += ((resume, resume + EPOCH_TRAFFIC),)
+                case.expect["saturated"] = (resume, resume + EPOCH_TRAFFIC)
+        stop = resume + EPOCH_TRAFFIC
+    for lane, spec in enumerate(case.traffic):
+        spec.gaps = tuple(gaps[lane]) + ((stop, stop + 1000),)
+
+    case.ahb.wait(stop + DRAIN)
+    case.slip_reads(range(8))
+    case.cycles = math.ceil(case.ahb.latest) + 40
+    case.expect.update({"seeds": 8 * (1 + len(REACQUIRE)), "no_slips_before": 1100})
     return case
 
 
@@ -697,7 +901,7 @@ def run_tracker():
     case = Case("tracker", 108, 1600, gain=0x680)
     groups = {0: 0, 1: 0, 2: 0, 3: 1, 4: 1, 5: 2}
     case.lasers = [Laser(linewidth=2e-5, steps=((800, math.radians(30)),)),
-                   Laser(drift=2 * math.pi / (4 * 600), start=2.5),
+                   Laser(linewidth=2e-5, drift=2 * math.pi / (4 * 600), start=2.5),
                    Laser()]
     lane_groups(case, groups, {0: 0, 1: 1, 2: 2}, random_offsets(case), [1, 6, 11, 3, 8, 13, 0, 0],
                 gaps=((1080, 1135),))
@@ -710,27 +914,72 @@ def run_tracker():
     case.commit_fixed(case.config(groups, gain=0x520))
     case.ahb.wait(1300)
     case.slip_reads(range(6))
-    case.expect = {"seeds": 6, "crossings": 1, "clean": range(6)}
+
+    # regroupings while idle: every lane moves and seeds an empty group alone
+    stop = 1500
+    offsets = random_offsets(case)
+    for lane in (6, 7):
+        case.traffic[lane] = Traffic(laser=2, offset=offsets[lane], align=(5 + 4 * lane) % 16)
+    gaps = {lane: list(case.traffic[lane].gaps) for lane in range(6)}
+    for groups in REGROUP:
+        resume = case.remap(stop, groups, clear=False)
+        for lane in range(model.LANES):
+            gaps.setdefault(lane, [(0, resume)] if lane >= 6 else []).append((stop, resume))
+        stop = resume + REGROUP_TRAFFIC
+
+    # lane 7 seeds each group alone, with the unassigned lanes below it parked in that group
+    for lane in range(7):
+        gaps[lane].append((stop, stop + 10000))
+    for group in range(model.GROUPS):
+        parked = {lane: group for lane in range(7)}
+        resume = case.remap(stop, {7: group}, clear=False, parked=parked)
+        gaps[7].append((stop, resume))
+        stop = resume + LONE_TRAFFIC
+    for lane, spec in enumerate(case.traffic):
+        spec.gaps = tuple(gaps[lane]) + ((stop, stop + 10000),)
+    case.cycles = stop + DRAIN + 20
+    # The carriers move during the gaps, so a lane can come back a quadrant off and slip.
+    # Group 1 drifts by about 30 degrees over the gap at 1080, which the gain of 0x20 takes a
+    # few updates to follow.
+    case.expect = {"seeds": 6 + model.LANES * len(REGROUP) + model.GROUPS, "crossings": 1,
+                   "clean": (0, 1, 2, 5), "clean_until": 1500}
     return case
+
+
+def next_pilot(spec, cycle):
+    return cycle + (spec.align - cycle) % 16
 
 
 def run_noisy_pilot():
     case = Case("noisy_pilot", 109, 1400, noise=3.0)
-    groups = {0: 0, 1: 0, 2: 1, 3: 1}
-    case.lasers = [Laser(start=case.rng.uniform(-math.pi, math.pi)) for _ in range(2)]
-    lane_groups(case, groups, {0: 0, 1: 1}, random_offsets(case), [7, 12, 3, 9, 0, 0, 0, 0])
+    groups = {0: 0, 1: 0, 2: 1, 3: 1, 4: 2, 5: 2, 6: 3, 7: 3}
+    case.lasers = [Laser(start=case.rng.uniform(-math.pi, math.pi)) for _ in range(4)]
+    lane_groups(case, groups, {0: 0, 1: 1, 2: 2, 3: 3}, random_offsets(case), [7, 12, 3, 9, 5, 14, 1, 10])
     case.traffic[0].bad_pilots = ((503, 1), (935, 1))
     case.traffic[0].jumps = ((700, 1, 1), (905, 2, 1))
     case.traffic[2].bad_pilots = ((611, 2),)
     case.traffic[3].gaps = ((1205, 1212),)
+
+    # Every lane sees a slip confirmed by a second pilot four words after the first, so the
+    # two are judged at successive quarter edges. The other lanes get a bad pilot each.
+    case.traffic[0].extra_pilots = (next_pilot(case.traffic[0], 700) + 4,)
+    for lane in range(1, model.LANES):
+        spec = case.traffic[lane]
+        if lane != 2:
+            spec.bad_pilots = ((next_pilot(spec, 440 + 20 * lane), 1 + lane % 3),)
+        jump = next_pilot(spec, 715 + 35 * lane) + 7
+        spec.jumps = ((jump, lane % 4, 1 if lane % 2 else -1),)
+        spec.extra_pilots = (next_pilot(spec, jump) + 4,)
     case.setup(case.config(groups))
     case.ahb.wait(620)
     case.slip_reads([0, 2])
     case.ahb.wait(830)
     case.slip_reads([0])
     case.ahb.wait(1100)
-    case.slip_reads([0, 1, 2, 3])
-    case.expect = {"seeds": 4, "counts": {0: 2, 1: 0, 2: 0, 3: 0}, "clean": [1, 2, 3]}
+    case.slip_reads(range(model.LANES))
+    counts = {lane: 1 for lane in range(model.LANES)}
+    counts[0] = 2
+    case.expect = {"seeds": 8, "counts": counts}
     return case
 
 
@@ -746,15 +995,18 @@ def run_seeding():
     for lane, group in list(groups.items()) + [(3, 0)]:
         case.traffic[lane] = Traffic(laser=lasers[group], offset=offsets[lane], align=(5 * lane + 2) % 16,
                                      start=TRAFFIC + (160 if lane == 5 else 0))
+    # lanes 6 and 7 run from the start and join together as a new group
+    for lane in (6, 7):
+        case.traffic[lane] = Traffic(laser=1, offset=offsets[lane], align=(5 * lane + 2) % 16)
     case.traffic[2].gaps = ((1000, 1002),)
     case.setup(case.config(groups))
     joined = dict(groups)
-    joined[3] = 0
+    joined.update({3: 0, 6: 5, 7: 5})
     case.write_config(case.config(joined), check=False)
     case.commit_variable(case.config(joined), 700)
     case.ahb.wait(1000)
-    case.slip_reads(range(6))
-    case.expect = {"seeds": 6}
+    case.slip_reads(range(8))
+    case.expect = {"seeds": 8}
     return case
 
 
@@ -830,6 +1082,26 @@ def run_ahb():
         ahb.read(address, error=True)
     for address in (0x01C, 0x012, 0x100):
         ahb.write(address, 0x1, error=True)
+
+    # byte and halfword transfers, back to back with word writes of the same register
+    ahb.write(GAIN, 0x123)
+    ahb.write(GAIN, 0x456, error=True, size=BYTE)
+    ahb.write(GAIN, 0x789, error=True, size=HALFWORD)
+    ahb.read(GAIN, 0x123)
+    ahb.write(GAIN, 0x9AB, error=True, size=HALFWORD)
+    ahb.write(GAIN, config.gain)
+    ahb.read(GAIN, config.gain, size=BYTE, error=True)
+    ahb.read(GAIN, config.gain)
+    ahb.write(LANE_MAP, 0xFF, error=True, size=BYTE)
+    ahb.write(PILOT, 0x9, error=True, size=HALFWORD)
+    ahb.write(CTRL, 1, error=True, size=BYTE)
+    ahb.write(CTRL, 1, error=True, size=HALFWORD)
+    ahb.read(STATUS, 0, COMMIT_BUSY)
+    ahb.read(LANE_MAP, config.lane_map)
+    ahb.read(PILOT, config.pilot)
+    for address, size in ((ID, HALFWORD), (STAMP, BYTE), (LANE_MAP, HALFWORD), (PILOT, BYTE)):
+        ahb.read(address, error=True, size=size)
+    ahb.read(slip_count_address(1), error=True, size=HALFWORD)
 
     # field widths, upper address bits, read after write; none of it is committed
     ahb.write(GAIN, 0xFFFFFFFF)
@@ -915,7 +1187,35 @@ def seed_figure(case, result, carrier):
     return "carrier -> seeded phase in degrees " + " ".join(parts)
 
 
-def summarize(case, results, sent, carrier, window, base):
+def saturated_positions(result, symbols, first, end):
+    """Per lane, the value positions whose derotated value fell below -128 and rose above 127.
+
+    Words taken from first to end count. A value position is 2k for I and 2k + 1 for Q.
+    """
+    phases = {edge: entry[-1] for edge, *entry in result.tracker}
+    rounding = 1 << (model.ANGLE_BITS + 1)
+    low = [set() for _ in range(model.LANES)]
+    high = [set() for _ in range(model.LANES)]
+    for t in range(first, end):
+        origin = t - (result.sync_phase[t] - 2) % 4
+        for lane in range(model.LANES):
+            if not result.soft_valid[t + model.DEC_DELAY] >> lane & 1:
+                continue
+            phase = phases[origin + model.UPDATE_DELAY][lane]
+            cosine, sine = model.COSINE[phase], model.SINE[phase]
+            for k in range(model.SYMBOLS):
+                x, y = int(symbols[t, lane, 2 * k]), int(symbols[t, lane, 2 * k + 1])
+                values = ((x * cosine + y * sine + rounding) >> model.PHASE_BITS,
+                          (y * cosine - x * sine + rounding) >> model.PHASE_BITS)
+                for position, value in zip((2 * k, 2 * k + 1), values):
+                    if value < -128:
+                        low[lane].add(position)
+                    if value > 127:
+                        high[lane].add(position)
+    return [len(low[lane] & high[lane]) for lane in range(model.LANES)]
+
+
+def summarize(case, results, sent, carrier, window, base, symbols):
     result = results[0]
     slip_edges = {}
     for edge, lane, _, _ in result.slips:
@@ -931,8 +1231,16 @@ def summarize(case, results, sent, carrier, window, base):
             if got != count:
                 raise AssertionError(f"{case.name} variant {index}: lane {lane} has {got} slips, "
                                      f"expected {count}")
+    if "saturated" in case.expect:
+        positions = saturated_positions(result, symbols, *case.expect["saturated"])
+        if min(positions) < 2 * model.SYMBOLS:
+            raise AssertionError(f"{case.name}: saturated value positions by lane {positions}")
+    quiet = [slip for slip in result.slips if slip[0] < case.expect.get("no_slips_before", 0)]
+    if quiet:
+        raise AssertionError(f"{case.name}: lane {quiet[0][1]} slips at {quiet[0][0]}")
+    clean_dec, clean_fec = symbol_errors(case, result, sent, case.expect.get("clean_until"))
     for lane in case.expect.get("clean", ()):
-        if dec_errors[lane] or fec_errors[lane]:
+        if clean_dec[lane] or clean_fec[lane]:
             raise AssertionError(f"{case.name}: lane {lane} has bit errors")
     crossings = [pi_crossings(result, group) for group in range(model.GROUPS)]
     if sum(crossings) < case.expect.get("crossings", 0):
@@ -974,7 +1282,7 @@ def main():
         if args.trace:
             Path(args.trace).mkdir(parents=True, exist_ok=True)
             dump_trace(Path(args.trace) / f"{name}.txt", case, results)
-        print(summarize(case, results, sent, carrier, window, base), flush=True)
+        print(summarize(case, results, sent, carrier, window, base, symbols), flush=True)
 
 
 if __name__ == "__main__":

@@ -354,9 +354,43 @@ def test_command_rows():
     commands = gen_cases.Commands()
     commands.write(gen_cases.CTRL, 1, error=True)
     commands.read(gen_cases.STATUS, 2, 2)
+    commands.write(gen_cases.GAIN, 5, error=True, size=gen_cases.BYTE)
+    commands.read(gen_cases.ID, error=True, size=gen_cases.HALFWORD)
     assert commands.text() == ["00000101000000040000000100000000",
                                "00000002000000080000000200000002",
+                               "00001101000000140000000500000000",
+                               "00001302000000000000000000000000",
                                "0" * 32]
+
+
+def test_seed_tone_next_to_a_quadrant_boundary():
+    import numpy as np
+
+    import gen_cases
+
+    rng = np.random.default_rng(1)
+    for estimate in (-32, -7, 0, 18, 31):
+        for quadrant in range(4):
+            for side in (-1, 1):
+                index = gen_cases.seed_index(estimate, quadrant, side)
+                inside = model.seed_phase(*gen_cases.tone_vector(rng, index), estimate)
+                across = model.seed_phase(*gen_cases.tone_vector(rng, (index + side) % 64), estimate)
+                assert inside == (estimate + 64 * quadrant) % 256
+                assert across == (estimate + 64 * (quadrant + side)) % 256
+
+
+def test_clipped_seed_tone():
+    import numpy as np
+
+    import gen_cases
+
+    rng = np.random.default_rng(2)
+    tone_i = gen_cases.tone_vector(rng, 29, "i")
+    tone_q = gen_cases.tone_vector(rng, 51, "q")
+    assert tone_i[0] == -512 and model.atan_index(*tone_i) == 29
+    assert tone_q[1] == -512 and model.atan_index(*tone_q) == 51
+    assert gen_cases.tone_vector(rng, 10, "i") is None
+    assert gen_cases.toward_axis(29, "i") == -1 and gen_cases.toward_axis(51, "q") == 1
 
 
 def test_decision_sampled_when_the_pilot_word_is_rotated():

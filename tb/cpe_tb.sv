@@ -35,6 +35,7 @@ module cpe_tb;
   localparam int OP_RESET  = 7;
 
   localparam logic [31:0] STAMP_ADDRESS = 32'h0000_000c;
+  localparam logic [2:0]  WORD_SIZE     = 3'd2;
 
   // DUT PORTS
   logic                            clk_root;
@@ -141,6 +142,7 @@ module cpe_tb;
     logic [31:0] address;
     logic [31:0] data;
     logic [31:0] mask;
+    logic [2:0]  size;
     bit          expect_error;
     logic [7:0]  op;
     int          index;
@@ -311,8 +313,8 @@ module cpe_tb;
 
   // AHB MASTER
   function automatic string describe(transfer_t transfer);
-    return $sformatf("AHB command %0d (op %0d, address 0x%08h)", transfer.index, transfer.op,
-                     transfer.address);
+    return $sformatf("AHB command %0d (op %0d, size %0d, address 0x%08h)", transfer.index,
+                     transfer.op, transfer.size, transfer.address);
   endfunction
 
   function automatic bit slip_count_address(logic [31:0] address);
@@ -371,6 +373,7 @@ module cpe_tb;
     transfer.op           = op;
     transfer.index        = index;
     transfer.expect_error = line[104];
+    transfer.size         = line[108] ? line[107:105] : WORD_SIZE;
     case (op)
       8'(OP_SELECT): begin
         transfer.address = STAMP_ADDRESS;
@@ -534,6 +537,7 @@ module cpe_tb;
     ahb_htrans = address_phase.valid ? 2'b10 : 2'b00;
     ahb_haddr  = address_phase.valid ? address_phase.address : 32'h0;
     ahb_hwrite = address_phase.valid && address_phase.write;
+    ahb_hsize  = address_phase.valid ? address_phase.size : WORD_SIZE;
     ahb_hwdata = (data_phase.valid && data_phase.write) ? data_phase.data : 32'h0;
   endfunction
 
@@ -623,7 +627,7 @@ module cpe_tb;
     ahb_haddr     = '0;
     ahb_htrans    = 2'b00;
     ahb_hwrite    = 1'b0;
-    ahb_hsize     = 3'b010;
+    ahb_hsize     = WORD_SIZE;
     ahb_hburst    = 3'b000;
     ahb_hprot     = 4'b0011;
     ahb_hwdata    = '0;
