@@ -3,16 +3,19 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # TIMING VIEW
+# The lane is routed, so its clocks are propagated and its wires extracted. One corner is loaded.
 if {$::env(VIEW) eq "timing"} {
   set corner [string tolower $::env(CORNER)]
-  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
     $::env(VIEW_DIR)/${top_module}_$corner.lib
 }
 
 # LEF VIEW
-# The lane is only placed, so its signal layers are closed over the whole die here, to keep the
-# top's wires off the routes that the lane will need.
+# The lane's signal layers are closed over the whole die, so the top's wires keep to the
+# layers above them.
 if {$::env(VIEW) eq "lef"} {
   set die [$block getDieArea]
   lassign $signal_layers bottom top

@@ -46,29 +46,60 @@ build/%/place.odb: build/%/scan.odb flow/place.tcl $(STAGE_DEPS)
 
 build/cpe_top/floorplan.odb: $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib
 
+# BACK END
+# Clock tree and routing repair setup and hold at SS and FF together.
+SCENE_DEPS = flow/corners.tcl flow/report.tcl
+
+build/%/cts.odb: private THREADS = $(PNR_THREADS)
+build/%/cts.odb: build/%/place.odb flow/cts.tcl $(SCENE_DEPS) $(STAGE_DEPS)
+	$(call layout_stage,$*,cts,build/$*/place.odb)
+
+build/%/route.odb: private THREADS = $(PNR_THREADS)
+build/%/route.odb: build/%/cts.odb flow/route.tcl $(SCENE_DEPS) $(STAGE_DEPS)
+	$(call layout_stage,$*,route,build/$*/cts.odb)
+
+# Sign-off reads the routed lane from final/, as DEF with its database beside it.
+build/cpe_lane/final/cpe_lane.def: build/cpe_lane/route.odb
+	@mkdir -p $(@D)
+	cp build/cpe_lane/route.def $@
+	cp build/cpe_lane/route.odb $(@D)/cpe_lane.odb
+
+# The SRAMs have no layout of their own and stay empty cells, which sign-off takes as black boxes.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/cpe_lane/final/cpe_lane.gds: build/cpe_lane/final/cpe_lane.def flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_cpe_lane),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --empty 'fakeregfile_*' --out $@ $< \
+	  >build/cpe_lane/gds.log 2>&1 || (tail -n 20 build/cpe_lane/gds.log; exit 1)
+
 # LANE VIEWS
-# Each corner's timing view is written in a session of its own, from a copy of the SDC without
-# its driving cells, which would otherwise be counted into every arc.
+# Views come from the routed lane. Each corner's timing view is written in a session of its own,
+# from a copy of the SDC without its driving cells, which would otherwise be counted into every
+# arc.
 $(LANE_VIEWS)/cpe_lane.view.sdc: constraints/cpe_lane.func.sdc
 	@mkdir -p $(LANE_VIEWS)
 	grep -v set_driving_cell $< >$@
 
 $(LANE_VIEWS)/cpe_lane_%.lib: private THREADS = $(PNR_THREADS)
-$(LANE_VIEWS)/cpe_lane_%.lib: build/cpe_lane/place.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
+$(LANE_VIEWS)/cpe_lane_%.lib: build/cpe_lane/route.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
 	$(call layout_env,cpe_lane) CORNER=$(call upper,$*) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc \
-	  VIEW=timing VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/place.odb \
+	  VIEW=timing VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/route.odb \
 	  $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/$*.log 2>&1 \
 	  || (tail -n 20 $(LANE_VIEWS)/$*.log; exit 1)
 
 $(LANE_VIEWS)/cpe_lane.lef: private THREADS = $(PNR_THREADS)
-$(LANE_VIEWS)/cpe_lane.lef: build/cpe_lane/place.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
+$(LANE_VIEWS)/cpe_lane.lef: build/cpe_lane/route.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
 	$(call layout_env,cpe_lane) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc \
-	  VIEW=lef VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/place.odb \
+	  VIEW=lef VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/route.odb \
 	  $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/lef.log 2>&1 \
 	  || (tail -n 20 $(LANE_VIEWS)/lef.log; exit 1)
 
 upper = $(shell echo $(1) | tr a-z A-Z)
-lane-views: $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib $(LANE_VIEWS)/cpe_lane_ff.lib
+lane-views: $(LANE_VIEWS)/cpe_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/cpe_lane_$(corner).lib)
 
 # PICTURES AND CHECKS
 # The top's picture shows its north-east corner, where cells are still large enough to be drawn.
@@ -81,6 +112,12 @@ build/%/place.png: build/%/place.odb flow/picture.tcl
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_WINDOW="$(PICTURE_WINDOW_$*)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl >build/$*/picture.log 2>&1
 
+build/cpe_lane/route.png: build/cpe_lane/route.odb flow/route_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_cpe_lane)" PICTURE_DEF=build/cpe_lane/route.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_cpe_lane) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/route_picture.tcl \
+	  >build/cpe_lane/route_picture.log 2>&1
+
 check-floorplan-%: build/%/place.odb scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$*.tcl \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -92,6 +129,13 @@ LAYOUT_STAGES := floorplan pdn scan place
 $(foreach level,cpe_lane cpe_top,$(foreach stage,$(LAYOUT_STAGES),\
   $(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
 $(foreach level,cpe_lane cpe_top,$(eval $(level)-picture: build/$(level)/place.png))
+cpe_lane-cts: build/cpe_lane/cts.odb
+cpe_lane-route: build/cpe_lane/route.odb
+cpe_lane-gds: build/cpe_lane/final/cpe_lane.gds
+cpe_lane-views: lane-views
+cpe_lane-route-picture: build/cpe_lane/route.png
 
 .PHONY: lane-views $(foreach level,cpe_lane cpe_top,$(addprefix $(level)-,$(LAYOUT_STAGES) picture))
+.PHONY: $(addprefix cpe_lane-,cts route gds views route-picture)
 .PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb
+.PRECIOUS: build/%/cts.odb build/%/route.odb

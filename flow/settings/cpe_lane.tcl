@@ -45,3 +45,17 @@ set place_seed 1
 set setup_margin 0
 set max_utilization 80
 set max_wire_length 60
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 40
+set clock_cluster_size 24
+set sram_clock_pins {wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_buffer_offset 3.0   ;# from the clock pins into the core, in um
+set hold_margin 10
+
+# ROUTE
+set route_setup_floor -30   ;# ps on global routes, below which detailed routing is not started
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

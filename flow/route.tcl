@@ -1,0 +1,79 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/report.tcl
+set reports $::env(BUILD_DIR)/route
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1]
+
+# GLOBAL ROUTE
+# The router writes the congestion report only where routes exceed the capacity of a gcell
+# edge, so each entry there is an overflowing edge.
+file mkdir $reports
+file delete -force $reports/congestion.rpt
+if {[catch {global_route -verbose -congestion_report_file $reports/congestion.rpt} message]} {
+  write_db $::env(BUILD_DIR)/global_route_failed.odb
+  error "route: global route failed: $message"
+}
+estimate_parasitics -global_routing
+stage_reports global_route $reports/global
+write_db $::env(BUILD_DIR)/global_route.odb
+
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+  set handle [open $reports/congestion.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr overflow
+    }
+  }
+  close $handle
+}
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "route: $overflow overflowing gcell edges, setup slack [format %.1f $worst] ps"
+if {$overflow > 0 || $worst < $route_setup_floor} {
+  error "route: global route leaves $overflow overflowing gcell edges and\
+    [format %.1f $worst] ps of setup slack (floor $route_setup_floor ps)"
+}
+
+# REPAIR ON GLOBAL ROUTES
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+stage_reports global_route_repaired $reports/repaired
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_layer \
+  -top_routing_layer [lindex $signal_layers 1]
+set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+set placement_faults [catch {check_placement -verbose} placement_report]
+set wiring_faults [check_wiring]
+set drc_faults [drt::detailed_route_num_drvs]
+if {$placement_faults || $drc_faults || $wiring_faults || $antenna_faults} {
+  write_db $::env(BUILD_DIR)/route_failed.odb
+  write_def $::env(BUILD_DIR)/route_failed.def
+  error "route: placement $placement_faults, router markers $drc_faults, wiring $wiring_faults,\
+    antennas $antenna_faults"
+}
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(BUILD_DIR)/route.odb
+write_def $::env(BUILD_DIR)/route.def
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_reports route $reports
+set summary [open $reports/summary.txt a]
+puts $summary "overflow $overflow"
+puts $summary "drc $drc_faults"
+puts $summary "antenna $antenna_faults"
+close $summary
+report_design_area
