@@ -60,3 +60,8 @@ $(eval $(call equivalence,cpe_lane,cpe_lane,'clk_root'$(comma) 'clk_half'))
 $(eval $(call equivalence,cpe_top,cpe_top,'clk_root'$(comma) 'clk_fabric'))
 
 .PHONY: equiv-cpe_lane equiv-cpe_top
+
+# CI GATE
+# The timer only warns where an SDC object or list matches nothing. The gate after global
+# placement fails on these lines of its session's log.
+SDC_UNMATCHED ?= ^\[WARNING STA-[0-9]+\] .*(not found\.|does nothing|an empty -group)
