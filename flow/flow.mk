@@ -139,3 +139,15 @@ cpe_lane-route-picture: build/cpe_lane/route.png
 .PHONY: $(addprefix cpe_lane-,cts route gds views route-picture)
 .PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb
 .PRECIOUS: build/%/cts.odb build/%/route.odb
+
+# CONTENT STAMPS
+# Each stage also depends on the stamp of its scripts and settings, which is rewritten only when
+# their content changes (the stamp rule is in the Makefile).
+# $(1) level, $(2) stage
+stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
+  $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc) \
+  $(if $(filter cts route,$(2)),$(SCENE_DEPS))
+
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route,\
+  $(eval STAMP_INPUTS_$(level)-$(stage) := $(call stage_sources,$(level),$(stage)))\
+  $(eval build/$(level)/$(stage).odb: $(STAMPS)/$(level)-$(stage).stamp)))
