@@ -151,3 +151,30 @@ stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route,\
   $(eval STAMP_INPUTS_$(level)-$(stage) := $(call stage_sources,$(level),$(stage)))\
   $(eval build/$(level)/$(stage).odb: $(STAMPS)/$(level)-$(stage).stamp)))
+
+# CI: GLOBAL PLACEMENT AND ITS GATE
+# CI stops the place stage after global placement (PLACE_STOP=global), which writes
+# global_place.odb and .def beside the full stage's results. The gate's session reads that
+# layout and the SDC again and writes its reports to build/LEVEL/gate.
+build/%/global_place.odb build/%/global_place.def: private THREADS = $(PNR_THREADS)
+build/%/global_place.odb build/%/global_place.def: build/%/scan.odb $(STAMPS)/%-place.stamp
+	$(call layout_env,$*) STAGE_IN=build/$*/scan.odb PLACE_STOP=global $(PNR_RUN) flow/place.tcl \
+	  >build/$*/global_place.log 2>&1 || (tail -n 20 build/$*/global_place.log; exit 1)
+	@test -s build/$*/global_place.def || (echo "no build/$*/global_place.def written"; exit 1)
+
+$(foreach level,$(LEVELS),$(eval STAMP_INPUTS_$(level)-gate := scripts/ci_gate.tcl \
+  flow/load.tcl flow/settings/$(level).tcl constraints/$(level).func.sdc \
+  constraints/$(level).shift.sdc))
+
+build/%/gate/summary.txt: private THREADS = $(PNR_THREADS)
+build/%/gate/summary.txt: build/%/global_place.odb $(STAMPS)/%-gate.stamp
+	@rm -rf build/$*/gate
+	$(call layout_env,$*) STAGE_IN=build/$*/global_place.odb GATE_DIR=build/$*/gate \
+	  GATE_EXTRA_SDC=constraints/$*.shift.sdc $(PNR_RUN) scripts/ci_gate.tcl \
+	  >build/$*/gate.log 2>&1 || (tail -n 20 build/$*/gate.log; exit 1)
+
+gate-%: build/%/gate/summary.txt
+	$(PYTHON) scripts/ci_gate.py --reports build/$*/gate --log build/$*/gate.log \
+	  --unmatched '$(SDC_UNMATCHED)'
+
+.PRECIOUS: build/%/global_place.odb build/%/global_place.def build/%/gate/summary.txt

@@ -26,6 +26,18 @@ if {[info exists clock_spine_m7_reserve]} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# STOP AFTER GLOBAL PLACEMENT
+# PLACE_STOP=global ends the stage here for the quick checks in CI. The layout is kept under a
+# name of its own, so that a shortened run never stands in for the full stage.
+if {[info exists ::env(PLACE_STOP)]} {
+  if {$::env(PLACE_STOP) ne "global"} {
+    error "place: PLACE_STOP is $::env(PLACE_STOP), and only global is known"
+  }
+  write_db $::env(BUILD_DIR)/global_place.odb
+  write_def $::env(BUILD_DIR)/global_place.def
+  exit
+}
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
