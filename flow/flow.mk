@@ -177,4 +177,14 @@ gate-%: build/%/gate/summary.txt
 	$(PYTHON) scripts/ci_gate.py --reports build/$*/gate --log build/$*/gate.log \
 	  --unmatched '$(SDC_UNMATCHED)'
 
+# Cells stand in the SRAMs' halos after global placement until detailed placement moves them
+# out, so that item of the floorplan check is listed as open on this layout and printed.
+GLOBAL_LISTED_cpe_lane := halo
+
+check-global-%: build/%/global_place.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$*.tcl \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$*)) $< >build/$*/check_global.txt || true
+	$(PYTHON) scripts/listed_misses.py build/$*/check_global.txt \
+	  $(addprefix --listed ,$(GLOBAL_LISTED_$*))
+
 .PRECIOUS: build/%/global_place.odb build/%/global_place.def build/%/gate/summary.txt
