@@ -5,7 +5,8 @@ import shlex
 import sys
 from pathlib import Path
 
-from checklib import ROOT, CheckError, cannot_run, design_files, patched_copy, require, result, run_logged
+from checklib import (ROOT, CheckError, cannot_run, design_files, patched_copy, require, result,
+                      run_logged)
 
 NAME = "latency"
 STEP = re.compile(r"^LATENCY step=(\d+) offset=(\d+) lane=(\d+) first_word_edge=(\d+) "

@@ -5,7 +5,8 @@ import shlex
 import sys
 from pathlib import Path
 
-from checklib import ROOT, CheckError, cannot_run, design_files, patched_copy, require, result, run_logged
+from checklib import (ROOT, CheckError, cannot_run, design_files, patched_copy, require, result,
+                      run_logged)
 
 NAME = "reset_sim"
 SUMMARY = re.compile(r"^RESET_X summary unknown=(\d+) last_unknown_edge=(-?\d+) check_from=(\d+) "

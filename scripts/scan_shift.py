@@ -159,7 +159,8 @@ def main():
                 f"{length} flops{', inverted' if inverted else ''}"
             print(f"{NAME}: chain {chain} gives {found}, expected {want} flops"
                   f"{', inverted' if polarity else ''}")
-    print(f"{NAME}: chain lengths {' '.join('-' if length is None else str(length) for length in measured)}")
+    lengths = " ".join("-" if length is None else str(length) for length in measured)
+    print(f"{NAME}: chain lengths {lengths}")
     return result(NAME, wrong == 0, f"{level} {len(expected) - wrong} of {len(expected)} chains",
                   limit)
 

@@ -207,18 +207,23 @@ module latency_tb;
 
       repeat (RESPONSE_WAIT) begin
         for (int l = 0; l < LANES; l++) begin
-          if (response_edge[l] < 0 && lane_phase[l] != phase_before[l]) response_edge[l] = edge_count;
+          if (response_edge[l] < 0 && lane_phase[l] != phase_before[l]) begin
+            response_edge[l] = edge_count;
+          end
         end
         // The tracker takes a pair at the first quarter edge after the lane loads it.
         if (pair_edge < 0 && lane_pair != pair_before) pair_edge = edge_count;
-        else if (pair_edge >= 0 && capture_edge < 0 && sync_phase == 2'd0) capture_edge = edge_count;
+        else if (pair_edge >= 0 && capture_edge < 0 && sync_phase == 2'd0) begin
+          capture_edge = edge_count;
+        end
         if (update_edge < 0 && group_state != state_before) update_edge = edge_count;
         @(negedge clk_root);
       end
 
       for (int l = 0; l < LANES; l++) begin
-        $display("LATENCY step=%0d offset=%0d lane=%0d first_word_edge=%0d last_word_edge=%0d response_edge=%0d",
-                 step, offset, l, step_edge, last_word_edge, response_edge[l]);
+        $write("LATENCY step=%0d offset=%0d lane=%0d ", step, offset, l);
+        $display("first_word_edge=%0d last_word_edge=%0d response_edge=%0d", step_edge,
+                 last_word_edge, response_edge[l]);
       end
       $display("TRACKER step=%0d pair_edge=%0d capture_edge=%0d update_edge=%0d", step, pair_edge,
                capture_edge, update_edge);

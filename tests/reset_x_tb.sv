@@ -155,9 +155,10 @@ module reset_x_tb;
     watch("u_lane[*].est_valid", lane_est_valid);
     watch("u_lane[*].soft_valid", lane_soft_valid);
     if (root_edge == last_edge) begin
-      $display("RESET_X summary unknown=%0d last_unknown_edge=%0d check_from=%0d last_edge=%0d root_reset=%0d fabric_reset=%0d",
-               unknown_samples, last_unknown_edge, check_from, last_edge, root_reset_edges,
-               fabric_reset_edges);
+      $write("RESET_X summary unknown=%0d last_unknown_edge=%0d ", unknown_samples,
+             last_unknown_edge);
+      $display("check_from=%0d last_edge=%0d root_reset=%0d fabric_reset=%0d", check_from,
+               last_edge, root_reset_edges, fabric_reset_edges);
       $finish;
     end
   end
