@@ -12,11 +12,12 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
         check-floorplan_figures-cpe_top check-floorplan_figures-cpe_lane-floorplan \
         check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case
 
-checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures
+checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures \
+        check-clocks
 
 checks-test:
-	$(PYTHON) -m pytest -q $(wildcard tests/test_reset_sim.py tests/test_latency.py \
-	  tests/test_scan_shift.py tests/test_slvt_share.py tests/test_floorplan_figures.py)
+	$(PYTHON) -m pytest -q tests/test_reset_sim.py tests/test_latency.py tests/test_scan_shift.py \
+	  tests/test_slvt_share.py tests/test_floorplan_figures.py tests/test_clock_figures.py
 
 # RESET
 check-reset_sim:
@@ -86,3 +87,33 @@ check-floorplan_figures-cpe_lane:
 check-floorplan_figures-cpe_top:
 	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) --lef build/cpe_lane/abstract/cpe_lane.lef \
 	  --partition cpe_lane build/cpe_top/$(LAYOUT_STAGE).def $(ARGS_floorplan_figures)
+
+# CLOCKS AND FLAT TIMING
+# These read the routed databases. Without a built clock tree they fail with 'no clock tree'.
+# The timer runs the flat top, because the router's own timer can't place a block's parasitics
+# under an instance whose name holds brackets.
+STA          ?= sta
+STA_RUN      ?= $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+ROUTED_STAGE ?= route
+clock_check   = $(PYTHON) scripts/clock_figures.py --check $(2) --level $(1) \
+  --routed build/$(1)/$(ROUTED_STAGE).odb --sdc func=constraints/$(1).func.sdc \
+  --sdc shift=constraints/$(1).shift.sdc --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" \
+  --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/clocks/$(1) $(3) $(ARGS_clocks)
+LANE_BLOCKS   = --block 'u_lane*=build/cpe_lane/$(ROUTED_STAGE).odb'
+
+.PHONY: check-clocks check-clocks-cpe_lane check-clocks-cpe_top check-clocks-case
+check-clocks: check-clocks-cpe_lane check-clocks-cpe_top
+check-clocks-cpe_lane: check-clocks-cpe_lane-timing check-clocks-cpe_lane-skew
+check-clocks-cpe_top: $(addprefix check-clocks-cpe_top-,timing crossing skew insertion)
+
+check-clocks-cpe_lane-%:
+	$(call clock_check,cpe_lane,$*,)
+
+check-clocks-cpe_top-%:
+	$(call clock_check,cpe_top,$*,$(LANE_BLOCKS))
+
+# A small layout without a tree, for the tests.
+check-clocks-case:
+	$(PYTHON) scripts/clock_figures.py --check timing --level tiny --routed $(CASE_DB) \
+	  --sdc func=constraints/cpe_lane.func.sdc --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" \
+	  --platform $(PLATFORM_DIR) --work $(CASE_WORK)

@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shlex
+import sys
+from pathlib import Path
+
+from checklib import ROOT, CheckError, require, result, run_logged
+
+NAMES = {"timing": "flat_timing", "crossing": "crossing_skew", "skew": "domain_skew",
+         "insertion": "insertion_delay"}
+CORNERS = ("ss", "ff")
+TIMING = re.compile(r"^TIMING side=(max|min) worst=(-?[\d.]+|INF|-INF) failing=(\d+)$")
+LATENCY = re.compile(r"^LATENCY clock=(\S+) sinks=(\d+) min=(-?[\d.]+) max=(-?[\d.]+) "
+                     r"min_pin=(\S+) max_pin=(\S+)$")
+CROSSING = re.compile(r"^CROSSING from=(\S+) to=(\S+) pairs=(\d+)"
+                      r"(?: skew=(-?[\d.]+) launch=(\S+) capture=(\S+))?$")
+ROUTED = re.compile(r"^ROUTED (.*)$")
+DIVIDED = ("clk_half", "clk_quarter")
+RELEASES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
+            "SIMPLE": "211120.lib.gz", "SEQ": "220123.lib"}
+
+
+class NoClockTree(Exception):
+    pass
+
+
+def newer(target, sources):
+    return target.is_file() and all(target.stat().st_mtime >= Path(source).stat().st_mtime
+                                    for source in sources)
+
+
+def export(pnr, database, work, platform, timeout):
+    """Netlist and parasitics of a routed database, refused without a clock tree."""
+    stem = work / Path(database).parent.name
+    netlist, spef = stem.with_suffix(".v"), stem.with_suffix(".spef")
+    script = ROOT / "scripts" / "routed_export.tcl"
+    if not Path(database).is_file():
+        raise NoClockTree(f"{database}: no routed database")
+    if newer(netlist, [database, script]) and newer(spef, [database, script]):
+        return netlist, spef
+    for stale in (netlist, spef):
+        stale.unlink(missing_ok=True)
+    lefs = [Path(platform) / "lef" / "asap7_tech_1x_201209.lef",
+            *(Path(platform) / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in "RL"),
+            Path(platform) / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef",
+            Path(platform) / "lef" / "fakeregfile_64x64.lef"]
+    environment = [f"STAGE_IN={Path(database).resolve()}", "CLOCK_PORT=clk_root",
+                   f"PLATFORM_DIR={platform}", f"NETLIST_OUT={netlist}", f"SPEF_OUT={spef}",
+                   f"LEFS={' '.join(map(str, lefs))}"]
+    status, output = run_logged(["env", *environment, *shlex.split(pnr), script],
+                                stem.with_suffix(".export.log"), timeout, cwd=ROOT)
+    said = [match.group(1) for match in map(ROUTED.match, output.splitlines()) if match]
+    if any(line.startswith("no clock tree") for line in said):
+        raise NoClockTree(f"{database}: {said[0]}")
+    if status != 0 or "written" not in said or not netlist.is_file() or not spef.is_file():
+        raise CheckError(f"{database}: export ended with {status}, see "
+                         f"{stem.with_suffix('.export.log')}")
+    return netlist, spef
+
+
+def libraries(platform, corner):
+    folder = Path(platform) / "lib" / "NLDM"
+    found = [folder / f"asap7sc7p5t_{group}_{vt}_{corner.upper()}_nldm_{release}"
+             for vt in ("LVT", "RVT", "SLVT") for group, release in RELEASES.items()]
+    found.append(folder / "fakeregfile_64x64.lib")
+    require(found)
+    return found
+
+
+def session(args, corner, mode, netlists, spefs, work):
+    """One timing run of the flat design, kept while its inputs are unchanged."""
+    log = work / f"{corner}_{mode}.log"
+    sdc = ROOT / dict(args.sdc)[mode]
+    script = ROOT / "scripts" / "clock_timing.tcl"
+    inputs = [*netlists, *(spef for _, spef in spefs), sdc, script]
+    if newer(log, inputs) and "CLOCKS done" in log.read_text():
+        return log.read_text()
+    environment = [f"LIBS={' '.join(map(str, libraries(args.platform, corner)))}",
+                   f"NETLISTS={' '.join(map(str, netlists))}", f"LEVEL={args.level}",
+                   f"SDC={sdc}", f"SPEFS={' '.join(f'{path} {spef}' for path, spef in spefs)}",
+                   f"FIGURES={int(mode == 'func')}", f"CROSSINGS={args.crossings}"]
+    status, output = run_logged(["env", *environment, *shlex.split(args.sta), script], log,
+                                args.timeout, cwd=ROOT)
+    if status != 0 or "CLOCKS done" not in output:
+        log.rename(log.with_suffix(".failed"))
+        raise CheckError(f"timing at {corner} in {mode} mode ended with {status}, see "
+                         f"{log.with_suffix('.failed')}")
+    return output
+
+
+def parse(output, corner, mode):
+    figures = {"timing": {}, "latency": {}, "crossing": []}
+    for line in output.splitlines():
+        if not line.startswith(("TIMING", "LATENCY", "CROSSING")):
+            continue
+        if match := TIMING.match(line):
+            worst = match.group(2)
+            figures["timing"][match.group(1)] = (float("inf") if worst == "INF" else
+                                                 float(worst), int(match.group(3)))
+        elif match := LATENCY.match(line):
+            clock, sinks, low, high, low_pin, high_pin = match.groups()
+            figures["latency"][clock] = (float(low), float(high), low_pin, high_pin)
+        elif match := CROSSING.match(line):
+            source, target, pairs, skew, launch, capture = match.groups()
+            figures["crossing"].append((source, target, int(pairs),
+                                        None if skew is None else float(skew), launch, capture))
+        else:
+            raise CheckError(f"timing at {corner} in {mode} mode: unparsed line: {line}")
+    if set(figures["timing"]) != {"max", "min"}:
+        raise CheckError(f"timing at {corner} in {mode} mode: no setup and hold figures")
+    return figures
+
+
+def judge(check, runs, args):
+    if check == "timing":
+        setup = min(figures["timing"]["max"][0] for figures in runs.values())
+        hold = min(figures["timing"]["min"][0] for figures in runs.values())
+        for (corner, mode), figures in sorted(runs.items()):
+            print(f"{NAMES[check]}: {corner} {mode}: setup {figures['timing']['max'][0]:.1f} ps "
+                  f"({figures['timing']['max'][1]} failing), hold "
+                  f"{figures['timing']['min'][0]:.1f} ps ({figures['timing']['min'][1]} failing)")
+        return setup >= 0 and hold >= 0, f"setup {setup:.1f} ps, hold {hold:.1f} ps", "0 ps"
+
+    if check == "skew":
+        worst = None
+        for (corner, _), figures in sorted(runs.items()):
+            for clock, (low, high, low_pin, high_pin) in sorted(figures["latency"].items()):
+                print(f"{NAMES[check]}: {corner} {clock}: {high - low:.1f} ps, {low:.1f} ps at "
+                      f"{low_pin} to {high:.1f} ps at {high_pin}")
+                if worst is None or high - low > worst[0]:
+                    worst = (high - low, clock, corner)
+        if worst is None:
+            raise CheckError("no clock reaches a register")
+        figure = f"{worst[0]:.1f} ps on {worst[1]} at {worst[2]}"
+        return worst[0] <= args.skew_max, figure, f"{args.skew_max:g} ps"
+
+    if check == "insertion":
+        worst = {}
+        for (corner, _), figures in sorted(runs.items()):
+            for clock, (_, high, _, high_pin) in sorted(figures["latency"].items()):
+                kind = "root" if clock == "clk_root" else "divided" if clock in DIVIDED else None
+                if kind is None:
+                    continue
+                print(f"{NAMES[check]}: {corner} {clock}: {high:.1f} ps at {high_pin}")
+                if high > worst.get(kind, (-1.0,))[0]:
+                    worst[kind] = (high, clock, corner)
+        if set(worst) != {"root", "divided"}:
+            raise CheckError(f"insertion found for {', '.join(sorted(worst)) or 'no clock'} only")
+        passed = worst["root"][0] <= args.root_max and worst["divided"][0] <= args.divided_max
+        figure = f"root {worst['root'][0]:.1f} ps, divided {worst['divided'][0]:.1f} ps"
+        return passed, figure, f"root {args.root_max:g} ps, divided {args.divided_max:g} ps"
+
+    worst = None
+    pairs = 0
+    for (corner, _), figures in sorted(runs.items()):
+        for source, target, count, skew, launch, capture in figures["crossing"]:
+            pairs += count
+            if skew is None:
+                print(f"{NAMES[check]}: {corner} {source} to {target}: no register pair")
+                continue
+            print(f"{NAMES[check]}: {corner} {source} to {target}: {count} pairs, {skew:.1f} ps "
+                  f"from {launch} to {capture}")
+            if worst is None or abs(skew) > abs(worst[0]):
+                worst = (skew, source, target, corner)
+    if worst is None:
+        raise CheckError("no register pair crosses between the root and a divided clock")
+    figure = f"{abs(worst[0]):.1f} ps from {worst[1]} to {worst[2]} at {worst[3]}"
+    return abs(worst[0]) <= args.crossing_max, figure, f"{args.crossing_max:g} ps"
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Flat timing, clock skew and insertion delay of a routed level, with each "
+                    "hardened block's netlist and parasitics under its instances.")
+    parser.add_argument("--check", choices=sorted(NAMES), required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--routed", required=True, help="routed database of the level")
+    parser.add_argument("--block", action="append", default=[], metavar="INSTANCES=DATABASE",
+                        help="routed database of a hardened block and its instances")
+    parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE",
+                        type=lambda text: tuple(text.split("=", 1)))
+    parser.add_argument("--pnr", required=True, help="command of the layout tool")
+    parser.add_argument("--sta", required=True, help="command of the timer")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--crossings", default="clk_root clk_half clk_half clk_root "
+                        "clk_root clk_quarter clk_quarter clk_root")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--skew-max", type=float, default=100.0, help="ps")
+    parser.add_argument("--crossing-max", type=float, default=100.0, help="ps")
+    parser.add_argument("--root-max", type=float, default=600.0, help="ps")
+    parser.add_argument("--divided-max", type=float, default=715.0, help="ps")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    parser.add_argument("--recorded", help="judge the runs recorded in this folder instead")
+    args = parser.parse_args()
+    name = NAMES[args.check]
+    limits = {"timing": "0 ps", "skew": f"{args.skew_max:g} ps",
+              "crossing": f"{args.crossing_max:g} ps",
+              "insertion": f"root {args.root_max:g} ps, divided {args.divided_max:g} ps"}
+
+    modes = [mode for mode, _ in args.sdc] if args.check == "timing" else ["func"]
+    try:
+        if args.recorded:
+            runs = {}
+            for corner in CORNERS:
+                for mode in modes:
+                    log = Path(args.recorded) / f"{corner}_{mode}.log"
+                    require([log])
+                    runs[(corner, mode)] = parse(log.read_text(), corner, mode)
+            passed, figure, limit = judge(args.check, runs, args)
+            return result(name, passed, f"{args.level} {figure}", limit)
+
+        work = (ROOT / args.work).resolve()
+        work.mkdir(parents=True, exist_ok=True)
+        netlist, spef = export(args.pnr, args.routed, work, args.platform, args.timeout)
+        netlists, spefs = [netlist], [("-", spef)]
+        for block in args.block:
+            instances, _, database = block.partition("=")
+            block_netlist, block_spef = export(args.pnr, database, work, args.platform,
+                                               args.timeout)
+            netlists.append(block_netlist)
+            spefs.append((instances, block_spef))
+        runs = {}
+        for corner in CORNERS:
+            for mode in modes:
+                output = session(args, corner, mode, netlists, spefs, work)
+                runs[(corner, mode)] = parse(output, corner, mode)
+        passed, figure, limit = judge(args.check, runs, args)
+    except NoClockTree as error:
+        print(f"{name}: {error}", file=sys.stderr)
+        return result(name, False, "no clock tree", limits[args.check])
+    except (CheckError, OSError, ValueError) as error:
+        print(f"{name}: {error}", file=sys.stderr)
+        return result(name, False, "not run", limits[args.check])
+    return result(name, passed, f"{args.level} {figure}", limit)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
