@@ -19,10 +19,26 @@ model-test:
 	$(PYTHON) -m pytest -q model tests
 
 # SIGN-OFF FUNCTION GROUP, RTL ONLY
+SIGNOFF_JOBS    ?= 8
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function: $(addprefix function-,$(LEVELS))
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/ci/$*-function
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out build/ci/$*-function \
+	  -j $(SIGNOFF_JOBS)
+
+# EARLY SIGN-OFF
+# The lane is judged on its layout after global placement, and the top on its netlist, in which
+# each lane is a black box. Until the lane's views are built the top's run judges no path into
+# or out of a lane, as its notes say.
+early: $(addprefix early-,$(LEVELS))
+
+early-cpe_lane: build/cpe_lane/global_place.def
+	$(SIGNOFF) run signoff/cpe_lane.toml --early $< --out build/ci/cpe_lane-early -j $(SIGNOFF_JOBS)
+
+early-cpe_top: build/cpe_top/synth/cpe_top.v
+	$(SIGNOFF) run signoff/cpe_top.toml --early $< --out build/ci/cpe_top-early -j $(SIGNOFF_JOBS)
 
 # CONTENT STAMPS
 # Each stamp is remade on every call but rewritten only when the content of its inputs changes,
@@ -44,4 +60,25 @@ $(eval $(call synthesis_stamp,cpe_top,cpe_top))
 $(eval $(call synthesis_stamp,cpe_top_flat,cpe_top))
 
 # CONTINUOUS INTEGRATION
-test: model-test function
+# Every step runs even after one has failed, so that a run shows all that fails, and the time of
+# each step is kept in build/ci/times.txt.
+CI_STEPS := model-test function-cpe_lane function-cpe_top synth-cpe_lane cpe_lane-global \
+  gate-cpe_lane equiv-cpe_lane early-cpe_lane synth-cpe_top early-cpe_top check-global-cpe_lane
+CI_TIMES := build/ci/times.txt
+
+test:
+	@mkdir -p build/ci
+	@rm -f $(CI_TIMES)
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "$$step $$(( $$(date +%s) - start )) s" >>$(CI_TIMES); \
+	done; \
+	echo "=== step times"; \
+	cat $(CI_TIMES); \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+clean-ci:
+	rm -rf build/ci

@@ -173,6 +173,9 @@ build/%/gate/summary.txt: build/%/global_place.odb $(STAMPS)/%-gate.stamp
 	  GATE_EXTRA_SDC=constraints/$*.shift.sdc $(PNR_RUN) scripts/ci_gate.tcl \
 	  >build/$*/gate.log 2>&1 || (tail -n 20 build/$*/gate.log; exit 1)
 
+$(foreach level,$(LEVELS),$(eval $(level)-global: build/$(level)/global_place.odb))
+.PHONY: $(addsuffix -global,$(LEVELS))
+
 gate-%: build/%/gate/summary.txt
 	$(PYTHON) scripts/ci_gate.py --reports build/$*/gate --log build/$*/gate.log \
 	  --unmatched '$(SDC_UNMATCHED)'
