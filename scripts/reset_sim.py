@@ -69,7 +69,7 @@ def main():
     signals = sorted({signal for _, signal in unknown})
     if signals:
         print(f"{NAME}: unknown from edge {unknown[0][0]}: {', '.join(signals)}")
-    return result(NAME, count == 0, f"{count} unknown", limit)
+    return result(NAME, count == 0, f"{count} unknown from root edge {check_from}", limit)
 
 
 if __name__ == "__main__":

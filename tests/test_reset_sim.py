@@ -15,7 +15,7 @@ def run_check(work, *extra):
 def test_design_is_known_after_reset():
     result = run_check("reset_sim")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "CHECK reset_sim PASS 0 unknown (limit 0 unknown)" in result.stdout
+    assert "CHECK reset_sim PASS 0 unknown from root edge 8 (limit 0 unknown)" in result.stdout
 
 
 def test_lane_clear_without_reset_fails():
