@@ -264,7 +264,8 @@ Resets
 ------
 
 Root reset
-  ``rst_root_n`` is synchronized by two root flops. If it is low at edge A, the top's
+  ``rst_root_n`` must stay low for at least four root cycles, so that the divided
+  flops see an edge in reset. It is synchronized by two root flops. If it is low at edge A, the top's
   root flops are held in reset from edge A+2 and the lanes' from A+3. If it is high
   at edge R after being low, the top's root flops take data from edge R+2 and the
   lanes' from R+3, and s(R+1) = 0, s(R+3) = 2, which starts a pair. The reset
