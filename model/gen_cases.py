@@ -16,7 +16,7 @@ TONE_AMPLITUDE = 300
 TONE_NOISE = 3.0
 IDLE_NOISE = 30.0
 LOUD_AMPLITUDE = 127        # overdriven traffic, so derotated values saturate
-LOUD_NOISE = 10.0
+LOUD_NOISE = 12.0
 LOUD_ANGLE = math.radians(8)  # carrier off a corner, where the estimate of clipped symbols lags
 TONE_LIMIT = 512
 
@@ -30,6 +30,8 @@ DRAIN = 50                  # last word in to its fec_ word out
 EPOCH_TRAFFIC = 200         # a re-acquisition's traffic, long enough to settle and slip
 REGROUP_TRAFFIC = 100
 LONE_TRAFFIC = 40
+RESEEDS = 16                # root resets in the acquire run
+RESEED_TRAFFIC = 16
 
 # REGISTERS
 ID = 0x000
@@ -139,7 +141,7 @@ class Traffic:
     shifts: tuple = ()          # (cycle, radians) added to the carrier from that cycle on
     loud: tuple = ()            # (first, end) cycles at LOUD_AMPLITUDE and LOUD_NOISE, from LOUD_ANGLE
     faint: tuple = ()           # (cycle, kind) blocks with a tiny fourth-power sum, see FAINT
-    seeds: tuple = ()           # (cycle, quarter turns, side, clipped part) tone at a seeding block
+    seeds: tuple = ()           # (cycle, quarter turns, shrinking part, clipped part) at a seed
 
 
 def pilot_signs(pilot, polarization):
@@ -179,20 +181,23 @@ def seed_index(estimate, quadrant, side):
     return (low if side < 0 else high) % 64
 
 
-def toward_axis(index, clipped):
-    """Side of a -512 tone toward the nearer axis that the clipped part does not lie on.
+def shrink_side(index, part):
+    """Direction in which the angle index moves when the magnitude of part ("i" or "q") shrinks.
 
-    A magnitude of 512 is the one that needs the top bit, so a fault there moves the angle
-    onto that axis.
+    A smaller |Q| turns the tone toward the I axis and a smaller |I| toward the Q axis. A
+    larger magnitude turns it the other way. On an axis the result is 0.
     """
-    pivot = 32 if clipped == "i" else 48
-    return 0 if index == pivot else (1 if index > pivot else -1)
+    if index % 16 == 0:
+        return 0
+    side = -1 if (index // 16) % 2 == 0 else 1
+    return side if part == "q" else -side
 
 
-def tone_vector(rng, index, clipped=None):
+def tone_vector(rng, index, clipped=None, large=None):
     """Tone (I, Q) whose angle index is index, with I or Q at -512 when clipped names it.
 
-    Returns None when the clipped part cannot be -512 at that angle.
+    Otherwise the part named by large is made at least 256 where the angle allows. Returns
+    None when the clipped part cannot be -512 at that angle.
     """
     centre = index * 2 * math.pi / 64
     if clipped == "i" and not (math.cos(centre) < 0 and abs(math.tan(centre)) < 0.95):
@@ -201,13 +206,17 @@ def tone_vector(rng, index, clipped=None):
         return None
     for _ in range(200):
         angle = centre + rng.uniform(-0.45, 0.45) * 2 * math.pi / 64
+        cosine, sine = math.cos(angle), math.sin(angle)
         if clipped == "i":
-            vector = (-TONE_LIMIT, round(-TONE_LIMIT * math.tan(angle)))
+            vector = (-TONE_LIMIT, round(-TONE_LIMIT * sine / cosine))
         elif clipped == "q":
-            vector = (round(-TONE_LIMIT / math.tan(angle)), -TONE_LIMIT)
+            vector = (round(-TONE_LIMIT * cosine / sine), -TONE_LIMIT)
         else:
-            size = rng.uniform(120, 500)
-            vector = (round(size * math.cos(angle)), round(size * math.sin(angle)))
+            largest = (TONE_LIMIT - 1) / max(abs(cosine), abs(sine))
+            part = {"i": abs(cosine), "q": abs(sine)}.get(large, 0.0)
+            smallest = min(largest, TONE_LIMIT / 2 / part) if part > 0 else 120
+            size = rng.uniform(smallest, largest)
+            vector = (round(size * cosine), round(size * sine))
         if -TONE_LIMIT <= min(vector) and max(vector) < TONE_LIMIT and model.atan_index(*vector) == index:
             return vector
     raise AssertionError(f"no tone vector for index {index}")
@@ -278,21 +287,20 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
 
         # The seeding block's first word gets a tone one index inside a quadrant boundary and
         # the words around it one index across, so a tone off by one index, or the tone of
-        # another word, seeds another quadrant. A clipped tone takes the first quadrant, from
-        # the one asked for, and the side at which its part can be -512 and the boundary lies
-        # toward the nearer axis.
-        for cycle, turns, side, clipped in spec.seeds:
+        # another word, seeds another quadrant. The boundary is taken on the side to which
+        # the tone turns when the magnitude of the shrinking part falls, which is large or
+        # -512 (when clipped). The quadrant asked for comes first, then the next ones, and a
+        # clipped tone that fits no such side takes the other.
+        for cycle, turns, shrink, clipped in spec.seeds:
             estimate = model.block_phase(*model.block_sum(symbols[cycle, lane].tolist(),
                                                           symbols[cycle + 1, lane].tolist()))
             steps = carrier[cycle, lane] * model.PHASE_STEPS / (2 * math.pi)
             truth = round((steps - estimate) / 64) + turns
-            choices = [((truth + more) % 4, way) for way in (side, -side) for more in range(4)]
-            if clipped:
-                choices.sort(key=lambda choice: toward_axis(seed_index(estimate, *choice), clipped)
-                             != choice[1])
-            for quadrant, side in choices[:8 if clipped else 1]:
+            choices = [((truth + more) % 4, side) for more in range(4) for side in (-1, 1)]
+            choices.sort(key=lambda choice: shrink_side(seed_index(estimate, *choice), shrink) != choice[1])
+            for quadrant, side in choices:
                 index = seed_index(estimate, quadrant, side)
-                vector = tone_vector(rng, index, clipped)
+                vector = tone_vector(rng, index, clipped, large=shrink)
                 if vector is not None:
                     break
             else:
@@ -430,6 +438,17 @@ class Case:
         candidates = [end + 1 + 4 * (1 + k) for k in range(VARIANTS)]
         self.variable = (candidates, self.committed)
         return candidates
+
+    def idle_root_reset(self, first, end):
+        """Root reset with every lane idle until the committed copy has surely landed again.
+
+        Returns the cycle with s = 2 one pair after the last candidate edge.
+        """
+        self.resets.append((first, end))
+        self.release = end
+        candidates = [end + 1 + 4 * (1 + k) for k in range(12)]
+        self.fixed.append((candidates, self.committed))
+        return candidates[-1] + 6
 
     def slip_reads(self, lanes, clear=False):
         for lane in lanes:
@@ -870,7 +889,7 @@ def run_acquire():
     case.ahb.wait(820)
     case.slip_reads(range(8))
 
-    # re-acquisitions: quarter turns of the seed, boundary side and clipped tone part by lane
+    # re-acquisitions: quarter turns of the seed, shrinking and clipped tone part by lane
     stop = 1100
     for epoch, remapped in enumerate(REACQUIRE):
         resume = case.remap(stop, remapped)
@@ -878,22 +897,35 @@ def run_acquire():
             gaps[lane].append((stop, resume))
             spec.shifts += ((stop + 10, case.rng.uniform(-math.pi, math.pi)),)
             turns = (epoch + lane) % 4
-            side = 1 if (epoch // 2 + lane) % 2 else -1
             clipped = {0: "i", 5: "i", 2: "q", 7: "q"}.get((epoch + 2 * lane) % 9)
-            spec.seeds += ((resume, turns, side, clipped),)
+            shrink = clipped or "iq"[(epoch // 2 + lane) % 2]
+            spec.seeds += ((resume, turns, shrink, clipped),)
             faint = resume + (96 if epoch % 2 else 98)
             spec.faint += ((faint, tuple(FAINT)[(epoch + lane) % len(FAINT)]),)
             if epoch == LOUD_EPOCH:
                 spec.loud += ((resume, resume + EPOCH_TRAFFIC),)
                 case.expect["saturated"] = (resume, resume + EPOCH_TRAFFIC)
         stop = resume + EPOCH_TRAFFIC
+
+    # Root resets while idle. Every lane seeds alone from its tone again and runs for a
+    # few pairs, whose outputs leave before the next reset.
+    for turn in range(RESEEDS):
+        first = stop + DRAIN + 20
+        resume = case.idle_root_reset(first, first + 8)
+        for lane, spec in enumerate(case.traffic):
+            gaps[lane].append((stop, resume))
+            spec.shifts += ((first, case.rng.uniform(-math.pi, math.pi)),)
+            clipped = {0: "i", 3: "q"}.get((turn + lane) % 6)
+            shrink = clipped or "iq"[(turn + lane // 2) % 2]
+            spec.seeds += ((resume, turn + lane, shrink, clipped),)
+        stop = resume + RESEED_TRAFFIC
     for lane, spec in enumerate(case.traffic):
         spec.gaps = tuple(gaps[lane]) + ((stop, stop + 1000),)
 
     case.ahb.wait(stop + DRAIN)
     case.slip_reads(range(8))
     case.cycles = math.ceil(case.ahb.latest) + 40
-    case.expect.update({"seeds": 8 * (1 + len(REACQUIRE)), "no_slips_before": 1100})
+    case.expect.update({"seeds": 8 * (1 + len(REACQUIRE) + RESEEDS), "no_slips_before": 1100})
     return case
 
 

@@ -390,7 +390,9 @@ def test_clipped_seed_tone():
     assert tone_i[0] == -512 and model.atan_index(*tone_i) == 29
     assert tone_q[1] == -512 and model.atan_index(*tone_q) == 51
     assert gen_cases.tone_vector(rng, 10, "i") is None
-    assert gen_cases.toward_axis(29, "i") == -1 and gen_cases.toward_axis(51, "q") == 1
+    assert gen_cases.shrink_side(29, "i") == -1 and gen_cases.shrink_side(51, "q") == 1
+    assert gen_cases.shrink_side(5, "q") == -1 and gen_cases.shrink_side(5, "i") == 1
+    assert abs(gen_cases.tone_vector(rng, 5, large="i")[0]) >= 256
 
 
 def test_decision_sampled_when_the_pilot_word_is_rotated():
