@@ -22,3 +22,6 @@ cpe_lane-place-3-s3,cpe_lane,place,37.0,0.0,15.3,0.0995,0,2820.6,16428,seed 3; c
 cpe_top-place-3,cpe_top,place,-36.7,-471.1,25.3,0.0960,0,48784.1,44965,RTL of 44c461c; clk_root 17.8 ps; misses are pilot_symbols to snapshot_count
 cpe_top-place-3-s2,cpe_top,place,-48.2,-497.6,25.4,0.0956,0,48772.2,44920,seed 2; clk_root 8.4 ps
 cpe_top-place-3-s3,cpe_top,place,-45.1,-478.9,10.7,0.0957,0,48795.0,45018,seed 3; clk_root 12.5 ps
+cpe_lane-cts-1-leaf,cpe_lane,cts,19.4,0.0,10.0,,,2932.6,17603,SRAM clock pins on the nearest leaf net; 1044 hold buffers; SRAM rclk at 245.4 ps SS
+cpe_lane-cts-1,cpe_lane,cts,16.7,0.0,9.7,,,2898.0,17133,own buffer per SRAM on the gated root net; 552 hold buffers; clk_root 182.9 ps clk_half 120.4 ps SS
+cpe_lane-route-1,cpe_lane,route,21.7,0.0,10.3,0,0,2902.2,17182,extracted; 49 more hold buffers on global routes; sign-off 23.4 ps setup SS 10.2 ps hold FF; fails crossings mutants ir
