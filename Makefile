@@ -78,7 +78,9 @@ test:
 	done; \
 	echo "=== step times"; \
 	cat $(CI_TIMES); \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; fi; \
+	echo "test: $$(( $(words $(CI_STEPS)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]
 
 clean-ci:
 	rm -rf build/ci
