@@ -49,6 +49,14 @@ stage_reports global_route_repaired $reports/repaired
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_layer \
   -top_routing_layer [lindex $signal_layers 1]
+
+# REPAIR ON EXTRACTED WIRES
+# Extraction moves hold at FF by a few ps against the global routes, so the margin is
+# repaired once more on the routed wires.
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer $min_route_layer \
+    -top_routing_layer [lindex $signal_layers 1]]
 set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
 
 # FILL
