@@ -25,3 +25,5 @@ cpe_top-place-3-s3,cpe_top,place,-45.1,-478.9,10.7,0.0957,0,48795.0,45018,seed 3
 cpe_lane-cts-1-leaf,cpe_lane,cts,19.4,0.0,10.0,,,2932.6,17603,SRAM clock pins on the nearest leaf net; 1044 hold buffers; SRAM rclk at 245.4 ps SS
 cpe_lane-cts-1,cpe_lane,cts,16.7,0.0,9.7,,,2898.0,17133,own buffer per SRAM on the gated root net; 552 hold buffers; clk_root 182.9 ps clk_half 120.4 ps SS
 cpe_lane-route-1,cpe_lane,route,21.7,0.0,10.3,0,0,2902.2,17182,extracted; 49 more hold buffers on global routes; sign-off 23.4 ps setup SS 10.2 ps hold FF; fails crossings mutants ir
+cpe_lane-route-2-before,cpe_lane,route,18.2,0.0,8.5,0,0,3008.0,18038,ANGLE_BITS 7 in a scratch synthesis; hold at FF 10.1 ps on global routes and 8.5 ps extracted
+cpe_lane-route-2,cpe_lane,route,18.2,0.0,12.0,0,0,3020.6,18207,ANGLE_BITS 7; one more repair on extracted wires; 169 more cells
