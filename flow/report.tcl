@@ -1,4 +1,5 @@
-# Reports and figures of a stage, both scenes, into $reports and its summary.txt.
+# STAGE REPORTS
+# Both scenes, into the folder given, with the figures in its summary.txt.
 proc stage_reports {stage reports} {
   file mkdir $reports
   foreach scene {ss ff} {

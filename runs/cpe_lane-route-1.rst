@@ -105,6 +105,14 @@ after fill found no placement fault, no wiring fault and no antenna violation.
 No signal or clock wire lies above M6 in the DEF. The picture
 cpe_lane-route-1.png shows the routes on M3 to M6.
 
+The stage's own stops were each seen to fail once on a bad input, in scratch
+copies of the flow. With the setup floor raised to 100 ps the stage ended
+after global routing (``setup slack on global routes is 17.7 ps, below
+100 ps``). With every layer's global routing capacity cut by 90% it ended
+there too (``global route leaves 20000 overflowing gcell edges``). Streaming
+the GDS without the SLVT cell layouts exited with 1 and named the cells that
+had no layout.
+
 Sign-off
 --------
 
