@@ -107,9 +107,10 @@ cpe_lane-route-1.png shows the routes on M3 to M6.
 
 The stage's own stops were each seen to fail once on a bad input, in scratch
 copies of the flow. With the setup floor raised to 100 ps the stage ended
-after global routing (``setup slack on global routes is 17.7 ps, below
-100 ps``). With every layer's global routing capacity cut by 90% it ended
-there too (``global route leaves 20000 overflowing gcell edges``). Streaming
+after global routing (``global route leaves 0 overflowing gcell edges and
+17.7 ps of setup slack (floor 100 ps)``). With every layer's global routing
+capacity cut by 90% it ended there too (``global route leaves 20000
+overflowing gcell edges and 13.0 ps of setup slack``). Streaming
 the GDS without the SLVT cell layouts exited with 1 and named the cells that
 had no layout.
 
