@@ -50,8 +50,8 @@ rising edge 1.3 ns after the root's.
      - acquisition from ``rx_tone`` in each quadrant, then nine re-acquisitions of every
        lane, each after the lanes are unassigned and assigned again while idle, and 16
        more after root resets while idle. The seeding word's tone is one angle step
-       inside a quadrant boundary (some with I or Q at -512) and the tones of its
-       neighbours are across it. Seeds up to three quadrants off slip once settled, every
+       inside a quadrant boundary (some with I or Q at -512, some tiny and on an axis)
+       and the tones of its neighbours are across it. Seeds up to three quadrants off slip once settled, every
        pair of lanes seeds an empty group together once, a block with a fourth-power sum
        of zero or on an axis follows each of the first nine seeds, and one re-acquisition
        is overdriven so that every derotated value saturates

@@ -139,9 +139,10 @@ class Traffic:
     moved_pilots: tuple = ()    # (cycle, new cycle)
     extra_pilots: tuple = ()    # cycles that carry a pilot as well
     shifts: tuple = ()          # (cycle, radians) added to the carrier from that cycle on
-    loud: tuple = ()            # (first, end) cycles at LOUD_AMPLITUDE and LOUD_NOISE, from LOUD_ANGLE
+    loud: tuple = ()            # (first, end) cycles at LOUD_AMPLITUDE and LOUD_NOISE
+    aims: tuple = ()            # (cycle, radians) carrier moved to that angle, modulo pi/2, at cycle
     faint: tuple = ()           # (cycle, kind) blocks with a tiny fourth-power sum, see FAINT
-    seeds: tuple = ()           # (cycle, quarter turns, shrinking part, clipped part) at a seed
+    seeds: tuple = ()           # (cycle, quarter turns, shrinking part or axis, clipped part)
 
 
 def pilot_signs(pilot, polarization):
@@ -171,6 +172,20 @@ def faint_block(rng, kind):
 
 
 # TONE AT A SEEDING BLOCK
+# Tiny tones on an axis, where the vectoring runs past the quarter (y axis) or below zero
+# (x axis) before the result is clamped. Keys are the angle index and the side to which a
+# fault in the clamp moves it.
+TINY_TONES = {
+    (16, 1): tuple((0, y) for y in (1, 5, 9, 10, 13, 15, 17, 21, 29)),
+    (16, -1): ((-1, 2), (-1, 4)),
+    (48, -1): tuple((0, -y) for y in (2, 6, 8, 11, 14, 18, 19, 23)),
+    (48, 1): ((-1, -2), (-1, -4)),
+    (0, -1): ((1, 0), (2, 0), (3, 0), (4, 0), (7, 0)),
+    (32, 1): ((-1, 0), (-2, 0), (-3, 0), (-4, 0), (-7, 0)),
+}
+AXIS_AIMS = (math.radians(43.5), math.radians(-41.5))    # estimates of about 31 and -30
+
+
 def seed_index(estimate, quadrant, side):
     """Tone angle index that seeds the given quadrant, one index inside the boundary on a side.
 
@@ -252,8 +267,8 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
             phase[4 * cycle + symbol:] += turns * math.pi / 2
         for cycle, angle in spec.shifts:
             phase[4 * cycle:] += angle
-        for first, _ in spec.loud:
-            phase[4 * first:] += (LOUD_ANGLE - phase[4 * first] + math.pi / 4) % (math.pi / 2) - math.pi / 4
+        for cycle, aim in spec.aims:
+            phase[4 * cycle:] += (aim - phase[4 * cycle] + math.pi / 4) % (math.pi / 2) - math.pi / 4
         signs = rng.choice([-1, 1], size=(cycles, model.SYMBOLS, 2))
         is_pilot = (np.arange(cycles) % 16 == spec.align) & (np.arange(cycles) >= spec.start)
         for cycle, new in spec.moved_pilots:
@@ -290,21 +305,33 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
         # another word, seeds another quadrant. The boundary is taken on the side to which
         # the tone turns when the magnitude of the shrinking part falls, which is large or
         # -512 (when clipped). The quadrant asked for comes first, then the next ones, and a
-        # clipped tone that fits no such side takes the other.
+        # clipped tone that fits no such side takes the other. An axis seed takes a tiny tone
+        # when the estimate puts a boundary on an axis.
         for cycle, turns, shrink, clipped in spec.seeds:
             estimate = model.block_phase(*model.block_sum(symbols[cycle, lane].tolist(),
                                                           symbols[cycle + 1, lane].tolist()))
             steps = carrier[cycle, lane] * model.PHASE_STEPS / (2 * math.pi)
             truth = round((steps - estimate) / 64) + turns
             choices = [((truth + more) % 4, side) for more in range(4) for side in (-1, 1)]
-            choices.sort(key=lambda choice: shrink_side(seed_index(estimate, *choice), shrink) != choice[1])
-            for quadrant, side in choices:
+            tiny = [(quadrant, side) for quadrant, side in choices
+                    if (seed_index(estimate, quadrant, side), side) in TINY_TONES]
+            if shrink == "axis" and tiny:
+                quadrant, side = tiny[0]
                 index = seed_index(estimate, quadrant, side)
-                vector = tone_vector(rng, index, clipped, large=shrink)
-                if vector is not None:
-                    break
+                options = TINY_TONES[(index, side)]
+                vector = options[rng.integers(len(options))]
             else:
-                raise ValueError(f"lane {lane}: no seed tone at cycle {cycle} with {clipped} clipped")
+                shrink = "q" if shrink == "axis" else shrink
+                choices.sort(key=lambda choice: shrink_side(seed_index(estimate, *choice), shrink) != choice[1])
+                for quadrant, side in choices:
+                    index = seed_index(estimate, quadrant, side)
+                    vector = tone_vector(rng, index, clipped, large=shrink)
+                    if vector is not None:
+                        break
+                else:
+                    raise ValueError(f"lane {lane}: no seed tone at cycle {cycle} with {clipped} clipped")
+            if model.atan_index(*vector) != index:
+                raise AssertionError(f"lane {lane}: tone {vector} is not at index {index}")
             tone[cycle, lane] = vector
             for other in range(cycle - 2, cycle + 6):
                 if other != cycle:
@@ -904,6 +931,7 @@ def run_acquire():
             spec.faint += ((faint, tuple(FAINT)[(epoch + lane) % len(FAINT)]),)
             if epoch == LOUD_EPOCH:
                 spec.loud += ((resume, resume + EPOCH_TRAFFIC),)
+                spec.aims += ((resume, LOUD_ANGLE),)
                 case.expect["saturated"] = (resume, resume + EPOCH_TRAFFIC)
         stop = resume + EPOCH_TRAFFIC
 
@@ -917,6 +945,9 @@ def run_acquire():
             spec.shifts += ((first, case.rng.uniform(-math.pi, math.pi)),)
             clipped = {0: "i", 3: "q"}.get((turn + lane) % 6)
             shrink = clipped or "iq"[(turn + lane // 2) % 2]
+            if not clipped and (turn + lane) % 4 == 2:
+                shrink = "axis"
+                spec.aims += ((resume, AXIS_AIMS[(turn // 4 + lane) % 2]),)
             spec.seeds += ((resume, turn + lane, shrink, clipped),)
         stop = resume + RESEED_TRAFFIC
     for lane, spec in enumerate(case.traffic):
