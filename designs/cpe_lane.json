@@ -16,10 +16,22 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_root", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "clk_half", "period_ns": 1.777778, "target_ns": 1.777778}
+    {
+      "port": "clk_root",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cpe_tb",
     "files": [
@@ -34,16 +46,46 @@
     ],
     "instance": "dut.u_lane[0]",
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_root",
+      "+test=reset_fabric",
+      "+test=lane_change",
+      "+test=slips",
+      "+test=pilots",
+      "+test=acquire",
+      "+test=tracker",
+      "+test=noisy_pilot",
+      "+test=seeding",
+      "+test=config_resets",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cpe_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/cpe_lane.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Carrier Phase Estimation in Multi-Subcarrier Coherent Optical Systems"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/cpe_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Carrier Phase Estimation in Multi-Subcarrier Coherent Optical Systems"
+    ]
+  }
 }

@@ -1,5 +1,7 @@
 include = "signoff/cpe_lane.limits.toml"
 design = "designs/cpe_lane.json"
+# Both clocks come from one root at the top, clk_half through a divider gate
+related_clocks = [["clk_root", "clk_half"]]
 
 [files]
 synth = "build/cpe_lane/synth/cpe_lane.v"
