@@ -28,7 +28,8 @@ rising edge 1.3 ns after the root's.
    * - ``reset_root``
      - root reset alone in mid-traffic, a commit and a slip-count read during it
        (ERROR), the configuration sent again after it, a word in the first cycle
-       the lanes accept
+       the lanes accept, the tone of each possible seeding word next to a quadrant
+       boundary and the words around it across
      - DR-5, DR-6, DR-7
    * - ``reset_fabric``
      - fabric reset alone in mid-traffic, the active configuration kept, an AHB
@@ -68,10 +69,12 @@ rising edge 1.3 ns after the root's.
    * - ``seeding``
      - two lanes starting an empty group together, a one-lane group, a lane
        assigned while its group runs, two lanes assigned together as a new group in
-       mid-traffic, an offset near a quadrant boundary
+       mid-traffic (seeding tones shaped as in ``reset_root``), an offset near a quadrant
+       boundary
      - review cases 1, 4, 5
    * - ``config_resets``
-     - commit, fabric reset alone, then root reset alone: the committed map returns
+     - commit, fabric reset alone, then root reset alone: the committed map returns,
+       with the seeding tones shaped as in ``reset_root``
      - review case 3
    * - ``ahb``
      - every register, errors, byte and halfword transfers, back-to-back transfers, a

@@ -142,7 +142,7 @@ class Traffic:
     loud: tuple = ()            # (first, end) cycles at LOUD_AMPLITUDE and LOUD_NOISE
     aims: tuple = ()            # (cycle, radians) carrier moved to that angle, modulo pi/2, at cycle
     faint: tuple = ()           # (cycle, kind) blocks with a tiny fourth-power sum, see FAINT
-    seeds: tuple = ()           # (cycle, quarter turns, shrinking part or axis, clipped part)
+    seeds: tuple = ()           # (cycle, quarter turns, shrinking part or axis, clipped part[, variant])
 
 
 def pilot_signs(pilot, polarization):
@@ -304,10 +304,10 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
         # the words around it one index across, so a tone off by one index, or the tone of
         # another word, seeds another quadrant. The boundary is taken on the side to which
         # the tone turns when the magnitude of the shrinking part falls, which is large or
-        # -512 (when clipped). The quadrant asked for comes first, then the next ones, and a
-        # clipped tone that fits no such side takes the other. An axis seed takes a tiny tone
-        # when the estimate puts a boundary on an axis.
-        for cycle, turns, shrink, clipped in spec.seeds:
+        # -512 (when clipped), and otherwise on the other side. A clipped tone may take a
+        # later quadrant where its part can be -512, and an axis seed takes a tiny tone in
+        # the first quadrant whose boundary the estimate puts on an axis.
+        for cycle, turns, shrink, clipped, *variant in spec.seeds:
             estimate = model.block_phase(*model.block_sum(symbols[cycle, lane].tolist(),
                                                           symbols[cycle + 1, lane].tolist()))
             steps = carrier[cycle, lane] * model.PHASE_STEPS / (2 * math.pi)
@@ -322,6 +322,7 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
                 vector = options[rng.integers(len(options))]
             else:
                 shrink = "q" if shrink == "axis" else shrink
+                choices = choices if clipped else choices[:2]
                 choices.sort(key=lambda choice: shrink_side(seed_index(estimate, *choice), shrink) != choice[1])
                 for quadrant, side in choices:
                     index = seed_index(estimate, quadrant, side)
@@ -336,7 +337,7 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
             for other in range(cycle - 2, cycle + 6):
                 if other != cycle:
                     tone[other, lane] = tone_vector(rng, (index + side) % 64)
-            seeded.append((lane, cycle, (estimate + 64 * quadrant) % model.PHASE_STEPS))
+            seeded.append((lane, cycle, (estimate + 64 * quadrant) % model.PHASE_STEPS, *variant[:1]))
         live = np.arange(cycles) >= spec.start
         for first, end in spec.gaps:
             live[first:end] = False
@@ -534,9 +535,11 @@ def simulate_case(case):
         if result.notes:
             raise AssertionError(f"{case.name} variant {index}: " + "; ".join(result.notes[:4]))
 
-    # every shaped tone seeds its lane where it was meant to
-    for lane, cycle, expected in seeded:
-        for result in results:
+    # every shaped tone seeds its lane where it was meant to, in its own variant if it has one
+    for lane, cycle, expected, *variant in seeded:
+        for index, result in enumerate(results):
+            if variant and variant[0] != index:
+                continue
             second = result.sync_phase[cycle] == 0
             u0, u1, _ = result.estimates.get((lane, cycle - 2 if second else cycle), (None, None, None))
             if (u1 if second else u0) != expected:
@@ -771,6 +774,7 @@ def run_reset_root():
     if case.ahb.latest > end:
         raise AssertionError("reset_root: commands in the reset may outlast it")
     candidates = case.root_reset(first, end)
+    seed_on_landing(case, groups, candidates)
     case.ahb.wait(end + 60)
     case.ahb.poll(STATUS, 0, COMMIT_BUSY | ROOT_IN_RESET)
     case.select(candidates)
@@ -779,6 +783,16 @@ def run_reset_root():
     case.slip_reads(range(6))
     case.expect = {"seeds": 12}
     return case
+
+
+def seed_on_landing(case, lanes, candidates):
+    """Shaped tones for lanes that a commit assigns in mid-traffic, one seed for each candidate edge.
+
+    A lane that starts taking words early, or late, seeds from a tone across the boundary.
+    """
+    for lane in lanes:
+        case.traffic[lane].seeds += tuple((edge + 6, 0, "iq"[(lane + index) % 2], None, index)
+                                          for index, edge in enumerate(candidates))
 
 
 def run_reset_fabric():
@@ -1066,7 +1080,8 @@ def run_seeding():
     joined = dict(groups)
     joined.update({3: 0, 6: 5, 7: 5})
     case.write_config(case.config(joined), check=False)
-    case.commit_variable(case.config(joined), 700)
+    candidates = case.commit_variable(case.config(joined), 700)
+    seed_on_landing(case, (3, 6, 7), candidates)
     case.ahb.wait(1000)
     case.slip_reads(range(8))
     case.expect = {"seeds": 8}
@@ -1098,6 +1113,7 @@ def run_config_resets():
     case.ahb.wait(first + 2)
     case.ahb.poll(STATUS, ROOT_IN_RESET, ROOT_IN_RESET)
     candidates = case.root_reset(first, end)
+    seed_on_landing(case, groups, candidates)
     case.ahb.wait(end + 60)
     case.ahb.poll(STATUS, 0, COMMIT_BUSY | ROOT_IN_RESET)
     case.select(candidates)
