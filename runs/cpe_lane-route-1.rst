@@ -170,21 +170,33 @@ Lines from the report::
    * - power (mW), of it the SRAMs
      - 24.4, 13.9
 
+A third run on the same layout followed the configuration's change that
+declares ``clk_root`` and ``clk_half`` related and gives the lane's bench all
+twelve runs. Crossings then passed, and mutants caught enough; the mutant
+check failed only on its pending row, which nothing fell under and which has
+since been removed. IR drop stood as before, listed as open::
+
+    PASS  crossings    2 of 2 items passed
+    OPEN  ir           0 of 2 items passed
+    FAIL  mutants      2 of 3 items passed
+            fail pending/all: nothing fails under the pending row cpe_lane:mutants:all: remove the row
+    SIGNOFF FAIL cpe_lane (not signed off): 25 passed; failed: mutants; open: ir
+
 What failed or went unchecked
 -----------------------------
 
-* crossings: the lane's configuration does not declare ``clk_root`` and
-  ``clk_half`` related, while the top's does. A scratch copy of the
-  configuration with ``related_clocks = [["clk_root", "clk_half"]]`` passed
-  crossings (2 of 2, run with ``--only crossings``). The configuration was
-  not changed here.
+* crossings, in the first two runs: the lane's configuration did not
+  declare ``clk_root`` and ``clk_half`` related, while the top's did. A
+  scratch copy of the configuration with
+  ``related_clocks = [["clk_root", "clk_half"]]`` passed crossings (2 of 2,
+  run with ``--only crossings``), as did the third run.
 * ir: the drop is at the SRAMs' own supply node, 7.55 mV, while the worst
   standard cell sees 3.3 mV (0.47%). The SRAMs draw 13.9 mW between them
   (their Liberty's internal power and the configured 1.2 mW each), and reach
   the grid through M4 rails that the core's M5 straps cross only once or twice
   at the 5.4 um pitch. The power grid was not changed here.
-* mutants: five mutants survive the benches, in cpe_arctan, the lane clear,
-  the estimator and the slicer. They are for the benches.
+* mutants, in the first two runs: five mutants survived the lane's single
+  bench run, in cpe_arctan, the lane clear, the estimator and the slicer.
 * Hold at FF keeps 10.2 ps, the margin asked of repair. Flat timing in the
   top, which the closing notes put 4 to 6 ps worse, was not run.
 * The SDC's shift mode was timed only by sign-off. The flow repairs in the
