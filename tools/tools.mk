@@ -23,7 +23,9 @@ RTL := $(wildcard rtl/*.sv)
 define synthesis
 synth-$(1): build/$(2)/synth/$(1).v
 
-build/$(2)/synth/$(1).v: designs/$(2).json constraints/$(2).func.sdc tools/synth.tcl $$(RTL)
+# The sources come in through the content stamp that the top-level Makefile adds, so a
+# newer date alone does not redo synthesis.
+build/$(2)/synth/$(1).v:
 	@mkdir -p $$(@D)
 	$$(SYNTH) tools/synth.tcl top=$(2) name=$(1) threads=$$(THREADS) $(3) >$$(@D)/$(1).log 2>&1 \
 	  || (tail -n 20 $$(@D)/$(1).log; rm -f $$@; exit 1)
