@@ -172,16 +172,22 @@ def faint_block(rng, kind):
 
 
 # TONE AT A SEEDING BLOCK
+# The tone's angle index has INDEX_STEPS to the circle, and the phase word TONE_SCALE times
+# as many. A quadrant of the phase word is also INDEX_STEPS.
+INDEX_STEPS = 1 << model.ANGLE_BITS
+QUARTER_INDEX = INDEX_STEPS // 4
+TONE_SCALE = model.PHASE_STEPS // INDEX_STEPS
+
 # Tiny tones on an axis, where the vectoring runs past the quarter (y axis) or below zero
-# (x axis) before the result is clamped. Keys are the angle index and the side to which a
-# fault in the clamp moves it.
+# (x axis) before the result is clamped, found for six angle bits. Keys are the angle index
+# and the side to which a fault in the clamp moves it.
 TINY_TONES = {
-    (16, 1): tuple((0, y) for y in (1, 5, 9, 10, 13, 15, 17, 21, 29)),
-    (16, -1): ((-1, 2), (-1, 4)),
-    (48, -1): tuple((0, -y) for y in (2, 6, 8, 11, 14, 18, 19, 23)),
-    (48, 1): ((-1, -2), (-1, -4)),
+    (QUARTER_INDEX, 1): tuple((0, y) for y in (1, 5, 9, 10, 13, 15, 17, 21, 29)),
+    (QUARTER_INDEX, -1): ((-1, 2), (-1, 4)),
+    (3 * QUARTER_INDEX, -1): tuple((0, -y) for y in (2, 6, 8, 11, 14, 18, 19, 23)),
+    (3 * QUARTER_INDEX, 1): ((-1, -2), (-1, -4)),
     (0, -1): ((1, 0), (2, 0), (3, 0), (4, 0), (7, 0)),
-    (32, 1): ((-1, 0), (-2, 0), (-3, 0), (-4, 0), (-7, 0)),
+    (2 * QUARTER_INDEX, 1): ((-1, 0), (-2, 0), (-3, 0), (-4, 0), (-7, 0)),
 }
 AXIS_AIMS = (math.radians(43.5), math.radians(-41.5))    # estimates of about 31 and -30
 
@@ -191,9 +197,10 @@ def seed_index(estimate, quadrant, side):
 
     One index further out, toward side, the seed moves to the neighbouring quadrant.
     """
-    low = -((32 - estimate - 64 * quadrant) // 4)
-    high = (estimate + 31 + 64 * quadrant) // 4
-    return (low if side < 0 else high) % 64
+    half = INDEX_STEPS // 2
+    low = -((half - estimate - INDEX_STEPS * quadrant) // TONE_SCALE)
+    high = (estimate + half - 1 + INDEX_STEPS * quadrant) // TONE_SCALE
+    return (low if side < 0 else high) % INDEX_STEPS
 
 
 def shrink_side(index, part):
@@ -202,9 +209,9 @@ def shrink_side(index, part):
     A smaller |Q| turns the tone toward the I axis and a smaller |I| toward the Q axis. A
     larger magnitude turns it the other way. On an axis the result is 0.
     """
-    if index % 16 == 0:
+    if index % QUARTER_INDEX == 0:
         return 0
-    side = -1 if (index // 16) % 2 == 0 else 1
+    side = -1 if (index // QUARTER_INDEX) % 2 == 0 else 1
     return side if part == "q" else -side
 
 
@@ -214,13 +221,13 @@ def tone_vector(rng, index, clipped=None, large=None):
     Otherwise the part named by large is made at least 256 where the angle allows. Returns
     None when the clipped part cannot be -512 at that angle.
     """
-    centre = index * 2 * math.pi / 64
+    centre = index * 2 * math.pi / INDEX_STEPS
     if clipped == "i" and not (math.cos(centre) < 0 and abs(math.tan(centre)) < 0.95):
         return None
     if clipped == "q" and not (math.sin(centre) < 0 and abs(1 / math.tan(centre)) < 0.95):
         return None
     for _ in range(200):
-        angle = centre + rng.uniform(-0.45, 0.45) * 2 * math.pi / 64
+        angle = centre + rng.uniform(-0.45, 0.45) * 2 * math.pi / INDEX_STEPS
         cosine, sine = math.cos(angle), math.sin(angle)
         if clipped == "i":
             vector = (-TONE_LIMIT, round(-TONE_LIMIT * sine / cosine))
@@ -311,7 +318,7 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
             estimate = model.block_phase(*model.block_sum(symbols[cycle, lane].tolist(),
                                                           symbols[cycle + 1, lane].tolist()))
             steps = carrier[cycle, lane] * model.PHASE_STEPS / (2 * math.pi)
-            truth = round((steps - estimate) / 64) + turns
+            truth = round((steps - estimate) / INDEX_STEPS) + turns
             choices = [((truth + more) % 4, side) for more in range(4) for side in (-1, 1)]
             tiny = [(quadrant, side) for quadrant, side in choices
                     if (seed_index(estimate, quadrant, side), side) in TINY_TONES]
@@ -336,8 +343,8 @@ def make_channel(rng, cycles, lasers, traffic, noise, pilot, resets):
             tone[cycle, lane] = vector
             for other in range(cycle - 2, cycle + 6):
                 if other != cycle:
-                    tone[other, lane] = tone_vector(rng, (index + side) % 64)
-            seeded.append((lane, cycle, (estimate + 64 * quadrant) % model.PHASE_STEPS, *variant[:1]))
+                    tone[other, lane] = tone_vector(rng, (index + side) % INDEX_STEPS)
+            seeded.append((lane, cycle, (estimate + INDEX_STEPS * quadrant) % model.PHASE_STEPS, *variant[:1]))
         live = np.arange(cycles) >= spec.start
         for first, end in spec.gaps:
             live[first:end] = False
