@@ -38,6 +38,15 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# The lane's SRAMs draw over half its power through their M4 rails, which straps at the core's
+# pitch cross only once or twice, so the lane puts dense M5 straps over them, joined to M6.
+if {[info exists sram_strap_m5]} {
+  lassign $sram_strap_m5 width spacing pitch offset
+  add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
+
 # LANE GRID
 # A lane's supply pins are its M6 straps, which the top's M7 straps cross.
 if {[info exists lane_master]} {

@@ -26,6 +26,7 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.3}      ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
+set sram_strap_m5 {0.12 0.072 1.08 0.3}  ;# over the SRAMs only
 set supply_pin_layer M6
 
 # SCAN
