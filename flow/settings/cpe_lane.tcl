@@ -10,7 +10,12 @@ set clock_wire_layer M5
 
 # FLOORPLAN
 set floorplan_style pair
-set core_utilization 0.54
+# The core is sized below 54% so that the lane lands there once placed and routed. In
+# cpe_lane-route-1 scan, placement repair, the tree and hold buffers grew the synthesized cells
+# (81% of cells, taps and SRAMs) by 11.4% to placement and 14.5% to routing, 4.9 and 6.3 points
+# of the core. Centred on both, 54% / (1 + 0.81 x 0.13) = 48.9%. The width is then rounded up
+# to a whole site step, which takes 0 to 1 point off every figure, so half a step is added back.
+set core_utilization 0.494
 set aspect_max 2.0          ;# width over height
 set step_x 1.728            ;# sites, M5 and M7 tracks
 set step_y 8.64             ;# rows, M4 and M6 tracks
