@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 # SIZES
 # The design runs at DESIGN_ANGLE_BITS; CPE_ANGLE_BITS lets the unit tests check the
 # arithmetic against the values worked out by hand at 6.
-DESIGN_ANGLE_BITS = 6
+DESIGN_ANGLE_BITS = 7
 ANGLE_BITS = int(os.environ.get("CPE_ANGLE_BITS", DESIGN_ANGLE_BITS))
 PHASE_BITS = ANGLE_BITS + 2
 FRAC_BITS = 8

@@ -2,7 +2,7 @@
 package cpe_pkg;
 
   // SIZING
-  localparam int ANGLE_BITS = 6;                 // estimator angle resolution, 5 to 7
+  localparam int ANGLE_BITS = 7;                 // estimator angle resolution, 5 to 7
   localparam int PHASE_BITS = ANGLE_BITS + 2;    // phase word, full scale 2 pi
   localparam int FRAC_BITS  = 8;                 // tracker fraction below the phase LSB
   localparam int STATE_BITS = PHASE_BITS + FRAC_BITS;
