@@ -3,7 +3,8 @@ Concertina-CPE design review
 
 The plan was reviewed before design work by readers who had no part in it, working
 concrete cases through it. A second reading of the plan raised six more cases (R-1 to
-R-6), and writing the specification raised one of our own (S-1). Each fix is in the
+R-6). Writing the specification, the model and the own checks raised four of our own
+(S-1 to S-4). Each fix is in the
 specification. The last column names the testbench run (Concertina-CPE verification plan,
 section Runs) or the check that covers the case.
 
@@ -145,3 +146,23 @@ section Runs) or the check that covers the case.
      - The counter is held at zero in reset and the clock gates are forced open
        instead, which DR-5 needs anyway.
      - ``reset_root``; gate-level runs from random starts
+   * - S-2
+     - A lane keeps its slip tag across a clear, but the corrector's held decision is
+       cleared to zero, so a reassigned lane with a non-zero tag had its words before
+       the first pilot rotated by minus the tag.
+     - high
+     - Words before the first valid pilot word after a reset or clear are not
+       rotated.
+     - ``acquire`` (reassigned lanes with non-zero tags)
+   * - S-3
+     - A one-cycle root reset gives the lanes' half-rate flops no edge in reset, so
+       ``est_valid`` stays unknown.
+     - medium
+     - The specification requires at least four root cycles of reset.
+     - the four-state reset check
+   * - S-4
+     - The slip count path (held pilot, decision, counter, snapshot) did not fit one
+       root period at placement (``clk_quarter`` -37 to -48 ps).
+     - medium
+     - A slip is counted one quarter edge after its decision.
+     - ``noisy_pilot``, ``ahb``; placement timing at the top

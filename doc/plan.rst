@@ -27,10 +27,10 @@ Sizes
      - value
      - meaning
    * - ``ANGLE_BITS`` (A)
-     - 6
+     - 7
      - estimator angle resolution, one quadrant is 2^A phase steps
    * - ``PHASE_BITS``
-     - A + 2 = 8
+     - A + 2 = 9
      - phase word, full scale 2 pi, wraps without logic
    * - ``FRAC_BITS`` (F)
      - 8
@@ -54,7 +54,11 @@ Sizes
      - 18
      - lookback buffer, write edge to read edge
 
-All of these live in ``cpe_pkg``. Only ``ANGLE_BITS`` is a sizing choice.
+All of these live in ``cpe_pkg``. Only ``ANGLE_BITS`` is a sizing choice. It was
+planned at 6 and may lie within 5 to 7. The first synthesis gave 13,044, 14,257 and
+15,777 cells per lane at 5, 6 and 7 bits, against about 26,000 planned, so it is set
+to 7, the width nearest the plan, and the lane remains about 40% smaller than planned
+(runs/size.rst). Throughput does not depend on it.
 
 Arithmetic
 ----------
