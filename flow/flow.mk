@@ -185,7 +185,7 @@ gate-%: build/%/gate/summary.txt
 GLOBAL_LISTED_cpe_lane := halo
 
 check-global-%: build/%/global_place.def
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$*.tcl \
+	$(PYTHON) scripts/check_floorplan.py --stage global --settings flow/settings/$*.tcl \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$*)) $< >build/$*/check_global.txt || true
 	$(PYTHON) scripts/listed_misses.py build/$*/check_global.txt \
 	  $(addprefix --listed ,$(GLOBAL_LISTED_$*))

@@ -8,7 +8,7 @@ from collections import defaultdict
 # TARGETS
 TARGETS = {
     "cpe_lane": {
-        "core_utilization": 0.54,
+        "placed_utilization": 0.54,
         "aspect_max": 2.0,
         "pin_sides": [("west", ["rx_*", "dec_*"]), ("east", ["*"])],
         "macro_orientation": {"fakeregfile_64x64": "MY"},
@@ -315,7 +315,7 @@ def main():
         description="Hold a layout and its flow settings to the floorplan and scan targets.")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF with the cells and macros")
-    parser.add_argument("--stage", choices=("floorplan", "place"), default="place")
+    parser.add_argument("--stage", choices=("floorplan", "global", "place"), default="place")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -334,7 +334,7 @@ def main():
     components = layout["components"]
 
     # SETTINGS
-    for key in ("core_utilization", "aspect_max", "scan_chains"):
+    for key in ("aspect_max", "scan_chains"):
         if key in target:
             check.expect(key in settings and float(settings[key]) == float(target[key]),
                          f"settings: {key} is {settings.get(key)}, target {target[key]}")
@@ -362,19 +362,28 @@ def main():
         if master and not master["class"].startswith(("CORE SPACER", "CORE ANTENNA")):
             area += master["size"][0] * master["size"][1]
     utilization = area / (width * height)
-    if "core_utilization" in target:
-        goal = target["core_utilization"]
+    if "placed_utilization" in target:
+        # The floorplan is sized below the placed target, so that scan, repair and the
+        # tree bring the lane to it.
+        goal = target["placed_utilization"]
+        start = float(settings.get("core_utilization", 0))
+        check.expect(0 < start <= goal,
+                     f"settings: core_utilization is {settings.get('core_utilization')}, "
+                     f"above the placed target {goal}")
         if args.stage == "floorplan":
-            check.expect(abs(utilization - goal) <= 0.015,
-                         f"utilization: {utilization:.3f} at the floorplan, target {goal}")
+            check.expect(abs(utilization - start) <= 0.015,
+                         f"utilization: {utilization:.3f} at the floorplan, set to {start}")
+        elif args.stage == "global":
+            check.expect(start - 0.015 <= utilization <= goal + 0.02,
+                         f"utilization: {utilization:.3f} after global placement, outside "
+                         f"{start} to {goal + 0.02:.2f}")
         else:
-            limit = float(settings.get("max_utilization", 100)) / 100
-            check.expect(goal - 0.015 <= utilization <= limit,
-                         f"utilization: {utilization:.3f} placed, outside {goal} to {limit}")
+            check.expect(abs(utilization - goal) <= 0.02,
+                         f"utilization: {utilization:.3f} placed, target {goal} +-0.02")
     print(f"check_floorplan: {width:.3f} x {height:.3f} um, utilization {utilization:.3f}")
 
     # PLACEMENT
-    if args.stage == "place":
+    if args.stage != "floorplan":
         unplaced = [n for n, c in components.items() if c["status"] == "UNPLACED"]
         check.expect(not unplaced, f"placement: {len(unplaced)} cells unplaced, such as "
                      f"{', '.join(unplaced[:3])}")
@@ -452,7 +461,7 @@ def main():
     outside = sorted(layer for layer in layers if not low <= int(layer[1:]) <= high)
     check.expect(not outside, f"layers: signals on {', '.join(outside)}, "
                  f"target {' to '.join(target['signal_layers'])}")
-    if args.stage == "place":
+    if args.stage != "floorplan":
         supply = int(target["supply_pin_layer"][1:])
         supply_pins = {pin["layer"] for pin in layout["pins"].values() if pin.get("special")}
         check.expect(supply_pins == {target["supply_pin_layer"]},
@@ -462,7 +471,7 @@ def main():
                      f"layers: supply wires on {sorted(layout['special_layers'])}")
 
     # SCAN CHAINS
-    if args.stage == "place":
+    if args.stage != "floorplan":
         in_port, out_port = settings.get("scan_chain_ports", ["scan_in", "scan_out"])
         count = target["scan_chains"]
         chains = trace_chains(layout, masters, in_port, out_port, count)
