@@ -12,6 +12,32 @@ foreach vt $cell_vts {
 read_liberty $fast_files
 set fast_libs [concat [lsearch -all -inline -glob [lmap lib [get_libs *] {get_name $lib}] *_FF_*] \
   [lsearch -all -inline -not -glob $slow_libs *_SS_*]]
+
+# A hardened block has a view for each corner, and its FF view takes the place of the SS one.
+if {[info exists ::env(FAST_MACRO_LIBS)] && $::env(FAST_MACRO_LIBS) ne ""} {
+  set known [lmap lib [get_libs *] {get_name $lib}]
+  foreach file [concat $::env(FAST_MACRO_LIBS)] {
+    read_liberty $file
+  }
+  set fast_views [lmap lib [get_libs *] {
+    if {[get_name $lib] in $known} continue
+    get_name $lib
+  }]
+  set replaced {}
+  foreach view $fast_views {
+    foreach cell [get_lib_cells $view/*] {
+      foreach lib $fast_libs {
+        if {[llength [get_lib_cells -quiet $lib/[get_name $cell]]]} {
+          lappend replaced $lib
+        }
+      }
+    }
+  }
+  set fast_libs [concat [lmap lib $fast_libs {
+    if {$lib in $replaced} continue
+    set lib
+  }] $fast_views]
+}
 define_scene ss -liberty $slow_libs
 define_scene ff -liberty $fast_libs
 source $platform/setRC.tcl

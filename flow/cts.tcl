@@ -15,8 +15,8 @@ estimate_parasitics -placement
 # of its 50 ps of input hold out of the setup slack on those paths (over 300 ps at SS).
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm [lindex $sram_clock_pins 0]]
+  set iterm [$inst findITerm [lindex $sram_clock_pins 0]]
+  if {[[$inst getMaster] isBlock] && $iterm ne "NULL"} {
     lappend srams $inst [[$iterm getNet] getName]
     foreach pin $sram_clock_pins {
       [$inst findITerm $pin] disconnect
@@ -24,9 +24,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK SPINE
+# At the top the spine is built first, and the tree builder then works only below its taps.
+set tree_nets {}
+if {[info exists spine_clocks]} {
+  source $::env(FLOW_DIR)/spine.tcl
+  set tree_nets [list -clk_nets $spine_tree_nets]
+}
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size {*}$tree_nets
 
 # SRAM CLOCK BUFFERS
 set sram_buffer [$db findMaster $sram_clock_buffer]
@@ -50,6 +58,17 @@ foreach {inst net_name} $srams {
 }
 global_connect
 detailed_placement
+
+# SPINE DELAYS
+if {[info exists spine_clocks]} {
+  spine_delays
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match spine_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
 
 # CONSTRAINTS AGAIN
 # Port delays now count from the registers' mean clock arrival.

@@ -12,11 +12,13 @@ MACRO_LEFS_cpe_lane := $(SRAM_LEF)
 MACRO_LIBS_cpe_lane := $(SRAM_LIB)
 MACRO_LEFS_cpe_top  := $(SRAM_LEF) $(LANE_VIEWS)/cpe_lane.lef
 MACRO_LIBS_cpe_top  := $(SRAM_LIB) $(LANE_VIEWS)/cpe_lane_ss.lib
+FAST_MACRO_LIBS_cpe_top := $(LANE_VIEWS)/cpe_lane_ff.lib
 
 # $(1) level
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=build/$(1) \
   THREADS=$(PNR_THREADS) CORNER=SS NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc \
-  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))"
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+  FAST_MACRO_LIBS="$(FAST_MACRO_LIBS_$(1))"
 
 # $(1) level, $(2) stage, $(3) stage input
 define layout_stage
@@ -58,6 +60,9 @@ build/%/route.odb: private THREADS = $(PNR_THREADS)
 build/%/route.odb: build/%/cts.odb flow/route.tcl $(SCENE_DEPS) $(STAGE_DEPS)
 	$(call layout_stage,$*,route,build/$*/cts.odb)
 
+# The top's tree hangs below the spine, and its scenes time each lane by the view of their corner.
+build/cpe_top/cts.odb: flow/spine.tcl $(LANE_VIEWS)/cpe_lane_ff.lib
+
 # Sign-off reads the routed lane from final/, as DEF with its database beside it.
 build/cpe_lane/final/cpe_lane.def: build/cpe_lane/route.odb
 	@mkdir -p $(@D)
@@ -75,6 +80,20 @@ build/cpe_lane/final/cpe_lane.gds: build/cpe_lane/final/cpe_lane.def flow/gds.py
 	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_cpe_lane),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --empty 'fakeregfile_*' --out $@ $< \
 	  >build/cpe_lane/gds.log 2>&1 || (tail -n 20 build/cpe_lane/gds.log; exit 1)
+
+# The top's GDS takes in the routed lane's GDS in place of its abstract.
+build/cpe_top/final/cpe_top.def: build/cpe_top/route.odb
+	@mkdir -p $(@D)
+	cp build/cpe_top/route.def $@
+	cp build/cpe_top/route.odb $(@D)/cpe_top.odb
+
+build/cpe_top/final/cpe_top.gds: build/cpe_top/final/cpe_top.def build/cpe_lane/final/cpe_lane.gds flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_cpe_top),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --empty 'fakeregfile_*' \
+	  --block cpe_lane=build/cpe_lane/final/cpe_lane.gds --out $@ $< \
+	  >build/cpe_top/gds.log 2>&1 || (tail -n 20 build/cpe_top/gds.log; exit 1)
 
 # LANE VIEWS
 # Views come from the routed lane. Each corner's timing view is written in a session of its own,
@@ -118,6 +137,17 @@ build/cpe_lane/route.png: build/cpe_lane/route.odb flow/route_picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/route_picture.tcl \
 	  >build/cpe_lane/route_picture.log 2>&1
 
+# The top's routed picture shows the spine's clock layers beside lane 0 and the north strip.
+ROUTE_PICTURE_WINDOW_cpe_top := 50 120
+ROUTE_PICTURE_LAYERS_cpe_top := M6 M7
+
+build/cpe_top/route.png: build/cpe_top/route.odb flow/route_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_cpe_top)" PICTURE_DEF=build/cpe_top/route.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_cpe_top) \
+	  PICTURE_WINDOW="$(ROUTE_PICTURE_WINDOW_cpe_top)" PICTURE_LAYERS="$(ROUTE_PICTURE_LAYERS_cpe_top)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/route_picture.tcl \
+	  >build/cpe_top/route_picture.log 2>&1
+
 check-floorplan-%: build/%/place.odb scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$*.tcl \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -134,9 +164,14 @@ cpe_lane-route: build/cpe_lane/route.odb
 cpe_lane-gds: build/cpe_lane/final/cpe_lane.gds
 cpe_lane-views: lane-views
 cpe_lane-route-picture: build/cpe_lane/route.png
+cpe_top-cts: build/cpe_top/cts.odb
+cpe_top-route: build/cpe_top/route.odb
+cpe_top-gds: build/cpe_top/final/cpe_top.gds
+cpe_top-route-picture: build/cpe_top/route.png
 
 .PHONY: lane-views $(foreach level,cpe_lane cpe_top,$(addprefix $(level)-,$(LAYOUT_STAGES) picture))
 .PHONY: $(addprefix cpe_lane-,cts route gds views route-picture)
+.PHONY: $(addprefix cpe_top-,cts route gds route-picture)
 .PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb
 .PRECIOUS: build/%/cts.odb build/%/route.odb
 
@@ -146,7 +181,8 @@ cpe_lane-route-picture: build/cpe_lane/route.png
 # $(1) level, $(2) stage
 stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
   $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc) \
-  $(if $(filter cts route,$(2)),$(SCENE_DEPS))
+  $(if $(filter cts route,$(2)),$(SCENE_DEPS)) \
+  $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl)
 
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route,\
   $(eval STAMP_INPUTS_$(level)-$(stage) := $(call stage_sources,$(level),$(stage)))\

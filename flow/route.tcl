@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1]
 
+# CLOCK LAYERS
+# The spine's trunks and the upper levels of the trees keep to the top layers.
+if {[info exists spine_clock_layers]} {
+  set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1] -clock $spine_clock_layers
+}
+
 # GLOBAL ROUTE
 # The router writes the congestion report only where routes exceed the capacity of a gcell
 # edge, so each entry there is an overflowing edge.

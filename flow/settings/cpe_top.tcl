@@ -7,7 +7,7 @@ set buffer_master BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx1_ASAP7*}
 set lane_master cpe_lane
 set signal_layers {M1 M7}
-set clock_wire_layer M5
+set clock_wire_layer M7
 
 # FLOORPLAN
 set floorplan_style column
@@ -59,3 +59,33 @@ set setup_margin 0
 set max_utilization 80
 set max_wire_length 60
 set clock_spine_m7_reserve 0.8
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 40
+set clock_cluster_size 24
+set sram_clock_pins {wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_buffer_offset 3.0
+set sram_clock_lead 50.0    ;# SRAMs clocked ahead of their registers, in ps
+set hold_margin 10
+
+# CLOCK SPINE
+set spine_clocks {clk_root clk_half clk_quarter}
+set spine_trunk_x {2.4 5.4 8.4}    ;# trunk of each spine clock, east of the lane column, in um
+set spine_head_depth 3.0           ;# trunk heads below the north edge
+set spine_tap_x 1.0                ;# lane taps east of the lane column
+set spine_buffer BUFx16f_ASAP7_75t_L
+set spine_repeat 160.0             ;# longest trunk wire between two buffers, in um
+set spine_delay_buffer BUFx4_ASAP7_75t_R
+set spine_gate_master ICGx5_ASAP7_75t_L
+set spine_gate_reach 60.0         ;# registers farther from their gate's others get a copy of it
+set spine_clock_layers M6-M7
+
+# ROUTE
+# The scan ports at the north edge reach the chains of the southern lanes over about 550 um and
+# miss in the functional mode by up to 200 ps on global routes (cpe_top-route-1), so the floor
+# stands below them.
+set route_setup_floor -250  ;# ps on global routes, below which detailed routing is not started
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
