@@ -33,9 +33,15 @@ if {[info exists strap_m7]} {
 }
 
 # SRAM GRID
-# The SRAMs' rails run on M4 and meet the core's M5 straps over the macro.
+# The SRAMs' rails run on M4 and meet the core's M5 straps over the macro. Where the grid has
+# straps of its own, it spans the SRAMs' supply pins rather than their outlines, because straps
+# that end on the die edge under a flush SRAM would become supply pins on M5.
+set sram_span {}
+if {[info exists sram_strap_m5]} {
+  set sram_span -grid_over_pg_pins
+}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] {*}$sram_span
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # The lane's SRAMs draw over half its power through their M4 rails, which straps at the core's
