@@ -7,6 +7,7 @@ STAMPS  := build/stamps
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: test cases model-test function early clean-ci FORCE
 
@@ -84,3 +85,27 @@ test:
 
 clean-ci:
 	rm -rf build/ci
+
+# WHOLE SIGN-OFF
+# Rebuilds both levels to GDS from the sources, then runs the sign-off command on the lane and
+# the top, one whole run at a time, and our own checks. Its failures are the next work; it does
+# not run in CI.
+SIGNOFF_RUN_JOBS ?= 8
+
+.PHONY: signoff signoff-build signoff-cpe_lane signoff-cpe_top
+
+signoff-build: cpe_lane-gds lane-views cpe_top-gds
+
+signoff-cpe_lane: cpe_lane-gds lane-views
+	$(SIGNOFF) run signoff/cpe_lane.toml --out build/signoff/cpe_lane -j $(SIGNOFF_RUN_JOBS)
+
+signoff-cpe_top: cpe_top-gds signoff-cpe_lane
+	$(SIGNOFF) run signoff/cpe_top.toml --out build/signoff/cpe_top -j $(SIGNOFF_RUN_JOBS)
+
+signoff: signoff-build
+	@failed=""; \
+	for step in signoff-cpe_lane signoff-cpe_top checks; do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
