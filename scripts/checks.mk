@@ -76,9 +76,13 @@ CELL_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
 check-floorplan_figures: check-floorplan_figures-cpe_lane-floorplan check-floorplan_figures-cpe_lane \
                          check-floorplan_figures-cpe_top
 
+# The floorplan is sized below 54% for the cells that scan, repair and the tree add, so at
+# that stage the lane is held to its own setting; the 54% target applies to the placed lane.
+LANE_FLOORPLAN_PCT = $(shell $(PYTHON) -c "import re; print(100 * float(re.search(r'set core_utilization ([0-9.]+)', open('flow/settings/cpe_lane.tcl').read()).group(1)))")
+
 check-floorplan_figures-cpe_lane-floorplan:
 	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) build/cpe_lane/floorplan.def \
-	  $(ARGS_floorplan_figures)
+	  --utilization $(LANE_FLOORPLAN_PCT) --tolerance 1.5 $(ARGS_floorplan_figures)
 
 check-floorplan_figures-cpe_lane:
 	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) build/cpe_lane/$(LAYOUT_STAGE).def \
