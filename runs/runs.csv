@@ -27,3 +27,7 @@ cpe_lane-cts-1,cpe_lane,cts,16.7,0.0,9.7,,,2898.0,17133,own buffer per SRAM on t
 cpe_lane-route-1,cpe_lane,route,21.7,0.0,10.3,0,0,2902.2,17182,extracted; 49 more hold buffers on global routes; sign-off 23.4 ps setup SS 10.2 ps hold FF; fails crossings mutants ir
 cpe_lane-route-2-before,cpe_lane,route,18.2,0.0,8.5,0,0,3008.0,18038,ANGLE_BITS 7 in a scratch synthesis; hold at FF 10.1 ps on global routes and 8.5 ps extracted
 cpe_lane-route-2,cpe_lane,route,18.2,0.0,12.0,0,0,3020.6,18207,ANGLE_BITS 7; one more repair on extracted wires; 169 more cells
+cpe_lane-route-3-u489,cpe_lane,route,15.5,0.0,12.5,0,0,2903.1,17235,ANGLE_BITS 6; M5 straps over the SRAMs; core at 48.9%: 48.3% floorplan 52.4% placed 54.0% routed; drop 0.449% VDD
+cpe_lane-route-3-6bit,cpe_lane,route,24.6,0.0,12.1,0,0,2905.5,17293,ANGLE_BITS 6; core at 49.4% with half a site step for rounding: 49.3% floorplan 53.5% placed 55.1% routed
+cpe_lane-route-3-outline,cpe_lane,route,20.4,0.0,10.2,0,0,3119.4,19191,ANGLE_BITS 7; 49.5% floorplan 53.5% placed 54.8% routed; drop 0.365% VDD; straps on the die edge made M5 supply pins
+cpe_lane-route-3,cpe_lane,route,20.4,0.0,10.2,0,0,3119.4,19191,ANGLE_BITS 7; straps span the SRAMs' supply pins; drop 0.386% VDD 0.347% VSS; sign-off passes at 26.7 ps setup SS 10.0 ps hold FF
