@@ -11,44 +11,52 @@ derotators, and corrects cycle slips from known pilots in a lookback buffer befo
 soft symbols leave for the FEC. An AHB-Lite register file holds the group map, gains,
 pilot and slip counters. Throughput is 64 symbols per root cycle with no stall.
 
-![lane placement](runs/cpe_lane-place-2.png)
+![routed lane](runs/cpe_lane-route-3.png)
 
-*The lane after placement (run cpe_lane-place-2): the two delay-line SRAMs in the
-middle with their pins facing east, estimator and phase extraction to the west,
+*The routed lane (run cpe_lane-route-3, 95.0 um by 60.5 um): the two delay-line SRAMs
+in the middle with their pins facing east, estimator and phase extraction to the west,
 derotators and slicers to the east.*
 
 ## Targets and results
 
+Figures are from the runs named, on the RTL of commit 253e0e2 (``ANGLE_BITS`` 7) unless
+the run says otherwise. Run records are in `runs/`.
+
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| throughput | 64 symbols per root cycle | 64 | testbench `workload`, commit in the status note below |
-| latency, last block symbol to group phase at the derotator | 32 root cycles | 23 (21 for the second block) | by construction, design plan section Latency; not yet measured by a script |
-| lane size | about 26,000 cells at `ANGLE_BITS` 6 | 14,257 | synthesis, runs/size.rst |
-| top's own logic | about 16,000 cells | 28,938 | synthesis, runs/size.rst |
-| `clk_root` setup at SS, placed, lane | WNS no worse than -44 ps | see runs/runs.csv | cpe_lane-place-3 |
-| `clk_root`/`clk_quarter` setup at SS, placed, top | WNS no worse than -44 ps | see runs/runs.csv | cpe_top-place-3 |
-| setup and hold in both modes, SS with 5% OCV and FF | met | not yet signed off | |
-| crossing skew, root to divided clocks | 100 ps | not yet measured | |
-| skew within a domain | 100 ps | not yet measured | |
-| insertion delay, root / divided | 600 / 715 ps | not yet measured | |
-| SLVT share | 28% of cells | 15.9% (lane synthesis) | synthesis, runs/size.rst |
-| static IR drop per rail | 1% lane, 2% top | not yet measured | |
+| throughput | 64 symbols per root cycle | 64 | testbench `workload` (sign-off bench check, both levels) |
+| latency, last block symbol to group phase at the derotator | 32 root cycles | 23, and 21 for the second block of a pair | own check `latency` |
+| tracker state update | one quarter cycle | one quarter edge after capture | own check `latency` |
+| lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup 26.7 ps at SS, hold 10.0 ps at FF; SIGNOFF PASS | cpe_lane-route-3 |
+| lane, static IR drop | 1% | 0.386% VDD, 0.347% VSS | cpe_lane-route-3 |
+| lane, utilization and aspect | 54%, at most 2:1 | 54.8% routed, 1.57:1 | cpe_lane-route-3 |
+| lane, skew within a domain | 100 ps | 40.4 ps on `clk_root` at SS | own check `domain_skew`, cpe_lane-route-3 |
+| top, setup and hold in both modes, SS and FF | met | not signed off: the top's routing is open | runs/cpe_top-*.rst |
+| crossing skew, root to divided clocks | 100 ps | not measured: needs the routed top | |
+| insertion delay, root / divided | 600 / 715 ps | lane alone about 166 ps from its pin (sign-off of cpe_lane-route-1); flat top not measured | cpe_lane-route-1 |
+| SLVT share | 28% of cells | 11.8% lane routed (cpe_lane-route-3), 12.1% top with its lanes as placed (cpe_top-place-3) | own check `slvt_share` |
+| size | about 26,000 per lane, 224,000 in all | 17,387 per lane, 173,849 in all | runs/size.rst |
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, the testbench and the
-placement of both levels exist; clock trees, routing, GDS and the whole sign-off run
-are open. The open items and their figures are in `signoff/pending` and in the run
-records in `runs/`.
+The lane is signed off: `signoff run signoff/cpe_lane.toml` ends in SIGNOFF PASS with
+27 checks passed (cpe_lane-route-3, commit eb4c667). The top is not signed off. Its
+clock spine, routing and merged GDS are built by `flow/`, but no whole sign-off run of
+the top has completed, and the own checks that need the routed top (flat timing,
+crossing skew, domain skew and insertion delay) stand in `signoff/pending` as open.
+The lane is about a third smaller than the plan's 26,000 cells even at the widest
+angle the specification allows, and the top's own logic nearly twice the plan's
+16,000 (runs/size.rst).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: the model's and scripts' unit tests, the sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane's flow through global placement with its gates, the lane's equivalence check, the early sign-off of both levels and the floorplan check |
+| `make signoff` | rebuilds both levels to GDS, runs the sign-off command on the lane and then the top, and our own checks (`make checks`) |
 | `make cases` | regenerates the testbench vectors from the reference model |
 | `make synth-cpe_lane`, `make synth-cpe_top` | synthesis of a level |
-| `make cpe_lane-place`, `make cpe_top-place` | the layout stages through placement |
+| `make cpe_lane-gds`, `make lane-views`, `make cpe_top-gds` | the layout stages through GDS, and the lane's LEF and Liberty views |
 
 The project needs the installed sign-off command `signoff`, which judges every level
 (`signoff/cpe_lane.toml`, `signoff/cpe_top.toml`, with the locked limits of the
