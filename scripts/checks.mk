@@ -70,7 +70,7 @@ check-slvt_share-cpe_top:
 
 # FLOORPLAN FIGURES
 # The lane is sized at the floorplan and checked again as placed, after repair has added cells.
-CELL_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+CHECK_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 check-floorplan_figures: check-floorplan_figures-cpe_lane-floorplan check-floorplan_figures-cpe_lane \
@@ -81,15 +81,15 @@ check-floorplan_figures: check-floorplan_figures-cpe_lane-floorplan check-floorp
 LANE_FLOORPLAN_PCT = $(shell $(PYTHON) -c "import re; print(100 * float(re.search(r'set core_utilization ([0-9.]+)', open('flow/settings/cpe_lane.tcl').read()).group(1)))")
 
 check-floorplan_figures-cpe_lane-floorplan:
-	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) build/cpe_lane/floorplan.def \
+	$(PYTHON) scripts/floorplan_figures.py $(CHECK_LEFS) build/cpe_lane/floorplan.def \
 	  --utilization $(LANE_FLOORPLAN_PCT) --tolerance 1.5 $(ARGS_floorplan_figures)
 
 check-floorplan_figures-cpe_lane:
-	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) build/cpe_lane/$(LAYOUT_STAGE).def \
+	$(PYTHON) scripts/floorplan_figures.py $(CHECK_LEFS) build/cpe_lane/$(LAYOUT_STAGE).def \
 	  $(ARGS_floorplan_figures)
 
 check-floorplan_figures-cpe_top:
-	$(PYTHON) scripts/floorplan_figures.py $(CELL_LEFS) --lef build/cpe_lane/abstract/cpe_lane.lef \
+	$(PYTHON) scripts/floorplan_figures.py $(CHECK_LEFS) --lef build/cpe_lane/abstract/cpe_lane.lef \
 	  --partition cpe_lane build/cpe_top/$(LAYOUT_STAGE).def $(ARGS_floorplan_figures)
 
 # CLOCKS AND FLAT TIMING
