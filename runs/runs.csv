@@ -31,3 +31,4 @@ cpe_lane-route-3-u489,cpe_lane,route,15.5,0.0,12.5,0,0,2903.1,17235,ANGLE_BITS 6
 cpe_lane-route-3-6bit,cpe_lane,route,24.6,0.0,12.1,0,0,2905.5,17293,ANGLE_BITS 6; core at 49.4% with half a site step for rounding: 49.3% floorplan 53.5% placed 55.1% routed
 cpe_lane-route-3-outline,cpe_lane,route,20.4,0.0,10.2,0,0,3119.4,19191,ANGLE_BITS 7; 49.5% floorplan 53.5% placed 54.8% routed; drop 0.365% VDD; straps on the die edge made M5 supply pins
 cpe_lane-route-3,cpe_lane,route,20.4,0.0,10.2,0,0,3119.4,19191,ANGLE_BITS 7; straps span the SRAMs' supply pins; drop 0.386% VDD 0.347% VSS; sign-off passes at 26.7 ps setup SS 10.0 ps hold FF
+cpe_top-place-4,cpe_top,place,45.8,0.0,24.2,,0,55927.8,47840,ANGLE_BITS 7; scan ports at 10% in func mode; retimed on the placed database (was -66.1 ps on scan_in to u_lane[7])

@@ -45,8 +45,8 @@ input_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = "*"
