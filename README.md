@@ -31,7 +31,8 @@ the run says otherwise. Run records are in `runs/`.
 | lane, static IR drop | 1% | 0.386% VDD, 0.347% VSS | cpe_lane-route-3 |
 | lane, utilization and aspect | 54%, at most 2:1 | 54.8% routed, 1.57:1 | cpe_lane-route-3 |
 | lane, skew within a domain | 100 ps | 40.4 ps on `clk_root` at SS | own check `domain_skew`, cpe_lane-route-3 |
-| top, setup and hold in both modes, SS and FF | met | not signed off: the top's routing is open | runs/cpe_top-*.rst |
+| top, setup at SS after placement (scan, clock gates, 5% OCV, 3% uncertainty) | WNS no worse than -44 ps | +45.8 ps worst (`clk_quarter`), `clk_root` +69.3 ps | cpe_top-place-4 |
+| top, setup and hold in both modes, SS and FF | met | not signed off: the top's clock tree read -144 ps at SS on the old scan budget, and its routing is open | runs/cpe_top-place-4.rst |
 | crossing skew, root to divided clocks | 100 ps | not measured: needs the routed top | |
 | insertion delay, root / divided | 600 / 715 ps | lane alone about 166 ps from its pin (sign-off of cpe_lane-route-1); flat top not measured | cpe_lane-route-1 |
 | SLVT share | 28% of cells | 11.8% lane routed (cpe_lane-route-3), 12.1% top with its lanes as placed (cpe_top-place-3) | own check `slvt_share` |
