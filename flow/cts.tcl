@@ -78,8 +78,14 @@ estimate_parasitics -placement
 stage_reports cts_tree $::env(BUILD_DIR)/cts/tree
 
 # REPAIR
+# Where a level lets hold take setup slack, hold is repaired in full on paths that then miss
+# setup, since a setup miss costs speed and a hold miss costs the part.
+set hold_options {}
+if {[info exists hold_takes_setup] && $hold_takes_setup} {
+  lappend hold_options -allow_setup_violations
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_options
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1]
 
 # CLOCK LAYERS
-# The spine's trunks and the upper levels of the trees keep to the top layers.
+# At the top the spine's trunks and the upper levels of the trees keep to the top layers.
 if {[info exists spine_clock_layers]} {
   set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1] -clock $spine_clock_layers
 }
@@ -44,8 +44,12 @@ if {$overflow > 0 || $worst < $route_setup_floor} {
 }
 
 # REPAIR ON GLOBAL ROUTES
+set hold_options {}
+if {[info exists hold_takes_setup] && $hold_takes_setup} {
+  lappend hold_options -allow_setup_violations
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -289,6 +289,7 @@ set spine_groups {}
 set spine_tree_nets {}
 set spine_lane_pins [dict create]
 set spine_gate_copies 0
+set spine_gate_groups 0
 foreach clock $spine_clocks {
   set groups [dict create]
   foreach iterm [dict get $clock_loads $clock] {
@@ -322,7 +323,8 @@ foreach clock $spine_clocks {
       set index [spine_nearest $y]
       $gate_iterm connect [dict get $spine_taps $clock $index]
       lappend spine_tree_nets [$gated getName]
-      lappend spine_groups [list $clock $index [spine_pin $gate_iterm] $gated [$gate_inst getName]]
+      lappend spine_groups [list $clock $index [spine_pin $gate_iterm] $gated [$gate_inst getName] \
+        spine_${clock}_gate_[incr spine_gate_groups]]
     }
   }
   dict for {index iterms} $groups {
@@ -334,7 +336,7 @@ foreach clock $spine_clocks {
       $iterm connect $net
     }
     lappend spine_tree_nets $name
-    lappend spine_groups [list $clock $index [get_pins $name/A] $net $name]
+    lappend spine_groups [list $clock $index [get_pins $name/A] $net $name $name]
   }
 }
 
@@ -396,7 +398,7 @@ foreach clock $spine_clocks {
 }
 puts "spine: $delays delay buffers ahead of the $entry_clock trunk"
 foreach group $spine_groups {
-  lassign $group clock index pin net name
+  lassign $group clock index pin net name label
   puts "spine: $name on the $clock tap of [[lindex $lanes $index] getName]"
 }
 
@@ -518,24 +520,23 @@ proc spine_delays {} {
 
   # Moves up come first, since they change the loads on the branches and so the targets.
   set moves [dict create]
-  set count 0
   foreach group $::spine_groups {
-    lassign $group clock index pin net name
+    lassign $group clock index pin net name label
     lassign [spine_sinks $net] pins macros
     if {![llength $pins]} {
       error "spine: no register behind $name"
     }
     dict set moves $name [spine_hang_earlier $pin [spine_target $index $first $insertion] $pins \
-      spine_${clock}_hook_[incr count]]
+      ${label}_hook]
   }
 
   estimate_parasitics -placement
   set worst 0.0
   foreach group $::spine_groups {
-    lassign $group clock index pin net name
+    lassign $group clock index pin net name label
     lassign [spine_sinks $net] pins macros
     set goal [spine_target $index $first $insertion]
-    set delays [spine_delay_line $pin $goal ${name}_delay $pins]
+    set delays [spine_delay_line $pin $goal ${label}_delay $pins]
     set mean [spine_mean $pins]
     set worst [expr {max($worst, abs($mean - $goal))}]
     puts "spine: $name, [llength $pins] registers at [format %.1f $mean] ps, [dict get $moves $name]\

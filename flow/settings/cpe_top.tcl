@@ -69,7 +69,10 @@ set sram_clock_pins {wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_buffer_offset 3.0
 set sram_clock_lead 50.0    ;# SRAMs clocked ahead of their registers, in ps
-set hold_margin 10
+# Hold buffers on the lanes' inputs take their setup at SS: the two together miss by about
+# 10 ps (cpe_top-route-1). Hold is repaired in full there, to a small margin.
+set hold_margin 2
+set hold_takes_setup 1
 
 # CLOCK SPINE
 set spine_clocks {clk_root clk_half clk_quarter}
@@ -84,8 +87,5 @@ set spine_gate_reach 60.0         ;# registers farther from their gate's others 
 set spine_clock_layers M6-M7
 
 # ROUTE
-# The scan ports at the north edge reach the chains of the southern lanes over about 550 um and
-# miss in the functional mode by up to 200 ps on global routes (cpe_top-route-1), so the floor
-# stands below them.
-set route_setup_floor -250  ;# ps on global routes, below which detailed routing is not started
+set route_setup_floor -50   ;# ps on global routes, below which detailed routing is not started
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
