@@ -7,6 +7,7 @@ PYTHON  ?= python3
 THREADS ?= 4
 
 PNR_RUN  ?= $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_HOOKS ?= tools/hooks
 SIMULATE ?= $(SIM) sim
 VERILATE ?= $(SIM) verilate
 
