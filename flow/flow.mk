@@ -1,6 +1,8 @@
 # LAYOUT
 # Each stage reads the database of the one before it from build/LEVEL and writes its own, so a
 # change to a script reruns that stage and the ones after it (make cpe_lane-place, for example).
+# Scripts and settings come in through content stamps (below), so a newer date alone redoes
+# nothing.
 PNR_THREADS  ?= 8
 OPENROAD     ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -15,7 +17,7 @@ MACRO_LIBS_cpe_top  := $(SRAM_LIB) $(LANE_VIEWS)/cpe_lane_ss.lib
 FAST_MACRO_LIBS_cpe_top := $(LANE_VIEWS)/cpe_lane_ff.lib
 
 # $(1) level
-layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=build/$(1) \
+layout_env = FLOW_DIR=flow PNR_HOOKS=$(PNR_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=build/$(1) \
   THREADS=$(PNR_THREADS) CORNER=SS NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   FAST_MACRO_LIBS="$(FAST_MACRO_LIBS_$(1))"
@@ -28,22 +30,21 @@ define layout_stage
 endef
 
 .SECONDEXPANSION:
-STAGE_DEPS = flow/load.tcl flow/settings/$$*.tcl
 
 build/%/floorplan.odb: private THREADS = $(PNR_THREADS)
-build/%/floorplan.odb: build/$$*/synth/$$*.v constraints/%.func.sdc flow/floorplan.tcl $(STAGE_DEPS)
+build/%/floorplan.odb: build/$$*/synth/$$*.v
 	$(call layout_stage,$*,floorplan,netlist)
 
 build/%/pdn.odb: private THREADS = $(PNR_THREADS)
-build/%/pdn.odb: build/%/floorplan.odb flow/pdn.tcl $(STAGE_DEPS)
+build/%/pdn.odb: build/%/floorplan.odb
 	$(call layout_stage,$*,pdn,build/$*/floorplan.odb)
 
 build/%/scan.odb: private THREADS = $(PNR_THREADS)
-build/%/scan.odb: build/%/pdn.odb flow/scan.tcl $(STAGE_DEPS)
+build/%/scan.odb: build/%/pdn.odb
 	$(call layout_stage,$*,scan,build/$*/pdn.odb)
 
 build/%/place.odb: private THREADS = $(PNR_THREADS)
-build/%/place.odb: build/%/scan.odb flow/place.tcl $(STAGE_DEPS)
+build/%/place.odb: build/%/scan.odb
 	$(call layout_stage,$*,place,build/$*/scan.odb)
 
 build/cpe_top/floorplan.odb: $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_ss.lib
@@ -53,15 +54,15 @@ build/cpe_top/floorplan.odb: $(LANE_VIEWS)/cpe_lane.lef $(LANE_VIEWS)/cpe_lane_s
 SCENE_DEPS = flow/corners.tcl flow/report.tcl
 
 build/%/cts.odb: private THREADS = $(PNR_THREADS)
-build/%/cts.odb: build/%/place.odb flow/cts.tcl $(SCENE_DEPS) $(STAGE_DEPS)
+build/%/cts.odb: build/%/place.odb
 	$(call layout_stage,$*,cts,build/$*/place.odb)
 
 build/%/route.odb: private THREADS = $(PNR_THREADS)
-build/%/route.odb: build/%/cts.odb flow/route.tcl $(SCENE_DEPS) $(STAGE_DEPS)
+build/%/route.odb: build/%/cts.odb
 	$(call layout_stage,$*,route,build/$*/cts.odb)
 
 # The top's tree hangs below the spine, and its scenes time each lane by the view of their corner.
-build/cpe_top/cts.odb: flow/spine.tcl $(LANE_VIEWS)/cpe_lane_ff.lib
+build/cpe_top/cts.odb: $(LANE_VIEWS)/cpe_lane_ff.lib
 
 # Sign-off reads the routed lane from final/, as DEF with its database beside it.
 build/cpe_lane/final/cpe_lane.def: build/cpe_lane/route.odb
@@ -182,7 +183,8 @@ cpe_top-route-picture: build/cpe_top/route.png
 stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
   $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc) \
   $(if $(filter cts route,$(2)),$(SCENE_DEPS)) \
-  $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl)
+  $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl) \
+  $(if $(filter route,$(2)),$(wildcard $(PNR_HOOKS)/*.tcl))
 
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route,\
   $(eval STAMP_INPUTS_$(level)-$(stage) := $(call stage_sources,$(level),$(stage)))\

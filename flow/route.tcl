@@ -62,11 +62,12 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_lay
 
 # REPAIR ON EXTRACTED WIRES
 # Extraction moves hold at FF by a few ps against the global routes, so the margin is
-# repaired once more on the routed wires.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_route_layer \
-    -top_routing_layer [lindex $signal_layers 1]]
+# repaired once more on the routed wires. A level may bound the time that the rounds' routing
+# takes together. The repair is the router's own and comes from its hook.
+source $::env(PNR_HOOKS)/route_repair.tcl
+set route_seconds [expr {[info exists repair_route_seconds] ? $repair_route_seconds : ""}]
+repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules \
+  $min_route_layer [lindex $signal_layers 1] $route_seconds
 set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
 
 # FILL
