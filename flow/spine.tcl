@@ -16,7 +16,7 @@ proc spine_buffer {master name x y input} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -68,7 +68,7 @@ proc spine_split_gate {inst clock_iterm} {
   set block [ord::get_db_block]
   set name spine_gate_copy_[incr ::spine_gate_copies]
   set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -335,7 +335,7 @@ foreach clock $spine_clocks {
     foreach iterm $iterms {
       $iterm connect $net
     }
-    lappend spine_tree_nets $name
+    lappend spine_tree_nets [$net getName]
     lappend spine_groups [list $clock $index [get_pins $name/A] $net $name $name]
   }
 }
@@ -361,7 +361,7 @@ while {$pruned} {
 }
 foreach clock $spine_clocks {
   dict for {index net} [dict get $spine_taps $clock] {
-    if {[$spine_block findNet spine_${clock}_tap_$index] eq "NULL"} {
+    if {[$spine_block findNet spine_${clock}_tap_${index}_out] eq "NULL"} {
       dict unset spine_taps $clock $index
     }
   }
