@@ -22,7 +22,12 @@ if {[catch {global_route -verbose -congestion_report_file $reports/congestion.rp
   write_db $::env(BUILD_DIR)/global_route_failed.odb
   error "route: global route failed: $message"
 }
+# Port delays count from the register nearest the mean clock arrival, which the constraints
+# choose when they are read. They are read again on each new set of wires, as the sign-off reads
+# them on its own: kept from placement, that choice made the repair aim 15 ps of hold at FF wide
+# of the sign-off's on the inputs into the lanes (cpe_top-route-4).
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 stage_reports global_route $reports/global
 write_db $::env(BUILD_DIR)/global_route.odb
 
@@ -36,11 +41,9 @@ if {[file exists $reports/congestion.rpt]} {
   }
   close $handle
 }
-set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts "route: $overflow overflowing gcell edges, setup slack [format %.1f $worst] ps"
-if {$overflow > 0 || $worst < $route_setup_floor} {
-  error "route: global route leaves $overflow overflowing gcell edges and\
-    [format %.1f $worst] ps of setup slack (floor $route_setup_floor ps)"
+puts "route: $overflow overflowing gcell edges"
+if {$overflow > 0} {
+  error "route: global route leaves $overflow overflowing gcell edges"
 }
 
 # REPAIR ON GLOBAL ROUTES
@@ -54,7 +57,17 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 stage_reports global_route_repaired $reports/repaired
+
+# Detailed routing starts only once the repair on global routes has come near closure. A few
+# detoured nets can cost 100 ps before that repair (cpe_top-route-5), which it then mends.
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "route: setup slack [format %.1f $worst] ps after repair on global routes"
+if {$worst < $route_setup_floor} {
+  error "route: [format %.1f $worst] ps of setup slack after repair on global routes\
+    (floor $route_setup_floor ps)"
+}
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_layer \
@@ -64,6 +77,8 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_lay
 # Extraction moves hold at FF by a few ps against the global routes, so the margin is
 # repaired once more on the routed wires. A level may bound the time that the rounds' routing
 # takes together. The repair is the router's own and comes from its hook.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC)
 source $::env(PNR_HOOKS)/route_repair.tcl
 set route_seconds [expr {[info exists repair_route_seconds] ? $repair_route_seconds : ""}]
 repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules \
@@ -89,6 +104,7 @@ write_def $::env(BUILD_DIR)/route.def
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC)
 stage_reports route $reports
 set summary [open $reports/summary.txt a]
 puts $summary "overflow $overflow"
