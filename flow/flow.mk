@@ -61,14 +61,19 @@ build/%/route.odb: private THREADS = $(PNR_THREADS)
 build/%/route.odb: build/%/cts.odb
 	$(call layout_stage,$*,route,build/$*/cts.odb)
 
+# The ECO stage mends the last pins over their limits on the routed database.
+build/%/eco.odb: private THREADS = $(PNR_THREADS)
+build/%/eco.odb: build/%/route.odb
+	$(call layout_stage,$*,eco,build/$*/route.odb)
+
 # The top's tree hangs below the spine, and its scenes time each lane by the view of their corner.
 build/cpe_top/cts.odb: $(LANE_VIEWS)/cpe_lane_ff.lib
 
 # Sign-off reads the routed lane from final/, as DEF with its database beside it.
-build/cpe_lane/final/cpe_lane.def: build/cpe_lane/route.odb
+build/cpe_lane/final/cpe_lane.def: build/cpe_lane/eco.odb
 	@mkdir -p $(@D)
-	cp build/cpe_lane/route.def $@
-	cp build/cpe_lane/route.odb $(@D)/cpe_lane.odb
+	cp build/cpe_lane/eco.def $@
+	cp build/cpe_lane/eco.odb $(@D)/cpe_lane.odb
 
 # The SRAMs have no layout of their own and stay empty cells, which sign-off takes as black boxes.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -83,10 +88,10 @@ build/cpe_lane/final/cpe_lane.gds: build/cpe_lane/final/cpe_lane.def flow/gds.py
 	  >build/cpe_lane/gds.log 2>&1 || (tail -n 20 build/cpe_lane/gds.log; exit 1)
 
 # The top's GDS takes in the routed lane's GDS in place of its abstract.
-build/cpe_top/final/cpe_top.def: build/cpe_top/route.odb
+build/cpe_top/final/cpe_top.def: build/cpe_top/eco.odb
 	@mkdir -p $(@D)
-	cp build/cpe_top/route.def $@
-	cp build/cpe_top/route.odb $(@D)/cpe_top.odb
+	cp build/cpe_top/eco.def $@
+	cp build/cpe_top/eco.odb $(@D)/cpe_top.odb
 
 build/cpe_top/final/cpe_top.gds: build/cpe_top/final/cpe_top.def build/cpe_lane/final/cpe_lane.gds flow/gds.py
 	$(GDS_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -105,16 +110,16 @@ $(LANE_VIEWS)/cpe_lane.view.sdc: constraints/cpe_lane.func.sdc
 	grep -v set_driving_cell $< >$@
 
 $(LANE_VIEWS)/cpe_lane_%.lib: private THREADS = $(PNR_THREADS)
-$(LANE_VIEWS)/cpe_lane_%.lib: build/cpe_lane/route.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
+$(LANE_VIEWS)/cpe_lane_%.lib: build/cpe_lane/eco.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
 	$(call layout_env,cpe_lane) CORNER=$(call upper,$*) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc \
-	  VIEW=timing VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/route.odb \
+	  VIEW=timing VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/eco.odb \
 	  $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/$*.log 2>&1 \
 	  || (tail -n 20 $(LANE_VIEWS)/$*.log; exit 1)
 
 $(LANE_VIEWS)/cpe_lane.lef: private THREADS = $(PNR_THREADS)
-$(LANE_VIEWS)/cpe_lane.lef: build/cpe_lane/route.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
+$(LANE_VIEWS)/cpe_lane.lef: build/cpe_lane/eco.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
 	$(call layout_env,cpe_lane) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc \
-	  VIEW=lef VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/route.odb \
+	  VIEW=lef VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/eco.odb \
 	  $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/lef.log 2>&1 \
 	  || (tail -n 20 $(LANE_VIEWS)/lef.log; exit 1)
 
@@ -162,19 +167,21 @@ $(foreach level,cpe_lane cpe_top,$(foreach stage,$(LAYOUT_STAGES),\
 $(foreach level,cpe_lane cpe_top,$(eval $(level)-picture: build/$(level)/place.png))
 cpe_lane-cts: build/cpe_lane/cts.odb
 cpe_lane-route: build/cpe_lane/route.odb
+cpe_lane-eco: build/cpe_lane/eco.odb
 cpe_lane-gds: build/cpe_lane/final/cpe_lane.gds
 cpe_lane-views: lane-views
 cpe_lane-route-picture: build/cpe_lane/route.png
 cpe_top-cts: build/cpe_top/cts.odb
 cpe_top-route: build/cpe_top/route.odb
+cpe_top-eco: build/cpe_top/eco.odb
 cpe_top-gds: build/cpe_top/final/cpe_top.gds
 cpe_top-route-picture: build/cpe_top/route.png
 
 .PHONY: lane-views $(foreach level,cpe_lane cpe_top,$(addprefix $(level)-,$(LAYOUT_STAGES) picture))
-.PHONY: $(addprefix cpe_lane-,cts route gds views route-picture)
-.PHONY: $(addprefix cpe_top-,cts route gds route-picture)
+.PHONY: $(addprefix cpe_lane-,cts route eco gds views route-picture)
+.PHONY: $(addprefix cpe_top-,cts route eco gds route-picture)
 .PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb
-.PRECIOUS: build/%/cts.odb build/%/route.odb
+.PRECIOUS: build/%/cts.odb build/%/route.odb build/%/eco.odb
 
 # CONTENT STAMPS
 # Each stage also depends on the stamp of its scripts and settings, which is rewritten only when
@@ -182,11 +189,11 @@ cpe_top-route-picture: build/cpe_top/route.png
 # $(1) level, $(2) stage
 stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
   $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc) \
-  $(if $(filter cts route,$(2)),$(SCENE_DEPS)) \
+  $(if $(filter cts route eco,$(2)),$(SCENE_DEPS)) \
   $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl) \
   $(if $(filter route,$(2)),$(wildcard $(PNR_HOOKS)/*.tcl))
 
-$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route,\
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route eco,\
   $(eval STAMP_INPUTS_$(level)-$(stage) := $(call stage_sources,$(level),$(stage)))\
   $(eval build/$(level)/$(stage).odb: $(STAMPS)/$(level)-$(stage).stamp)))
 

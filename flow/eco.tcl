@@ -1,0 +1,136 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/report.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BUILD_DIR)/eco
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1]
+if {[info exists spine_clock_layers]} {
+  set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1] -clock $spine_clock_layers
+}
+file mkdir $reports
+
+# VIOLATIONS ON THE ROUTED WIRES
+# The routing stage's repair undoes a round that costs any slack, so a few pins can stay over
+# their slew or load limit where a detour through the crowded middle region loaded a weak driver.
+# The sign-off judges the limits with the test constants lifted, so they are lifted here too.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {[info exists test_mode_port]} {
+  unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limit_report [sta::redirect_string_end]
+set over {}
+foreach line [split $limit_report "\n"] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+    lappend over $pin
+  }
+}
+read_sdc $::env(SDC)
+
+# Each net with a pin over its limit gets one buffer beside its loads, which then leaves the
+# driver only the wire to that buffer.
+set nets {}
+foreach pin [lsort -unique $over] {
+  set object [get_pins -quiet $pin]
+  if {![llength $object]} {
+    set object [get_ports -quiet $pin]
+  }
+  if {![llength $object]} {
+    error "eco: $pin from the limit report is neither a pin nor a port"
+  }
+  set net [get_nets -of_objects $object]
+  if {[get_full_name $net] ni [lmap known $nets {get_full_name $known}]} {
+    lappend nets $net
+  }
+}
+puts "eco: [llength [lsort -unique $over]] pins over their limits on [llength $nets] nets"
+
+# Without a pin over its limit the routed database passes on unchanged, since writing it from
+# this session after extraction would drop the router's patches.
+if {![llength $nets]} {
+  set routed [file rootname $::env(STAGE_IN)]
+  file copy -force $routed.odb $::env(BUILD_DIR)/eco.odb
+  file copy -force $routed.def $::env(BUILD_DIR)/eco.def
+  file copy -force $routed/summary.txt $reports/summary.txt
+  set summary [open $reports/summary.txt a]
+  puts $summary "eco_buffers 0"
+  close $summary
+  puts "eco: the routed database passes on unchanged"
+  exit
+}
+
+remove_fillers
+set fixed_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed_insts $inst
+  }
+}
+global_route -start_incremental
+
+set count 0
+foreach net $nets {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $loads] / $dbu}]
+  set y [expr {$sum_y / [llength $loads] / $dbu}]
+  insert_buffer -buffer_cell $buffer_master -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_buffer_$count -net_name eco_net_$count
+  puts "eco: [get_full_name $net] drives eco_buffer_$count at [format {%.1f %.1f} $x $y]\
+    for [llength $loads] loads"
+  incr count
+}
+
+# Only the new buffers move. The cells that were there stay where they were routed.
+foreach inst $fixed_insts {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed_insts {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets that lost or gained pins are routed again.
+foreach net $nets {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$db_net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_layer \
+  -top_routing_layer [lindex $signal_layers 1]
+filler_placement $fill_cells
+global_connect
+
+# CHECKS
+set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
+set placement_faults [catch {check_placement -verbose} placement_report]
+set wiring_faults [check_wiring]
+set drc_faults [drt::detailed_route_num_drvs]
+if {$placement_faults || $drc_faults || $wiring_faults || $antenna_faults} {
+  write_db $::env(BUILD_DIR)/eco_failed.odb
+  error "eco: placement $placement_faults, router markers $drc_faults, wiring $wiring_faults,\
+    antennas $antenna_faults"
+}
+write_db $::env(BUILD_DIR)/eco.odb
+write_def $::env(BUILD_DIR)/eco.def
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_reports eco $reports
+set summary [open $reports/summary.txt a]
+puts $summary "eco_buffers [llength $nets]"
+puts $summary "drc $drc_faults"
+close $summary
