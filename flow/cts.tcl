@@ -77,6 +77,65 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 stage_reports cts_tree $::env(BUILD_DIR)/cts/tree
 
+# TEST CONTROLS
+# The scan stage keeps its enable tree from repair. At the top that tree's upper nets span the
+# die and reach SE pins with edges of 490 ps at SS against a limit of 320 (cpe_top-route-1), and
+# the copies of the correctors' clock gates reach the test-mode net far from where it was
+# buffered (367 ps at a copy's SE pin at sign-off). A level can have both repaired once
+# everything is placed. The constants of the functional mode are lifted for that repair, since
+# sign-off judges these nets' edges in every mode, and every other net is held: opened to all
+# nets, the repair buffered the crowded middle region too, and detailed routing there no longer
+# converged (cpe_top-route-2).
+proc test_control_nets {block ports} {
+  set nets {}
+  set queue [lmap port $ports {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || $net in $nets} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+if {[info exists test_control_repair] && $test_control_repair} {
+  set open [test_control_nets $block [list $scan_enable_port $test_mode_port]]
+  foreach net $open {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {$net ni $open && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
+  repair_design -max_wire_length $max_wire_length -max_utilization $max_utilization
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  read_sdc $::env(SDC)
+  puts "cts: [llength $open] test control nets repaired with [llength $held] other nets held"
+}
+
 # REPAIR
 # Where a level lets hold take setup slack, hold is repaired in full on paths that then miss
 # setup, since a setup miss costs speed and a hold miss costs the part.

@@ -140,6 +140,22 @@ if {$floorplan_style eq "pair"} {
   }
 }
 
+# LANE CHANNELS
+# The channels between lanes carry routes only on the layers that the lanes leave free, and the
+# placer filled them with the tracker's and correctors' logic, whose nets then detoured along
+# them (slews up to 500 ps at SS, cpe_top-route-5). A level can keep its logic out of the
+# channels with soft blockages, which still take the repair's buffers.
+if {$floorplan_style eq "column" && [info exists lane_channel_blockage] && $lane_channel_blockage} {
+  set bottoms [lsort -real [dict values $lane_y]]
+  foreach bottom [lrange $bottoms 0 end-1] next [lrange $bottoms 1 end] {
+    set blockage [odb::dbBlockage_create $block [expr {round($lane_x * $dbu)}] \
+      [expr {round(($bottom + $lane_height) * $dbu)}] \
+      [expr {round(($lane_x + $lane_width) * $dbu)}] [expr {round($next * $dbu)}]]
+    $blockage setSoft
+  }
+  puts "floorplan: [expr {[llength $bottoms] - 1}] lane channels held free of logic"
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -16,6 +16,7 @@ set step_x 1.728            ;# sites, M5 and M7 tracks
 set step_y 0.192            ;# M4 and M6 tracks
 set port_strip 5.0
 set lane_channel 10.0
+set lane_channel_blockage 1   ;# soft blockages keep logic out of the channels
 set spine_width 12.0
 set logic_min_width 12.0
 set fec_strip 6.0
@@ -48,6 +49,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chain_ports {scan_in scan_out}
 set scan_enable_port scan_en
 set scan_enable_fanout 24
+set test_mode_port test_mode
+set test_control_repair 1    ;# scan enable and test mode are repaired after the clock tree
 set sync_first_stage first_stage
 set sync_second_stage sync_out
 
@@ -61,12 +64,16 @@ set max_wire_length 60
 set clock_spine_m7_reserve 0.8
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# The top's trees hang below a spine whose wires make it only 1.3 times slower at SS than at FF,
+# while the lanes' own RVT trees are 1.8 times slower. SLVT trees below the taps (about 1.4)
+# keep the top's registers later at FF against the lanes, which the inputs into the lanes need
+# for hold (cpe_top-cts-1, cpe_top-route-4).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_cluster_size 24
 set sram_clock_pins {wclk rclk}
-set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_buffer_offset 3.0
 set sram_clock_lead 50.0    ;# SRAMs clocked ahead of their registers, in ps
 # Hold buffers on the lanes' inputs take their setup at SS: the two together miss by about
@@ -81,11 +88,14 @@ set spine_head_depth 3.0           ;# trunk heads below the north edge
 set spine_tap_x 1.0                ;# lane taps east of the lane column
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_repeat 160.0             ;# longest trunk wire between two buffers, in um
-set spine_delay_buffer BUFx4_ASAP7_75t_R
+set spine_delay_buffer BUFx4_ASAP7_75t_SL
 set spine_gate_master ICGx5_ASAP7_75t_L
 set spine_gate_reach 60.0         ;# registers farther from their gate's others get a copy of it
 set spine_clock_layers M6-M7
 
 # ROUTE
+# The repair on extracted wires ran 44 rounds in 40 minutes without keeping one, most of them
+# rerouting through the crowded channel between lanes 2 and 3 (cpe_top-route-1).
 set route_setup_floor -50   ;# ps on global routes, below which detailed routing is not started
+set repair_route_seconds 900
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
