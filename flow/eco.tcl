@@ -32,6 +32,47 @@ foreach line [split $limit_report "\n"] {
 }
 read_sdc $::env(SDC)
 
+# SETUP BY THRESHOLD VOLTAGE
+# An endpoint short of the margin at SS gets the RVT cells of its worst path swapped for the LVT
+# cell of the same size, one at a time from the path's start, and each swap stays only if the
+# endpoint keeps the hold margin at FF. A swap keeps the cell's footprint and pins, so no wire
+# changes. The margin stands above zero since the sign-off's extraction read the top's inputs
+# into the lanes 3 ps slower than the router's (cpe_top-route-6).
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5.0}]
+set swaps {}
+foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+    -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack] {
+  set end [get_property $path endpoint]
+  foreach arrival [get_property $path points] {
+    set pin [get_property $arrival pin]
+    if {[get_property $end slack_max] >= $eco_setup_margin} {
+      break
+    }
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t)_R$} $master -> stem]} {
+      continue
+    }
+    set faster [get_lib_cells -quiet */${stem}_L]
+    if {![llength $faster] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]} {
+      continue
+    }
+    replace_cell $inst [lindex $faster 0]
+    if {[get_property $end slack_min] < $hold_margin} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      lappend swaps [get_full_name $inst]
+    }
+  }
+}
+set short [llength [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+  -group_path_count 10000 -endpoint_path_count 1]]
+puts "eco: [llength $swaps] cells swapped to LVT, $short endpoints still short of\
+  $eco_setup_margin ps at SS"
+
 # Each net with a pin over its limit gets one buffer beside its loads, which then leaves the
 # driver only the wire to that buffer.
 set nets {}
@@ -52,13 +93,16 @@ puts "eco: [llength [lsort -unique $over]] pins over their limits on [llength $n
 
 # Without a pin over its limit the routed database passes on unchanged, since writing it from
 # this session after extraction would drop the router's patches.
-if {![llength $nets]} {
+if {![llength $nets] && ![llength $swaps]} {
   set routed [file rootname $::env(STAGE_IN)]
-  file copy -force $routed.odb $::env(BUILD_DIR)/eco.odb
-  file copy -force $routed.def $::env(BUILD_DIR)/eco.def
+  foreach suffix {odb def} {
+    file copy -force $routed.$suffix $::env(BUILD_DIR)/eco.$suffix
+    file mtime $::env(BUILD_DIR)/eco.$suffix [clock seconds]
+  }
   file copy -force $routed/summary.txt $reports/summary.txt
   set summary [open $reports/summary.txt a]
   puts $summary "eco_buffers 0"
+  puts $summary "eco_swaps 0"
   close $summary
   puts "eco: the routed database passes on unchanged"
   exit
@@ -92,7 +136,9 @@ foreach net $nets {
   incr count
 }
 
-# Only the new buffers move. The cells that were there stay where they were routed.
+# Only the new buffers move. The cells that were there stay where they were routed. The
+# router then runs even where only swaps were made, since this session's extraction left the
+# routed wires without the router's own patches.
 foreach inst $fixed_insts {
   $inst setPlacementStatus LOCKED
 }
@@ -132,5 +178,6 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_reports eco $reports
 set summary [open $reports/summary.txt a]
 puts $summary "eco_buffers [llength $nets]"
+puts $summary "eco_swaps [llength $swaps]"
 puts $summary "drc $drc_faults"
 close $summary
