@@ -29,7 +29,7 @@ functional SDC and the sign-off configuration now give them 10% (the specificati
 sets no budget for them; shift mode keeps its own, 2 ns of 5).
 
 The placed database was timed again with the new SDC, without placing it again
-(laypnr, SS, placement parasitics):
+(the layout tool's timer, SS, placement parasitics):
 
 .. list-table::
    :header-rows: 1
