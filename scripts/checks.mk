@@ -95,14 +95,16 @@ check-floorplan_figures-cpe_top:
 # CLOCKS AND FLAT TIMING
 # These read the routed databases. Without a built clock tree they fail with 'no clock tree'.
 # The timer runs the flat top, because the router's own timer can't place a block's parasitics
-# under an instance whose name holds brackets.
+# under an instance whose name holds brackets. The shift runs take the constant off test_mode,
+# which drives only the clock gates' SE pins, so that the registers behind the gates are timed.
 STA          ?= sta
 STA_RUN      ?= $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
-ROUTED_STAGE ?= route
+ROUTED_STAGE ?= eco
 clock_check   = $(PYTHON) scripts/clock_figures.py --check $(2) --level $(1) \
   --routed build/$(1)/$(ROUTED_STAGE).odb --sdc func=constraints/$(1).func.sdc \
-  --sdc shift=constraints/$(1).shift.sdc --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" \
-  --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/clocks/$(1) $(3) $(ARGS_clocks)
+  --sdc shift=constraints/$(1).shift.sdc --gate-test-port test_mode --pnr "$(PNR_RUN)" \
+  --sta "$(STA_RUN)" --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/clocks/$(1) $(3) \
+  $(ARGS_clocks)
 LANE_BLOCKS   = --block 'u_lane*=build/cpe_lane/$(ROUTED_STAGE).odb'
 
 .PHONY: check-clocks check-clocks-cpe_lane check-clocks-cpe_top check-clocks-case
@@ -121,3 +123,19 @@ check-clocks-case:
 	$(PYTHON) scripts/clock_figures.py --check timing --level tiny --routed $(CASE_DB) \
 	  --sdc func=constraints/cpe_lane.func.sdc --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" \
 	  --platform $(PLATFORM_DIR) --work $(CASE_WORK)
+
+# CROSSINGS REPORT
+# The report is kept in runs/ with its generator, so it is remade only on request. The shift
+# runs take the constant off test_mode, which drives only the clock gates' SE pins.
+crossings_report = $(PYTHON) scripts/crossings_report.py --level $(1) \
+  --routed build/$(1)/$(ROUTED_STAGE).odb --sdc func=constraints/$(1).func.sdc \
+  --sdc shift=constraints/$(1).shift.sdc --clocks '$(2)' --gate-test-port test_mode \
+  --testbench tb/cpe_tb.sv --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" --platform $(PLATFORM_DIR) \
+  --work $(CHECK_DIR)/crossings/$(1) --out runs/$(1)-crossings.rst $(3) $(ARGS_crossings)
+
+.PHONY: crossings-report-cpe_lane crossings-report-cpe_top
+crossings-report-cpe_lane:
+	$(call crossings_report,cpe_lane,clk_root clk_half,)
+
+crossings-report-cpe_top:
+	$(call crossings_report,cpe_top,clk_root clk_half clk_quarter,$(LANE_BLOCKS))

@@ -15,6 +15,9 @@ LATENCY = re.compile(r"^LATENCY clock=(\S+) sinks=(\d+) min=(-?[\d.]+) max=(-?[\
                      r"min_pin=(\S+) max_pin=(\S+)$")
 CROSSING = re.compile(r"^CROSSING from=(\S+) to=(\S+) pairs=(\d+)"
                       r"(?: skew=(-?[\d.]+) launch=(\S+) capture=(\S+))?$")
+OPENED = re.compile(r"^OPENED port=(\S+) gates=(\d+) others=(\d+) held=(\d+)$")
+ENDPOINTS = re.compile(r"^ENDPOINTS timed=(\d+)$")
+SHARED = re.compile(r"^SHARED pins=(\d+) pin=(\S+) clocks=(\S+)$")
 ROUTED = re.compile(r"^ROUTED (.*)$")
 DIVIDED = ("clk_half", "clk_quarter")
 RELEASES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
@@ -69,17 +72,24 @@ def libraries(platform, corner):
 
 
 def session(args, corner, mode, netlists, spefs, work):
-    """One timing run of the flat design, kept while its inputs are unchanged."""
+    """One timing run of the flat design, kept while its inputs and settings are unchanged."""
     log = work / f"{corner}_{mode}.log"
     sdc = ROOT / dict(args.sdc)[mode]
     script = ROOT / "scripts" / "clock_timing.tcl"
     inputs = [*netlists, *(spef for _, spef in spefs), sdc, script]
-    if newer(log, inputs) and "CLOCKS done" in log.read_text():
-        return log.read_text()
+    opened = args.gate_test_port if mode == "shift" else []
     environment = [f"LIBS={' '.join(map(str, libraries(args.platform, corner)))}",
                    f"NETLISTS={' '.join(map(str, netlists))}", f"LEVEL={args.level}",
                    f"SDC={sdc}", f"SPEFS={' '.join(f'{path} {spef}' for path, spef in spefs)}",
-                   f"FIGURES={int(mode == 'func')}", f"CROSSINGS={args.crossings}"]
+                   f"FIGURES={int(mode == 'func')}", f"CROSSINGS={args.crossings}",
+                   f"OPEN_GATES={' '.join(opened)}"]
+    # The timer's own options, such as its thread count, leave a kept run valid.
+    if newer(log, inputs):
+        recorded = log.read_text()
+        first = recorded.split("\n", 1)[0]
+        if first.startswith(" ".join(shlex.quote(word) for word in ["env", *environment]) + " ") \
+                and first.endswith(" " + shlex.quote(str(script))) and "CLOCKS done" in recorded:
+            return recorded
     status, output = run_logged(["env", *environment, *shlex.split(args.sta), script], log,
                                 args.timeout, cwd=ROOT)
     if status != 0 or "CLOCKS done" not in output:
@@ -90,9 +100,11 @@ def session(args, corner, mode, netlists, spefs, work):
 
 
 def parse(output, corner, mode):
-    figures = {"timing": {}, "latency": {}, "crossing": []}
+    figures = {"timing": {}, "latency": {}, "crossing": [], "opened": {}, "endpoints": None,
+               "shared": None}
     for line in output.splitlines():
-        if not line.startswith(("TIMING", "LATENCY", "CROSSING")):
+        if not line.startswith(("TIMING", "LATENCY", "CROSSING", "OPENED", "ENDPOINTS",
+                                "SHARED")):
             continue
         if match := TIMING.match(line):
             worst = match.group(2)
@@ -105,6 +117,14 @@ def parse(output, corner, mode):
             source, target, pairs, skew, launch, capture = match.groups()
             figures["crossing"].append((source, target, int(pairs),
                                         None if skew is None else float(skew), launch, capture))
+        elif match := OPENED.match(line):
+            port, gates, others, held = match.groups()
+            figures["opened"][port] = (int(gates), int(others), int(held))
+        elif match := ENDPOINTS.match(line):
+            figures["endpoints"] = int(match.group(1))
+        elif match := SHARED.match(line):
+            pins, pin, clocks = match.groups()
+            figures["shared"] = (int(pins), pin, clocks.replace(",", " and "))
         else:
             raise CheckError(f"timing at {corner} in {mode} mode: unparsed line: {line}")
     if set(figures["timing"]) != {"max", "min"}:
@@ -112,7 +132,34 @@ def parse(output, corner, mode):
     return figures
 
 
+def opened_gates(runs, ports):
+    """The shift runs must have taken the constant off exactly the ports named, and each of
+    them must drive clock gates and nothing else."""
+    for (corner, mode), figures in sorted(runs.items()):
+        opened = figures["opened"]
+        expected = ports if mode == "shift" else []
+        if sorted(opened) != sorted(expected):
+            raise CheckError(f"timing at {corner} in {mode} mode took the constant off "
+                             f"{', '.join(sorted(opened)) or 'no port'}, against "
+                             f"{', '.join(sorted(expected)) or 'none'} asked for")
+        for port, (gates, others, held) in sorted(opened.items()):
+            if not held:
+                raise CheckError(f"the constraints at {corner} in {mode} mode set no constant on "
+                                 f"{port}, so there is none to take off")
+            if gates == 0 or others:
+                raise CheckError(f"{port} drives {gates} clock gate pins and {others} other "
+                                 f"pins at {corner} in {mode} mode, so its constant cannot be "
+                                 f"taken off for the clock gates alone")
+
+
 def judge(check, runs, args):
+    if check != "timing":
+        for (corner, _), figures in sorted(runs.items()):
+            if figures["shared"]:
+                pins, pin, clocks = figures["shared"]
+                raise CheckError(f"{pins} register clock pins at {corner} are reached by more "
+                                 f"than one clock, {pin} by {clocks}")
+
     if check == "timing":
         setup = min(figures["timing"]["max"][0] for figures in runs.values())
         hold = min(figures["timing"]["min"][0] for figures in runs.values())
@@ -120,6 +167,12 @@ def judge(check, runs, args):
             print(f"{NAMES[check]}: {corner} {mode}: setup {figures['timing']['max'][0]:.1f} ps "
                   f"({figures['timing']['max'][1]} failing), hold "
                   f"{figures['timing']['min'][0]:.1f} ps ({figures['timing']['min'][1]} failing)")
+            for port, (gates, _, _) in sorted(figures["opened"].items()):
+                plural = "" if gates == 1 else "s"
+                timed = ("" if figures["endpoints"] is None else
+                         f", {figures['endpoints']} endpoints timed")
+                print(f"{NAMES[check]}: {corner} {mode}: constant taken off {port}, which drives "
+                      f"only the SE pins of {gates} clock gate{plural}{timed}")
         return setup >= 0 and hold >= 0, f"setup {setup:.1f} ps, hold {hold:.1f} ps", "0 ps"
 
     if check == "skew":
@@ -183,6 +236,8 @@ def main():
     parser.add_argument("--pnr", required=True, help="command of the layout tool")
     parser.add_argument("--sta", required=True, help="command of the timer")
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--gate-test-port", action="append", default=[], metavar="PORT",
+                        help="test port that drives only clock gates, freed in shift mode")
     parser.add_argument("--crossings", default="clk_root clk_half clk_half clk_root "
                         "clk_root clk_quarter clk_quarter clk_root")
     parser.add_argument("--work", required=True)
@@ -207,6 +262,7 @@ def main():
                     log = Path(args.recorded) / f"{corner}_{mode}.log"
                     require([log])
                     runs[(corner, mode)] = parse(log.read_text(), corner, mode)
+            opened_gates(runs, args.gate_test_port)
             passed, figure, limit = judge(args.check, runs, args)
             return result(name, passed, f"{args.level} {figure}", limit)
 
@@ -225,6 +281,7 @@ def main():
             for mode in modes:
                 output = session(args, corner, mode, netlists, spefs, work)
                 runs[(corner, mode)] = parse(output, corner, mode)
+        opened_gates(runs, args.gate_test_port)
         passed, figure, limit = judge(args.check, runs, args)
     except NoClockTree as error:
         print(f"{name}: {error}", file=sys.stderr)

@@ -18,11 +18,66 @@ foreach {instances spef} [concat $::env(SPEFS)] {
   }
 }
 
+# OPEN GATES
+# With SE held at 1 an ICG passes only the falling clock edge, so no register behind it is
+# timed. The named ports, which must drive nothing but gate SE pins, never get the constant.
+# It is dropped while the constraints are read, not unset after them, because the port delays
+# are placed at the mean clock arrival of the registers that the gates reach.
+set open_gates [concat $::env(OPEN_GATES)]
+set held {}
+foreach name $open_gates {
+  if {![llength [get_ports -quiet $name]]} {
+    error "no port $name to take the constant off"
+  }
+  dict set held $name 0
+}
+if {[llength $open_gates]} {
+  rename set_case_analysis ::clocks_set_case_analysis
+  proc set_case_analysis {value objects} {
+    set kept {}
+    foreach object $objects {
+      set name $object
+      if {[sta::is_object $object] && [sta::object_type $object] eq "Port"} {
+        set name [get_full_name $object]
+      }
+      if {[dict exists $::held $name]} {
+        dict incr ::held $name
+      } else {
+        lappend kept $object
+      }
+    }
+    if {[llength $kept]} {
+      ::clocks_set_case_analysis $value $kept
+    }
+  }
+}
+
 # Port delays count from the registers' mean clock arrival once the tree is built, so the
 # constraints are read after the parasitics.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[llength $open_gates]} {
+  rename set_case_analysis {}
+  rename ::clocks_set_case_analysis set_case_analysis
+}
+
+foreach name $open_gates {
+  set gates 0
+  set others 0
+  foreach pin [get_fanout -from [get_ports $name] -flat -trace_arcs all] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^ICG} $master]} {
+      incr gates
+    } elseif {![regexp {^(BUF|INV|HB)} $master]} {
+      incr others
+    }
+  }
+  puts "OPENED port=$name gates=$gates others=$others held=[dict get $held $name]"
+}
 
 # TIMING
 foreach side {max min} {
@@ -34,6 +89,9 @@ foreach side {max min} {
   }
   puts "TIMING side=$side worst=[format %.1f [sta::time_sta_ui $worst]] failing=$failing"
 }
+set timed [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+puts "ENDPOINTS timed=[llength $timed]"
+unset timed
 
 # CLOCK ARRIVALS
 # Arrivals are taken without the derates, as the tree delivers them at this corner.
@@ -43,12 +101,30 @@ if {$::env(FIGURES)} {
     return [get_property $pin arrival_max_rise]
   }
 
+  # all_registers -clock also returns the registers of clocks generated from the one named,
+  # so each register goes under the clock that reaches its clock pin. A pin reached by more
+  # than one clock has no single arrival and is left out, and counted.
+  set domains {}
+  set shared {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    if {[llength $clocks] > 1} {
+      lappend shared [list [get_full_name $pin] [join $clocks ,]]
+    } elseif {[llength $clocks]} {
+      dict lappend domains [lindex $clocks 0] $pin
+    }
+  }
+  if {[llength $shared]} {
+    lassign [lindex $shared 0] pin clocks
+    puts "SHARED pins=[llength $shared] pin=$pin clocks=$clocks"
+  }
+
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set pins [all_registers -clock $clock -clock_pins]
-    if {![llength $pins]} {
+    if {![dict exists $domains $name]} {
       continue
     }
+    set pins [dict get $domains $name]
     set low ""
     set high ""
     foreach pin $pins {
@@ -70,8 +146,19 @@ if {$::env(FIGURES)} {
     if {[llength [get_clocks -quiet $from]] == 0 || [llength [get_clocks -quiet $to]] == 0} {
       continue
     }
-    set launchers [all_registers -clock [get_clocks $from] -clock_pins]
-    set capturers [all_registers -clock [get_clocks $to] -data_pins]
+    set launchers [expr {[dict exists $domains $from] ? [dict get $domains $from] : {}}]
+    set capture_cells {}
+    if {[dict exists $domains $to]} {
+      foreach pin [dict get $domains $to] {
+        dict set capture_cells [get_cells -of_objects $pin] 1
+      }
+    }
+    set capturers {}
+    foreach pin [all_registers -clock [get_clocks $to] -data_pins] {
+      if {[dict exists $capture_cells [get_cells -of_objects $pin]]} {
+        lappend capturers $pin
+      }
+    }
     # Path ends are gone once arrivals are asked for, so the pairs are collected first.
     set pairs {}
     if {[llength $launchers] && [llength $capturers]} {
