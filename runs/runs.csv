@@ -32,3 +32,14 @@ cpe_lane-route-3-6bit,cpe_lane,route,24.6,0.0,12.1,0,0,2905.5,17293,ANGLE_BITS 6
 cpe_lane-route-3-outline,cpe_lane,route,20.4,0.0,10.2,0,0,3119.4,19191,ANGLE_BITS 7; 49.5% floorplan 53.5% placed 54.8% routed; drop 0.365% VDD; straps on the die edge made M5 supply pins
 cpe_lane-route-3,cpe_lane,route,20.4,0.0,10.2,0,0,3119.4,19191,ANGLE_BITS 7; straps span the SRAMs' supply pins; drop 0.386% VDD 0.347% VSS; sign-off passes at 26.7 ps setup SS 10.0 ps hold FF
 cpe_top-place-4,cpe_top,place,45.8,0.0,24.2,,0,55927.8,47840,ANGLE_BITS 7; scan ports at 10% in func mode; retimed on the placed database (was -66.1 ps on scan_in to u_lane[7])
+cpe_top-cts-1-rvt,cpe_top,cts,-13.6,-676.7,2.0,,,55820.2,47377,spine with RVT trees below the taps; hold buffers on the inputs into the lanes cost their setup
+cpe_top-cts-1-lvt,cpe_top,cts,-0.9,-2.3,2.0,,,55690.8,45586,LVT trees below the taps
+cpe_lane-route-4,cpe_lane,route,17.5,0.0,12.3,0,0,3128.6,19316,constraints read again on each set of wires; sign-off passes at 23.7 ps setup SS 12.3 ps hold FF
+cpe_top-route-1,cpe_top,route,0.5,0.0,3.3,0,0,55965.3,48589,first routed top (LVT trees); 6 SE pins at 490 ps against 320
+cpe_top-route-2,cpe_top,route,,,,0,,,,stopped in detailed routing: whole-design repair at the tree crowded the middle region (2724 violations at iteration 5)
+cpe_top-route-3,cpe_top,route,1.2,0.0,3.6,0,0,56070.3,49942,scan-enable tree repaired alone; sign-off stopped on spine nets named as their buffers; a copied gate's SE at 367 ps
+cpe_top-route-4,cpe_top,route,-0.2,-0.4,0.2,0,0,55994.1,,test-mode net repaired too; constraints read before routing aimed hold 15 ps wide of the sign-off's (-15.3 ps FF there); 9 slew pins
+cpe_top-route-5,cpe_top,route,-0.2,-0.2,2.7,0,0,,,SLVT trees and constraints read again; -104.7 ps on global routes mended to -13.1; 42 slew pins in the lane channels; the ECO patch made 62
+cpe_top-route-6,cpe_top,route,0.1,0.0,4.3,0,0,55992.3,49078,soft blockages in the lane channels; sign-off -2.9 ps setup SS on inputs into lane 3 and 2.89% IR at the lookback SRAMs
+cpe_top-route-7,cpe_top,route,4.2,0.0,4.2,0,0,56195.8,51445,M5 straps over the lookback SRAMs; 88 RVT cells swapped to LVT by the ECO stage
+cpe_top-route-8,cpe_top,route,5.0,0.0,4.8,0,0,56199.2,51214,M8 and M9 straps every 10.8 um; 115 RVT cells swapped to LVT; sign-off passes at 1.3 ps setup SS 4.4 ps hold FF and 1.60% drop

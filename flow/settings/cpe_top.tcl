@@ -36,8 +36,13 @@ set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.3}      ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.5 10.8 2.0}
-set strap_m8 {1.6 1.6 21.6 4.0}
-set strap_m9 {1.6 1.6 21.6 4.0}
+# With M8 and M9 straps every 21.6 um, the drop rose from 0.1% in the west to 2.3% in the east,
+# where the correctors, the lookback SRAMs and the FEC drivers draw most (cpe_top-route-7).
+set strap_m8 {1.6 1.6 10.8 4.0}
+set strap_m9 {1.6 1.6 10.8 4.0}
+# The lookback SRAMs dropped 2.9% at their own supply pins with the core's M5 straps alone
+# (cpe_top-route-6), the same fault as in the lane, and get the lane's straps over them.
+set sram_strap_m5 {0.12 0.072 1.08 0.3}  ;# over the SRAMs only
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set supply_pin_layer M9
