@@ -319,3 +319,14 @@ after global placement. ``cpe_lane`` has four chains. The top strings each lane'
 chains with its own root flops into eight chains (``scan_in[7:0]``) and puts the
 ``clk_fabric`` flops on a chain of their own (``scan_in[8]``). Every clock gate takes
 ``test_mode`` as its test enable. ``scan_en`` gets a buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 253e0e2, which set ``ANGLE_BITS`` to 7. The first full
+pass through layout and sign-off at both levels called for no RTL change: the misses
+it found at the top lay in the clock tree below the spine's taps and in the scan-enable
+tree (run records cpe_top-cts-1 and cpe_top-route-1). Coverage is judged in CI by the
+sign-off's coverage check at both levels, against 90% of lines and branches. Any later
+RTL change needs a reason from a report, a review finding or a failing test, named in
+its commit.

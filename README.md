@@ -19,32 +19,46 @@ derotators and slicers to the east.*
 
 ## Targets and results
 
-Figures are from the runs named, on the RTL of commit 253e0e2 (``ANGLE_BITS`` 7) unless
-the run says otherwise. Run records are in `runs/`.
+Figures are from the runs named, on the RTL of commit 253e0e2 (``ANGLE_BITS`` 7), at
+which the RTL is frozen (doc/plan.rst, RTL freeze). Run records are in `runs/`.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
 | throughput | 64 symbols per root cycle | 64 | testbench `workload` (sign-off bench check, both levels) |
 | latency, last block symbol to group phase at the derotator | 32 root cycles | 23, and 21 for the second block of a pair | own check `latency` |
 | tracker state update | one quarter cycle | one quarter edge after capture | own check `latency` |
-| lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup 26.7 ps at SS, hold 10.0 ps at FF; SIGNOFF PASS | cpe_lane-route-3 |
-| lane, static IR drop | 1% | 0.386% VDD, 0.347% VSS | cpe_lane-route-3 |
-| lane, utilization and aspect | 54%, at most 2:1 | 54.8% routed, 1.57:1 | cpe_lane-route-3 |
-| lane, skew within a domain | 100 ps | 40.4 ps on `clk_root` at SS | own check `domain_skew`, cpe_lane-route-3 |
-| top, setup at SS after placement (scan, clock gates, 5% OCV, 3% uncertainty) | WNS no worse than -44 ps | +45.8 ps worst (`clk_quarter`), `clk_root` +69.3 ps | cpe_top-place-4 |
-| top, setup and hold in both modes, SS and FF | met | not signed off: the top's clock tree read -144 ps at SS on the old scan budget, and its routing is open | runs/cpe_top-place-4.rst |
-| crossing skew, root to divided clocks | 100 ps | not measured: needs the routed top | |
-| insertion delay, root / divided | 600 / 715 ps | lane alone about 166 ps from its pin (sign-off of cpe_lane-route-1); flat top not measured | cpe_lane-route-1 |
-| SLVT share | 28% of cells | 11.8% lane routed (cpe_lane-route-3), 12.1% top with its lanes as placed (cpe_top-place-3) | own check `slvt_share` |
-| size | about 26,000 per lane, 224,000 in all | 17,387 per lane, 173,849 in all | runs/size.rst |
+| lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup 23.7 ps at SS, hold 12.3 ps at FF; SIGNOFF PASS | cpe_lane-route-4 |
+| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup 1.3 ps at SS, hold 4.4 ps at FF; SIGNOFF PASS. Flat, with the lanes' netlists and parasitics: setup -4.4 ps at SS, hold -27.8 ps at FF (open, see Status) | cpe_top-route-8 |
+| lane, static IR drop | 1% | 0.386% VDD | cpe_lane-route-4 |
+| top, static IR drop | 2% | 1.60% VDD | cpe_top-route-8 |
+| lane, utilization and aspect | 54%, at most 2:1 | 55.0% routed, 1.57:1 | cpe_lane-route-4 |
+| channels between lanes | 12 um | 10.2 um | own check `floorplan_figures` |
+| crossing skew, root to divided clocks | 100 ps | 48.6 ps (quarter to root at SS); 57.8 ps half to quarter in the crossings report | own check `crossing_skew`, runs/cpe_top-crossings.rst, cpe_top-route-8 |
+| skew within a domain | 100 ps | 84.1 ps on `clk_root` at SS, the SRAMs clocked 50 ps ahead included; lane alone 13.9 ps | own check `domain_skew` |
+| insertion delay, root / divided | 600 / 715 ps | 538.5 ps root, 545.5 ps quarter, 496.9 ps half at SS | own check `insertion_delay` |
+| SLVT share | 28% of cells | 12.6% lane, 14.3% top with its lanes, as placed | own check `slvt_share` |
+| size | about 26,000 per lane, 224,000 in all | 17,385 per lane, 173,849 in all | runs/size.rst |
 
 ## Status
 
-The lane is signed off: `signoff run signoff/cpe_lane.toml` ends in SIGNOFF PASS with
-27 checks passed (cpe_lane-route-3, commit eb4c667). The top is not signed off. Its
-clock spine, routing and merged GDS are built by `flow/`, but no whole sign-off run of
-the top has completed, and the own checks that need the routed top (flat timing,
-crossing skew, domain skew and insertion delay) stand in `signoff/pending` as open.
+Both levels are signed off: `signoff run` ends in SIGNOFF PASS for `cpe_lane`
+(28 checks, cpe_lane-route-4) and for `cpe_top` on the merged GDS with the lanes by
+their views (29 checks, cpe_top-route-8), in both modes at SS and FF. `make signoff`
+rebuilds both levels from a clean checkout and runs these and our own checks.
+
+Open items, each listed in `signoff/pending` with its figure:
+
+* Flat timing of the top, with each lane's netlist and parasitics in place of its
+  views, misses setup by 4.4 ps at SS (152 endpoints) and hold by 27.8 ps at FF
+  (321 endpoints). The misses lie on the inputs into the lanes and on scan-in pins
+  inside the lanes at root and half crossings. The sign-off times the lanes by their
+  Liberty views and passes; why the flat figures differ by up to 32 ps was not
+  analysed in this pass.
+* The crossings report (runs/cpe_top-crossings.rst) lists the same hold misses at
+  three root and half crossings. Its skew figures pass.
+* The inputs into the lanes keep only a few ps at both corners, by the budgets and
+  the derates on the shared spine.
+
 The lane is about a third smaller than the plan's 26,000 cells even at the widest
 angle the specification allows, and the top's own logic nearly twice the plan's
 16,000 (runs/size.rst).
@@ -57,7 +71,8 @@ angle the specification allows, and the top's own logic nearly twice the plan's
 | `make signoff` | rebuilds both levels to GDS, runs the sign-off command on the lane and then the top, and our own checks (`make checks`) |
 | `make cases` | regenerates the testbench vectors from the reference model |
 | `make synth-cpe_lane`, `make synth-cpe_top` | synthesis of a level |
-| `make cpe_lane-gds`, `make lane-views`, `make cpe_top-gds` | the layout stages through GDS, and the lane's LEF and Liberty views |
+| `make cpe_lane-gds`, `make lane-views`, `make cpe_top-gds` | the layout stages through the ECO stage and GDS, and the lane's LEF and Liberty views |
+| `make crossings-report-cpe_top` | the crossings report of the related clocks (runs/cpe_top-crossings.rst) |
 
 The project needs the installed sign-off command `signoff`, which judges every level
 (`signoff/cpe_lane.toml`, `signoff/cpe_top.toml`, with the locked limits of the
