@@ -29,15 +29,40 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
   } $command]
 }
 
+# OPEN GATES
+# With SE held at 1 the gate's arcs carry only the falling clock edge, so no register under it
+# is clocked. A port that drives nothing but gate SE pins never gets its constant, which leaves
+# the gates open as in functional mode. The constant is dropped while the constraints are read,
+# since the port delays are placed at the mean clock arrival of the registers behind the gates.
+set open_gates [concat $::env(OPEN_GATES)]
+if {[llength $open_gates]} {
+  rename set_case_analysis ::crossings_set_case_analysis
+  proc set_case_analysis {value objects} {
+    set kept {}
+    foreach object $objects {
+      set name $object
+      if {[sta::is_object $object] && [sta::object_type $object] eq "Port"} {
+        set name [get_full_name $object]
+      }
+      if {$name ni $::open_gates} {
+        lappend kept $object
+      }
+    }
+    if {[llength $kept]} {
+      ::crossings_set_case_analysis $value $kept
+    }
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[llength $open_gates]} {
+  rename set_case_analysis {}
+  rename ::crossings_set_case_analysis set_case_analysis
+}
 
-# OPEN GATES
-# With SE held at 1 the gate's arcs carry only the falling clock edge, so no register under it
-# is clocked. Taking the constant off a port that drives nothing but gate SE pins leaves the
-# gates open as in functional mode.
-foreach name [concat $::env(OPEN_GATES)] {
+foreach name $open_gates {
   set others 0
   set gates 0
   foreach pin [get_fanout -from [get_ports $name] -flat -trace_arcs all] {
@@ -51,7 +76,6 @@ foreach name [concat $::env(OPEN_GATES)] {
       incr others
     }
   }
-  unset_case_analysis [get_ports $name]
   puts "OPENED port=$name gates=$gates others=$others"
 }
 
