@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 34800
 
 [limits]
 ir_drop_pct = 1.0
@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+[[goal]]
+figure = "die_area_um2"
+min = 5600
+max = 6000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 59600
 
 [limits]
 ir_drop_pct = 2.0
@@ -66,3 +66,7 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 85000
