@@ -63,9 +63,11 @@ puts "scan: $swapped flops swapped"
 global_placement -density $place_density -random_seed $place_seed
 
 # CHAIN ORDER
-# Each group of clocks gets its own chains. Its flops are cut into equal bands by height, and
-# each band runs west on its upper half and back east on its lower half, in columns that snake
-# up and down, so that a chain starts and ends near the east edge.
+# Each group of clocks gets its own chains. Its flops are sorted by clock first, in the order
+# that the group names them, and then cut into equal bands, so that a chain changes clock only
+# where a band holds the end of one clock and the start of the next. Within a band each clock's
+# flops are ordered by height: they run west on their upper half and back east on their lower
+# half, in columns that snake up and down, so that a chain starts and ends near the east edge.
 set column [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 
 proc snake {flops column direction} {
@@ -84,28 +86,55 @@ proc snake {flops column direction} {
   return $order
 }
 
+# The clock that reaches a flop's clock pin, one name, or an error.
+proc scan_clock_of {inst} {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_register_clock]} {
+      set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+      if {[llength $clocks] != 1} {
+        error "scan: [$inst getName] is clocked by [llength $clocks] clocks ($clocks)"
+      }
+      return [lindex $clocks 0]
+    }
+  }
+  error "scan: no clock pin found on [$inst getName]"
+}
+
 set chains {}
 set grouped 0
+set flop_clock [dict create]
 foreach {clocks count} $scan_groups {
   set flops {}
   foreach register [all_registers -clock $clocks -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set clock [scan_clock_of $inst]
+      if {$clock ni $clocks} {
+        error "scan: [$inst getName] is clocked by $clock, outside its group $clocks"
+      }
+      dict set flop_clock $inst $clock
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      lappend flops [list $inst $x $y [lsearch -exact $clocks $clock]]
     }
   }
-  set flops [lsort -real -decreasing -index 2 $flops]
+  set flops [lsort -integer -increasing -index 3 [lsort -real -decreasing -index 2 $flops]]
   set total [llength $flops]
   incr grouped $total
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * $total / $count}]
     set last [expr {($band + 1) * $total / $count - 1}]
-    set members [lrange $flops $first $last]
-    set half [expr {[llength $members] / 2}]
-    lappend chains [concat \
-      [snake [lrange $members 0 [expr {$half - 1}]] $column -1] \
-      [snake [lrange $members $half end] $column 1]]
+    set order {}
+    foreach clock_index [lsort -integer -unique [lmap flop [lrange $flops $first $last] {
+        lindex $flop 3}]] {
+      set members [lmap flop [lrange $flops $first $last] {
+        if {[lindex $flop 3] != $clock_index} continue
+        set flop
+      }]
+      set half [expr {[llength $members] / 2}]
+      lappend order {*}[snake [lrange $members 0 [expr {$half - 1}]] $column -1] \
+        {*}[snake [lrange $members $half end] $column 1]
+    }
+    lappend chains $order
   }
 }
 if {$grouped != $swapped} {
@@ -151,6 +180,38 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan: $moved synchronizers kept in pairs"
 
+# LOCKUP LATCHES
+# Where a chain passes from a flop of one clock to a flop of another, the launching flop's output
+# goes through a latch on the launching flop's own clock net, open while that clock is low. The
+# next flop then sees the shifted bit half a period after its own edge, whatever the skew between
+# the two trees. A block's chains also end in such a latch, since the level above may follow
+# them with a flop of any clock. Each latch stands beside its launching flop.
+set lockup_master [$db findMaster $lockup_latch_master]
+if {$lockup_master eq "NULL"} {
+  error "scan: no lockup latch master $lockup_latch_master"
+}
+set lockup_count 0
+proc lockup_latch {block flop data} {
+  set name "scan_lockup_$::lockup_count"
+  incr ::lockup_count
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  set clock_net [[$flop findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    error "scan: [$flop getName] has no clock net for its lockup latch"
+  }
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $data
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$flop getLocation]
+  $latch setPlacementStatus PLACED
+  set group [$flop getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $latch
+  }
+  return $output
+}
+
 # STITCH
 # A chain ends where its output port was driven before. A tie, with any buffers behind it, is
 # removed. Any other driver, such as a hardened block's own chain, becomes the head of the
@@ -193,15 +254,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $driver_pin connect $previous
   }
 
+  set previous_flop ""
   foreach inst [lindex $chains $chain] {
+    if {$previous_flop ne "" &&
+        [dict get $flop_clock $previous_flop] ne [dict get $flop_clock $inst]} {
+      set previous [lockup_latch $block $previous_flop $previous]
+    }
     [$inst findITerm SI] connect $previous
     set previous [net_of $block $inst QN]
+    set previous_flop $inst
+  }
+  if {$scan_end_lockup && $previous_flop ne ""} {
+    set previous [lockup_latch $block $previous_flop $previous]
   }
   set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect $out_net
   puts "scan: chain $chain has [llength [lindex $chains $chain]] flops"
 }
+
+puts "scan: $lockup_count lockup latches"
 
 # SCAN ENABLE TREE
 # Loads are taken in chain order, which keeps each group close together; a buffer stands at the

@@ -58,6 +58,11 @@ output_ns = [0, 2.0]
 # The interface specification leaves these AHB-Lite inputs unused (Concertina-CPE interface,
 # Register file).
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another (design plan, Scan)"
+
+[[allow]]
 what = "unread_input"
 names = [
   "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]",

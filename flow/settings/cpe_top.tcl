@@ -54,6 +54,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chain_ports {scan_in scan_out}
 set scan_enable_port scan_en
 set scan_enable_fanout 24
+set lockup_latch_master DLLx1_ASAP7_75t_R   ;# open while its clock is low
+set scan_end_lockup 0          ;# the chains end at the tester
 set test_mode_port test_mode
 set test_control_repair 1    ;# scan enable and test mode are repaired after the clock tree
 set sync_first_stage first_stage
