@@ -9,6 +9,18 @@ create_clock -name clk_half -period $shift_period [get_ports clk_half]
 set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks {clk_root clk_half}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_root clk_half}]
 
+# PIN-ARRIVAL BUDGET
+# As in functional mode: each inter-clock value is the clock's own plus X.
+source [file join [file dirname [info script]] cpe_lane.pins.tcl]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period + $pin_arrival_budget}] \
+  -from [get_clocks clk_root] -to [get_clocks clk_half]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period + $pin_arrival_budget}] \
+  -from [get_clocks clk_half] -to [get_clocks clk_root]
+set_clock_uncertainty -hold [expr {8 + $pin_arrival_budget}] \
+  -from [get_clocks clk_root] -to [get_clocks clk_half]
+set_clock_uncertainty -hold [expr {8 + $pin_arrival_budget}] \
+  -from [get_clocks clk_half] -to [get_clocks clk_root]
+
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
