@@ -11,6 +11,22 @@ set_clock_uncertainty -setup [expr {0.03 * $root_period}] [get_clocks clk_root]
 set_clock_uncertainty -setup [expr {0.03 * $half_period}] [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks {clk_root clk_half}]
 
+# PIN-ARRIVAL BUDGET
+# The top brings clk_root and clk_half to the lane's pins on separate trunks below its divider
+# gates. It guarantees that the late arrival of either clock is at most X after the early arrival
+# of the other, with the 5% derates and the common path credited only up to the gates (design
+# plan, Clocking). An inter-clock uncertainty replaces the clocks' own values, so each one below
+# is the capturing clock's own plus X.
+source [file join [file dirname [info script]] cpe_lane.pins.tcl]
+set_clock_uncertainty -setup [expr {0.03 * $half_period + $pin_arrival_budget}] \
+  -from [get_clocks clk_root] -to [get_clocks clk_half]
+set_clock_uncertainty -setup [expr {0.03 * $root_period + $pin_arrival_budget}] \
+  -from [get_clocks clk_half] -to [get_clocks clk_root]
+set_clock_uncertainty -hold [expr {8 + $pin_arrival_budget}] \
+  -from [get_clocks clk_root] -to [get_clocks clk_half]
+set_clock_uncertainty -hold [expr {8 + $pin_arrival_budget}] \
+  -from [get_clocks clk_half] -to [get_clocks clk_root]
+
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
@@ -53,7 +69,9 @@ set_output_delay {*}$root -min 0 $soft_outputs
 
 set_input_delay {*}$root -max [expr {0.40 * $root_period}] [get_ports scan_in*]
 set_input_delay {*}$root -min 0 [get_ports scan_in*]
-set_output_delay {*}$root -max [expr {0.40 * $root_period}] [get_ports scan_out*]
+# Each chain ends in a lockup latch that opens on the falling edge, so a scan output has half a
+# period less than a register's; at the top it feeds the next chain of the same lane.
+set_output_delay {*}$root -max [expr {0.10 * $root_period}] [get_ports scan_out*]
 set_output_delay {*}$root -min 0 [get_ports scan_out*]
 
 # CLK_HALF EAST

@@ -57,6 +57,12 @@ foreach {inst net_name} $srams {
   incr count
 }
 global_connect
+
+# CLOCK BALANCE
+if {[info exists balance_clocks]} {
+  source $::env(FLOW_DIR)/balance.tcl
+  balance_clocks $balance_clocks $balance_buffer
+}
 detailed_placement
 
 # SPINE DELAYS

@@ -105,14 +105,17 @@ build/cpe_top/final/cpe_top.gds: build/cpe_top/final/cpe_top.def build/cpe_lane/
 # Views come from the routed lane. Each corner's timing view is written in a session of its own,
 # from a copy of the SDC without its driving cells, which would otherwise be counted into every
 # arc.
-$(LANE_VIEWS)/cpe_lane.view.sdc: constraints/cpe_lane.func.sdc
+# The pin-arrival budget that the SDC sources goes beside the copy, and each corner's view takes
+# the budget of its corner's role.
+$(LANE_VIEWS)/cpe_lane.view.sdc: constraints/cpe_lane.func.sdc constraints/cpe_lane.pins.tcl
 	@mkdir -p $(LANE_VIEWS)
+	cp constraints/cpe_lane.pins.tcl $(LANE_VIEWS)/
 	grep -v set_driving_cell $< >$@
 
 $(LANE_VIEWS)/cpe_lane_%.lib: private THREADS = $(PNR_THREADS)
 $(LANE_VIEWS)/cpe_lane_%.lib: build/cpe_lane/eco.odb $(LANE_VIEWS)/cpe_lane.view.sdc flow/abstract.tcl
 	$(call layout_env,cpe_lane) CORNER=$(call upper,$*) SDC=$(LANE_VIEWS)/cpe_lane.view.sdc \
-	  VIEW=timing VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/eco.odb \
+	  SIGNOFF_ROLE=$(call role,$*) VIEW=timing VIEW_DIR=$(LANE_VIEWS) STAGE_IN=build/cpe_lane/eco.odb \
 	  $(PNR_RUN) flow/abstract.tcl >$(LANE_VIEWS)/$*.log 2>&1 \
 	  || (tail -n 20 $(LANE_VIEWS)/$*.log; exit 1)
 
@@ -124,6 +127,7 @@ $(LANE_VIEWS)/cpe_lane.lef: build/cpe_lane/eco.odb $(LANE_VIEWS)/cpe_lane.view.s
 	  || (tail -n 20 $(LANE_VIEWS)/lef.log; exit 1)
 
 upper = $(shell echo $(1) | tr a-z A-Z)
+role = $(if $(filter ss,$(1)),slow,$(if $(filter ff,$(1)),fast,typical))
 lane-views: $(LANE_VIEWS)/cpe_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/cpe_lane_$(corner).lib)
 
 # PICTURES AND CHECKS

@@ -36,6 +36,11 @@ name = "dec_*"
 modes = ["func"]
 output_pct = [0, 69]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another and at each chain's end (design plan, Scan)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -77,10 +82,11 @@ name = "scan_in*"
 modes = ["func"]
 input_pct = [0, 40]
 
+# Each chain ends in a lockup latch that opens on the falling edge (design plan, Scan)
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_pct = [0, 40]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = "*"

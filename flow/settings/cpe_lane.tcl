@@ -4,7 +4,9 @@ set cell_vts {R L SL}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set buffer_master BUFx4_ASAP7_75t_R
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx1_ASAP7*}
+# The DC clock gates take 50 ps of enable setup at SS against 30 for ICGx5, and the lane's half
+# gate sits at the head of its tree, where the root-to-half enable has least time.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx1_ASAP7* ICGx*DC_ASAP7*}
 set signal_layers {M1 M6}
 set clock_wire_layer M5
 
@@ -41,6 +43,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chain_ports {scan_in scan_out}
 set scan_enable_port scan_en
 set scan_enable_fanout 24
+set lockup_latch_master DLLx1_ASAP7_75t_R   ;# open while its clock is low
+set scan_end_lockup 1          ;# the level above may follow a chain with any clock
 set sync_first_stage first_stage
 set sync_second_stage sync_out
 
@@ -61,6 +65,8 @@ set sram_clock_pins {wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_buffer_offset 3.0   ;# from the clock pins into the core, in um
 set hold_margin 10
+set balance_clocks {clk_root clk_half}   ;# clk_half waits at its pin for clk_root's depth
+set balance_buffer BUFx4_ASAP7_75t_R
 
 # ROUTE
 set route_setup_floor -30   ;# ps on global routes, below which detailed routing is not started

@@ -1,0 +1,61 @@
+# CLOCK BALANCE
+# The clocks named in balance_clocks enter the level at pins of their own and get trees of their
+# own, whose depths follow their register counts. Each earlier clock then waits behind delay
+# buffers at its pin, one at a time, until its registers' mean arrival at the slow scene is within
+# half a buffer of the latest clock's, so that paths between the clocks carry no systematic skew
+# besides the pin-arrival budget of the constraints.
+proc balance_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "balance: no register on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+proc balance_clocks {clocks buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  unset_timing_derate
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach clock $clocks {
+    dict set means $clock [balance_mean $clock]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  foreach clock $clocks {
+    set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+    if {$port eq "NULL"} {
+      error "balance: $clock does not come from a pin of the level"
+    }
+    set loads [lmap iterm [[$port getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }]
+    set location [list [expr {[[$port getBBox] xCenter] / double($dbu)}] \
+      [expr {[[$port getBBox] yCenter] / double($dbu)}]]
+    set arrival [dict get $means $clock]
+    set count 0
+    set step 15.0
+    # Each buffer goes in right ahead of the loads, behind the ones before it.
+    while {$latest - $arrival > $step / 2 && $count < 16} {
+      insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+        -buffer_name balance_${clock}_$count -net_name balance_${clock}_$count
+      estimate_parasitics -placement
+      set later [balance_mean $clock]
+      set step [expr {max($later - $arrival, 1.0)}]
+      set arrival $later
+      incr count
+    }
+    puts "balance: $clock registers from [format %.1f [dict get $means $clock]] to\
+      [format %.1f $arrival] ps after $count delay buffers, latest [format %.1f $latest] ps"
+  }
+}
