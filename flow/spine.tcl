@@ -2,8 +2,8 @@
 # trunks, one for each clock of spine_clocks, each a one-dimensional H-tree with equal branches
 # to the lanes. Lanes, divider gates and sinks are found from the constraints and the netlist. A
 # tap at each lane drives the lane's clock pin. The top's own registers near that lane hang on
-# the tap behind a buffer of their own, and its clock gates hang on it directly, so that both
-# can be delayed to the lane's insertion after the tree is built.
+# the tap behind a buffer of its own, and so does each of its clock gates, so that the lane's pin
+# sees a light load and each group can be delayed to the lane's insertion after the tree is built.
 set spine_block [ord::get_db_block]
 set spine_dbu [$spine_block getDbUnitsPerMicron]
 
@@ -280,7 +280,7 @@ foreach clock $spine_clocks {
 # SINKS
 # A lane's pin goes on its tap. Every other sink goes to the lane whose pin is nearest in y. Its
 # registers hang on one group net behind a buffer on the tap, and each of its clock gates moves
-# to the middle of the registers it clocks and hangs on the tap itself.
+# to the middle of the registers it clocks and hangs on the tap behind a feed buffer.
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
@@ -289,6 +289,7 @@ set spine_groups {}
 set spine_tree_nets {}
 set spine_lane_pins [dict create]
 set spine_gate_copies 0
+set spine_gate_feeds 0
 set spine_gate_groups 0
 foreach clock $spine_clocks {
   set groups [dict create]
@@ -321,9 +322,14 @@ foreach clock $spine_clocks {
       $gate_inst setLocation [expr {$sum_x / [llength $loads]}] $y
       $gate_inst setPlacementStatus PLACED
       set index [spine_nearest $y]
-      $gate_iterm connect [dict get $spine_taps $clock $index]
+      # The gate hangs on the tap behind a buffer of its own beside it, so that its wire does
+      # not load the lane's pin on the same tap.
+      set tap [dict get $spine_taps $clock $index]
+      lassign [[lindex [spine_iterms $tap OUTPUT] 0] getAvgXY] found tap_x tap_y
+      set feed_name spine_${clock}_gate_feed_[incr spine_gate_feeds]
+      $gate_iterm connect [spine_buffer $spine_delay_buffer $feed_name $tap_x $tap_y $tap]
       lappend spine_tree_nets [$gated getName]
-      lappend spine_groups [list $clock $index [spine_pin $gate_iterm] $gated [$gate_inst getName] \
+      lappend spine_groups [list $clock $index [get_pins $feed_name/A] $gated [$gate_inst getName] \
         spine_${clock}_gate_[incr spine_gate_groups]]
     }
   }
@@ -378,19 +384,27 @@ foreach clock [all_clocks] {
 detailed_placement
 
 # HEAD DELAY
-# The port's trunk waits behind delay buffers at its head until it leaves the head no earlier
-# than the latest gate's trunk, less half a buffer, so that each lane sees its clock pins
-# together.
+# The port's trunk waits behind delay buffers at its head until its mean arrival at the lanes'
+# pins is within half a buffer of the latest gated trunk's, so that each lane sees its clock
+# pins together. The lanes' pins, not the trunks' inputs, are measured, since the taps carry
+# unequal loads.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+proc spine_lane_clock_pins {clock} {
+  set pins {}
+  dict for {index pin} [dict get $::spine_lane_pins $clock] {
+    lappend pins [get_pins [[lindex $::lanes $index] getName]/$pin]
+  }
+  return $pins
+}
 set latest 0.0
 foreach clock $spine_clocks {
-  if {$clock ne $entry_clock} {
-    set latest [expr {max($latest, [spine_arrival [dict get $trunk_inputs $clock]])}]
+  if {$clock ne $entry_clock && [dict exists $spine_lane_pins $clock]} {
+    set latest [expr {max($latest, [spine_mean [spine_lane_clock_pins $clock]])}]
   }
 }
 set delays [spine_delay_line [get_pins spine_${entry_clock}_head/A] $latest \
-  spine_${entry_clock}_head_delay [list [dict get $trunk_inputs $entry_clock]]]
+  spine_${entry_clock}_head_delay [spine_lane_clock_pins $entry_clock]]
 foreach clock $spine_clocks {
   set arrival [spine_arrival [dict get $trunk_inputs $clock]]
   puts "spine: $clock trunk from [format %.1f $arrival] ps, [dict size [dict get $spine_taps $clock]]\
