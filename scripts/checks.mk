@@ -105,12 +105,12 @@ clock_check   = $(PYTHON) scripts/clock_figures.py --check $(2) --level $(1) \
   --sdc shift=constraints/$(1).shift.sdc --gate-test-port test_mode --pnr "$(PNR_RUN)" \
   --sta "$(STA_RUN)" --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/clocks/$(1) $(3) \
   $(ARGS_clocks)
-LANE_BLOCKS   = --block 'u_lane*=build/cpe_lane/$(ROUTED_STAGE).odb'
+LANE_BLOCKS   = --block 'u_lane*=build/cpe_lane/$(ROUTED_STAGE).odb' --pin-clocks 'clk_root clk_half'
 
 .PHONY: check-clocks check-clocks-cpe_lane check-clocks-cpe_top check-clocks-case
 check-clocks: check-clocks-cpe_lane check-clocks-cpe_top
 check-clocks-cpe_lane: check-clocks-cpe_lane-timing check-clocks-cpe_lane-skew
-check-clocks-cpe_top: $(addprefix check-clocks-cpe_top-,timing crossing skew insertion)
+check-clocks-cpe_top: $(addprefix check-clocks-cpe_top-,timing crossing skew insertion pins)
 
 check-clocks-cpe_lane-%:
 	$(call clock_check,cpe_lane,$*,)

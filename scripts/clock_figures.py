@@ -8,7 +8,8 @@ from pathlib import Path
 from checklib import ROOT, CheckError, require, result, run_logged
 
 NAMES = {"timing": "flat_timing", "crossing": "crossing_skew", "skew": "domain_skew",
-         "insertion": "insertion_delay"}
+         "insertion": "insertion_delay", "pins": "pin_arrival"}
+ROLES = {"ss": "slow", "ff": "fast"}
 CORNERS = ("ss", "ff")
 TIMING = re.compile(r"^TIMING side=(max|min) worst=(-?[\d.]+|INF|-INF) failing=(\d+)$")
 LATENCY = re.compile(r"^LATENCY clock=(\S+) sinks=(\d+) min=(-?[\d.]+) max=(-?[\d.]+) "
@@ -19,6 +20,10 @@ OPENED = re.compile(r"^OPENED port=(\S+) gates=(\d+) others=(\d+) held=(\d+)$")
 ENDPOINTS = re.compile(r"^ENDPOINTS timed=(\d+)$")
 SHARED = re.compile(r"^SHARED pins=(\d+) pin=(\S+) clocks=(\S+)$")
 ROUTED = re.compile(r"^ROUTED (.*)$")
+PINS = re.compile(r"^PINS block=(\S+) first=(\S+) second=(\S+) first_late=(-?[\d.]+) "
+                  r"first_early=(-?[\d.]+) second_late=(-?[\d.]+) second_early=(-?[\d.]+) "
+                  r"common=(\S+) credit=(-?[\d.]+)$")
+BUDGETS = re.compile(r"^set pin_arrival_budgets \{([^}]*)\}", re.MULTILINE)
 DIVIDED = ("clk_half", "clk_quarter")
 RELEASES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
             "SIMPLE": "211120.lib.gz", "SEQ": "220123.lib"}
@@ -76,13 +81,16 @@ def session(args, corner, mode, netlists, spefs, work):
     log = work / f"{corner}_{mode}.log"
     sdc = ROOT / dict(args.sdc)[mode]
     script = ROOT / "scripts" / "clock_timing.tcl"
-    inputs = [*netlists, *(spef for _, spef in spefs), sdc, script]
+    inputs = [*netlists, *(spef for _, spef in spefs), sdc, script,
+              ROOT / "constraints" / "cpe_lane.pins.tcl"]
     opened = args.gate_test_port if mode == "shift" else []
+    blocks = [block.partition("=")[0] for block in args.block] if args.pin_clocks else []
     environment = [f"LIBS={' '.join(map(str, libraries(args.platform, corner)))}",
                    f"NETLISTS={' '.join(map(str, netlists))}", f"LEVEL={args.level}",
                    f"SDC={sdc}", f"SPEFS={' '.join(f'{path} {spef}' for path, spef in spefs)}",
                    f"FIGURES={int(mode == 'func')}", f"CROSSINGS={args.crossings}",
-                   f"OPEN_GATES={' '.join(opened)}"]
+                   f"OPEN_GATES={' '.join(opened)}", f"SIGNOFF_ROLE={ROLES[corner]}",
+                   f"PIN_CLOCKS={args.pin_clocks}", f"PIN_BLOCKS={' '.join(blocks)}"]
     # The timer's own options, such as its thread count, leave a kept run valid.
     if newer(log, inputs):
         recorded = log.read_text()
@@ -101,10 +109,10 @@ def session(args, corner, mode, netlists, spefs, work):
 
 def parse(output, corner, mode):
     figures = {"timing": {}, "latency": {}, "crossing": [], "opened": {}, "endpoints": None,
-               "shared": None}
+               "shared": None, "pins": []}
     for line in output.splitlines():
         if not line.startswith(("TIMING", "LATENCY", "CROSSING", "OPENED", "ENDPOINTS",
-                                "SHARED")):
+                                "SHARED", "PINS")):
             continue
         if match := TIMING.match(line):
             worst = match.group(2)
@@ -122,6 +130,11 @@ def parse(output, corner, mode):
             figures["opened"][port] = (int(gates), int(others), int(held))
         elif match := ENDPOINTS.match(line):
             figures["endpoints"] = int(match.group(1))
+        elif match := PINS.match(line):
+            block, first, second, *times, common, credit = match.groups()
+            first_late, first_early, second_late, second_early = map(float, times)
+            figures["pins"].append((block, first, second, first_late - second_early - float(credit),
+                                    second_late - first_early - float(credit), common))
         elif match := SHARED.match(line):
             pins, pin, clocks = match.groups()
             figures["shared"] = (int(pins), pin, clocks.replace(",", " and "))
@@ -152,6 +165,17 @@ def opened_gates(runs, ports):
                                  f"taken off for the clock gates alone")
 
 
+def pin_budgets(path):
+    """The pin-arrival budget of each corner role, as the lane's constraints set it."""
+    match = BUDGETS.search(Path(path).read_text())
+    if not match:
+        raise CheckError(f"{path}: no pin_arrival_budgets")
+    words = match.group(1).split()
+    if len(words) % 2 or not words:
+        raise CheckError(f"{path}: pin_arrival_budgets is not a list of roles and values")
+    return {role: float(value) for role, value in zip(words[::2], words[1::2])}
+
+
 def judge(check, runs, args):
     if check != "timing":
         for (corner, _), figures in sorted(runs.items()):
@@ -174,6 +198,30 @@ def judge(check, runs, args):
                 print(f"{NAMES[check]}: {corner} {mode}: constant taken off {port}, which drives "
                       f"only the SE pins of {gates} clock gate{plural}{timed}")
         return setup >= 0 and hold >= 0, f"setup {setup:.1f} ps, hold {hold:.1f} ps", "0 ps"
+
+    if check == "pins":
+        budgets = pin_budgets(args.pin_budgets)
+        passed = True
+        worst_text = []
+        for (corner, _), figures in sorted(runs.items()):
+            if not figures["pins"]:
+                raise CheckError(f"no pin arrivals at {corner}")
+            if ROLES[corner] not in budgets:
+                raise CheckError(f"{args.pin_budgets} gives no budget for the {ROLES[corner]} "
+                                 f"corner")
+            budget = budgets[ROLES[corner]]
+            worst = None
+            for block, first, second, first_later, second_later, common in figures["pins"]:
+                print(f"{NAMES[check]}: {corner} {block}: {first} late against {second} early "
+                      f"{first_later:.1f} ps, {second} late against {first} early "
+                      f"{second_later:.1f} ps, common path to {common}")
+                figure = max(first_later, second_later)
+                if worst is None or figure > worst[0]:
+                    worst = (figure, block)
+            passed = passed and worst[0] <= budget
+            worst_text.append(f"{worst[0]:.1f} ps at {worst[1]} at {corner} (budget {budget:g})")
+        limits = ", ".join(f"{role} {value:g} ps" for role, value in sorted(budgets.items()))
+        return passed, "; ".join(worst_text), limits
 
     if check == "skew":
         worst = None
@@ -240,6 +288,10 @@ def main():
                         help="test port that drives only clock gates, freed in shift mode")
     parser.add_argument("--crossings", default="clk_root clk_half clk_half clk_root "
                         "clk_root clk_quarter clk_quarter clk_root")
+    parser.add_argument("--pin-clocks", default="",
+                        help="two clock pins of each hardened block whose arrivals are compared")
+    parser.add_argument("--pin-budgets", default=str(ROOT / "constraints" / "cpe_lane.pins.tcl"),
+                        help="file that sets pin_arrival_budgets")
     parser.add_argument("--work", required=True)
     parser.add_argument("--skew-max", type=float, default=100.0, help="ps")
     parser.add_argument("--crossing-max", type=float, default=100.0, help="ps")
@@ -251,7 +303,8 @@ def main():
     name = NAMES[args.check]
     limits = {"timing": "0 ps", "skew": f"{args.skew_max:g} ps",
               "crossing": f"{args.crossing_max:g} ps",
-              "insertion": f"root {args.root_max:g} ps, divided {args.divided_max:g} ps"}
+              "insertion": f"root {args.root_max:g} ps, divided {args.divided_max:g} ps",
+              "pins": "the pin-arrival budgets"}
 
     modes = [mode for mode, _ in args.sdc] if args.check == "timing" else ["func"]
     try:

@@ -40,14 +40,17 @@ def session(args, corner, mode, netlists, spefs, work):
     sdc = ROOT / args.sdc[RUNS[mode]]
     script = ROOT / "scripts" / "crossings_report.tcl"
     require([sdc, script, *netlists, *(spef for _, spef in spefs)])
-    if newer(log, [*netlists, *(spef for _, spef in spefs), sdc, script]) \
+    # The lane's constraints source its pin-arrival budget, which takes the corner's role.
+    budgets = ROOT / "constraints" / "cpe_lane.pins.tcl"
+    if newer(log, [*netlists, *(spef for _, spef in spefs), sdc, script, budgets]) \
             and "CROSSINGS done" in log.read_text():
         return log.read_text()
     environment = [f"LIBS={' '.join(map(str, libraries(args.platform, corner)))}",
                    f"NETLISTS={' '.join(map(str, netlists))}", f"LEVEL={args.level}",
                    f"SDC={sdc}", f"SPEFS={' '.join(f'{path} {spef}' for path, spef in spefs)}",
                    f"CLOCKS={' '.join(args.clocks)}", f"SKEW={int(mode == 'func')}",
-                   f"OPEN_GATES={' '.join(args.gate_test_port) if mode == 'shift_open' else ''}"]
+                   f"OPEN_GATES={' '.join(args.gate_test_port) if mode == 'shift_open' else ''}",
+                   f"SIGNOFF_ROLE={ {'ss': 'slow', 'ff': 'fast'}[corner.lower()] }"]
     status, output = run_logged(["env", *environment, *shlex.split(args.sta), script], log,
                                 args.timeout, cwd=ROOT)
     if status != 0 or "CROSSINGS done" not in output:
