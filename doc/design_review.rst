@@ -4,9 +4,10 @@ Concertina-CPE design review
 The plan was reviewed before design work by readers who had no part in it, working
 concrete cases through it. A second reading of the plan raised six more cases (R-1 to
 R-6). Writing the specification, the model and the own checks raised four of our own
-(S-1 to S-4). Each fix is in the
-specification. The last column names the testbench run (Concertina-CPE verification plan,
-section Runs) or the check that covers the case.
+(S-1 to S-4). The fixes of all these are in the specification. DR-13 to DR-20 were
+raised after both levels had signed off, by flat timing of the top and by the sizes of
+the layout against the plan. The last column names the testbench run (Concertina-CPE
+verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,76 @@ section Runs) or the check that covers the case.
      - medium
      - A slip is counted one quarter edge after its decision.
      - ``noisy_pilot``, ``ahb``; placement timing at the top
+   * - DR-13
+     - The lane's constraints defined ``clk_root`` and ``clk_half`` at its pins with no
+       skew between them, and the views that time the lanes at the top hide every path
+       inside a lane. The lane signed off, yet flat at FF a scan link from ``clk_half``
+       to ``clk_root`` in lane 3 missed hold by 27.8 ps, and one at SS by 8.6 ps.
+     - high
+     - A pin-arrival budget X between the two clocks at the lane's pins. The lane's
+       constraints carry it as inter-clock uncertainty, and the top checks its own
+       arrivals against it.
+     - the top's own clock check, pin-arrival part (``scripts/clock_figures.py``); flat
+       timing of both modes at SS and FF (``make check-clocks-cpe_top-timing``)
+   * - DR-14
+     - Chains stitched by location alone changed clock about 84 times in each lane,
+       with no lockup latch. Every change is a hold path across two trees that share
+       nothing below the divider gates.
+     - high
+     - Chains are ordered by clock. A lockup latch clocked by the launching clock sits
+       at each change that remains and at the end of each lane chain.
+     - flat shift-mode hold (``make check-clocks-cpe_top-timing``); the scan shift
+       simulation (``scripts/scan_shift.py``); the floorplan check's scan part,
+       counting changes of clock against lockup latches (``scripts/check_floorplan.py``)
+   * - DR-15
+     - The west port budgets (65% at the top, 69% in the lane) left the top 34 ps, and
+       the early derate on about 330 ps of spine takes about 16 ps of that. Flat at
+       SS, an input into lane 7 missed setup by 4.4 ps where the sign-off with the
+       lanes' views passed at +1.3 ps.
+     - medium
+     - The split between top and lane is derived from flat paths, counting both derates
+       and the difference between the view's path and the flat one.
+     - flat timing at SS and FF (``make check-clocks-cpe_top-timing``); a run record
+       comparing the flat path with the view's
+   * - DR-16
+     - A pin-arrival budget near 25 ps is below what the derates alone give. About
+       300 ps of spine below the divider gates is not common to the two clocks, and at
+       SS late launch against early capture on it is about 30 ps before any real
+       mismatch.
+     - high
+     - X is derived for each corner from derated arrivals, with the common path
+       credited only down to the gates. Moving the gates out to the taps is the
+       fallback.
+     - the top's own clock check, pin-arrival part (``scripts/clock_figures.py``); flat
+       timing at SS and FF (``make check-clocks-cpe_top-timing``)
+   * - DR-17
+     - An inter-clock uncertainty replaces the clocks' own values and is not added to
+       them. A value of 25 ps from ``clk_root`` to ``clk_half`` would have had the
+       timer use 25 ps where 53.3 ps applied, and in shift mode the setup uncertainty
+       would have fallen from 150 ps to 25 ps.
+     - high
+     - Every inter-clock value is written as a sum: 53.3 + X and 26.7 + X for setup,
+       8 + X for hold, 150 + X for setup in shift mode.
+     - one reported path in each direction showing the uncertainty applied
+   * - DR-18
+     - The top's area cap did not follow from the plan's own floorplan. The plan gave
+       about 200 by 600 um, well over 100,000 um2, against a cap of 85,000 um2, while
+       the top as built is 143.4 by 579.1 um (83,053 um2).
+     - high
+     - The plan gives the outline as built and derives the cap from it with the lane
+       channels at their 12 um limit.
+     - the sign-off's goal on ``die_area_um2``; the floorplan check
+   * - DR-19
+     - The corrected size mixed synthesized and placed counts, and its total did not add
+       up (8 x 17,400 + 29,800 is about 169,000, not 174,000), while the requirement
+       counts placed cells (about 206,000 as placed).
+     - low
+     - Both counts are given at each level and labelled.
+     - the run record "Cell counts and the angle width"
+   * - DR-20
+     - The lane outline at 54% left no room for what closure adds, such as lockup
+       latches and the hold buffers that X calls for.
+     - low
+     - The lane's die-area goal spans 5,600 to 6,000 um2, and the lane's own
+       utilization check stays at 54% of the placed area.
+     - the sign-off's goal on ``die_area_um2``; the floorplan check

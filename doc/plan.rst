@@ -56,9 +56,34 @@ Sizes
 
 All of these live in ``cpe_pkg``. Only ``ANGLE_BITS`` is a sizing choice. It was
 planned at 6 and may lie within 5 to 7. The first synthesis gave 13,044, 14,257 and
-15,777 cells per lane at 5, 6 and 7 bits, against about 26,000 planned, so it is set
-to 7, the width nearest the plan, and the lane remains about 40% smaller than planned
-(runs/size.rst). Throughput does not depend on it.
+15,777 cells per lane at 5, 6 and 7 bits, against a first estimate of about 26,000
+placed cells per lane, so it is set to 7, the width nearest that estimate. Throughput
+does not depend on it.
+
+At 7 bits the planned cell counts are these (run record "Cell counts and the angle
+width"). Placed counts take in the taps, scan, clock trees and repair that layout adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed
+   * - ``cpe_lane``
+     - about 17,400
+     - about 19,300
+   * - ``cpe_top``, own logic
+     - about 29,800
+     - about 51,000
+   * - whole design, level by level
+     - about 169,000
+     - about 206,000
+
+The specification counts placed cells, and its first estimate was 224,000 (26,000 per
+lane and 16,000 of the top's own). Placed, the lane is about a quarter below its
+share. The top's own logic is about three times its share placed and nearly twice
+synthesized, where the eight correctors take about 13,000 cells and the tracker about
+11,800.
 
 Arithmetic
 ----------
@@ -270,22 +295,44 @@ The first floorplan follows the data flow and is resized from the first synthesi
 the run records in runs/ give the figures in use.
 
 ``cpe_lane``
-  A rectangle of at most 2:1 at 54% utilization (cells, taps and SRAMs over the
-  core). The 150 ``rx_`` pins and 16 ``dec_bits`` pins are on the west edge, every
+  A rectangle of at most 2:1 at 54% utilization once placed (cells, taps and SRAMs
+  over the core). The SRAM pair and the 4 um gap between them set the height
+  (2 x 28.0 + 4.0 um, rounded up to 60.48 um), and the width follows from the area.
+  As built the lane is 95.0 by 60.5 um with the core equal to the die, 5,748 um2 at
+  1.57:1 (cpe_lane-route-4). Its die-area goal spans 5,600 to 6,000 um2, which at this
+  height is 54 to 57 site steps of width against the 55 in use, so the lane can take
+  the lockup latches and hold buffers that closure adds and still be placed near 54%.
+  The 150 ``rx_`` pins and 16 ``dec_bits`` pins are on the west edge, every
   other pin on the east edge. The two SRAMs stand in the middle, flush with the north
   and south edges, pins facing east toward the derotators. Signals route on M1 to
   M6. Supply rails are on M1 and M2, straps on M5 and M6, supply pins on M6.
 
 ``cpe_top``
-  About 200 um by 600 um, long west and east edges. From west to east: a 5 um strip
-  of port buffers, the column of eight lanes (lane 0 at the north, 10 um channels), a
-  12 um spine for the clock trunks, retiming registers and configuration, a logic
-  column with each lane's corrector and slip detector beside its lane and the tracker
-  at mid-height, the lookback column with each lane's SRAM pair beside its lane, and
-  the ``fec_`` output registers at the east edge. The north strip holds the clock
-  entry, ``cpe_clocks``, ``cpe_regfile`` and the AHB and test pins. Signals route on
-  M1 to M7, with M7 for the clock trunks in the spine. M8 and M9 carry a power mesh
-  joined through M7 to the lanes' M6 pins.
+  Long west and east edges. From west to east: a 5 um strip of port buffers, the
+  column of eight lanes (lane 0 at the north, 10 um channels), a 12 um spine for the
+  clock trunks, retiming registers and configuration, a logic column with each lane's
+  corrector and slip detector beside its lane and the tracker at mid-height, the
+  lookback column with each lane's SRAM pair beside its lane, and the ``fec_`` output
+  registers in a 6 um strip at the east edge. The north strip, 24 um high, holds the
+  clock entry, ``cpe_clocks``, ``cpe_regfile`` and the AHB and test pins. Signals
+  route on M1 to M7, with M7 for the clock trunks in the spine. M8 and M9 carry a
+  power mesh joined through M7 to the lanes' M6 pins.
+
+  The lane column sets the height. The top's own cells need less room than the
+  columns leave, so the width is the sum of the columns with the logic column at its
+  least width of 12 um. As built the top is 143.4 by 579.1 um, 83,053 um2
+  (cpe_top-route-8):
+
+  * width: 5.0 + 95.04 (lane) + 12.0 (spine) + 12.0 (logic) + 12.36 (an 8.36 um
+    SRAM and its two 2 um halos) + 6.0 = 142.4 um, rounded up to 83 site steps of
+    1.728 um, 143.424 um
+  * height: 24.0 + 8 x 60.48 (lanes) + 7 x 10.176 (channels) = 579.072 um, each
+    channel being 10 um widened so that the lane pitch falls on the 0.192 um track
+    step
+
+  The area cap of 85,000 um2 is this outline with the channels at their 12 um limit:
+  24.0 + 8 x 60.48 + 7 x 12.0 = 591.84 um, and 143.424 x 591.84 = 84,884 um2
+  (84,980 um2 with the lane pitch on the track step).
 
 Budgets
 -------
