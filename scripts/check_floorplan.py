@@ -25,6 +25,8 @@ TARGETS = {
         "scan_chains": 9,
         "root_chains": 8,
         "block_chains": 4,
+        "clock_dividers": ["u_clocks.u_half_gate.u_icg", "clk_half",
+                           "u_clocks.u_quarter_gate.u_icg", "clk_quarter"],
         "signal_layers": ("M1", "M7"),
         "supply_pin_layer": "M9",
     },
@@ -63,15 +65,21 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "size": (0.0, 0.0), "pins": set()}
+                masters[name] = {"class": "", "size": (0.0, 0.0), "pins": set(),
+                                 "outputs": set()}
+                pin = None
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
-                masters[name]["pins"].add(words[1])
+                pin = words[1]
+                masters[name]["pins"].add(pin)
             elif name and words[:2] == ["END", name]:
                 name = None
+            if name and pin and "DIRECTION" in words[:-1]:
+                if words[words.index("DIRECTION") + 1] == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
     return masters
 
 
@@ -125,9 +133,11 @@ def read_def(path):
             layout["components"][name] = {"master": words[2], "status": status,
                                           "place": place, "orient": orient}
         elif section == "PINS":
-            pin = {"layer": None, "box": None, "place": None}
+            pin = {"layer": None, "box": None, "place": None, "direction": None}
             for i, word in enumerate(words):
-                if word == "LAYER" and pin["layer"] is None:
+                if word == "DIRECTION":
+                    pin["direction"] = words[i + 1]
+                elif word == "LAYER" and pin["layer"] is None:
                     pin["layer"] = words[i + 1]
                     pin["box"] = [float(words[i + 3]), float(words[i + 4]),
                                   float(words[i + 7]), float(words[i + 8])]
@@ -185,7 +195,8 @@ def wanted_side(name, rules):
 
 
 def trace_chains(layout, masters, in_port, out_port, count):
-    """Follow each chain from its input port through SI/QN pairs and single-input cells."""
+    """Follow each chain from its input port through SI/QN pairs, D/Q lockup latches and
+    single-input cells."""
     loads = defaultdict(list)
     drivers = {}
     for net, connections in layout["nets"].items():
@@ -204,6 +215,10 @@ def trace_chains(layout, masters, in_port, out_port, count):
         pins = masters.get(layout["components"][inst]["master"], {}).get("pins", set())
         return {"SI", "SE", "QN"} <= pins
 
+    def is_latch(inst):
+        pins = masters.get(layout["components"][inst]["master"], {}).get("pins", set())
+        return {"D", "CLK", "Q"} <= pins and "SI" not in pins
+
     def is_block(inst):
         master = masters.get(layout["components"][inst]["master"], {})
         return master.get("class", "").startswith("BLOCK")
@@ -217,6 +232,7 @@ def trace_chains(layout, masters, in_port, out_port, count):
         net = port_net.get(f"{in_port}[{chain}]")
         order = []
         blocks = []
+        elements = []
         end = None
         seen = set()
         frontier = [net] if net else []
@@ -226,21 +242,30 @@ def trace_chains(layout, masters, in_port, out_port, count):
                 break
             seen.add(net)
             found = None
+            latch = None
             block_pin = None
             for inst, pin in layout["nets"].get(net, []):
                 if inst == "PIN" and pin.startswith(out_port + "["):
                     end = pin
                 elif inst != "PIN" and pin == "SI" and is_scan(inst):
                     found = inst
+                elif inst != "PIN" and pin == "D" and is_latch(inst):
+                    latch = inst
                 elif inst != "PIN" and pin.startswith(in_port + "[") and is_block(inst):
                     block_pin = (inst, pin)
             if found:
                 order.append(found)
+                elements.append(("flop", found))
                 frontier = [drivers.get((found, "QN"))]
+                continue
+            if latch:
+                elements.append(("latch", latch))
+                frontier = [drivers.get((latch, "Q"))]
                 continue
             if block_pin:
                 inst, pin = block_pin
                 blocks.append(f"{inst}/{pin}")
+                elements.append(("block", f"{inst}/{pin}"))
                 frontier = [drivers.get((inst, out_port + pin[len(in_port):]))]
                 continue
             for inst, pin in layout["nets"].get(net, []):
@@ -248,8 +273,111 @@ def trace_chains(layout, masters, in_port, out_port, count):
                     frontier.append(drivers.get((inst, "Y")))
             if end:
                 break
-        chains.append({"flops": order, "blocks": blocks, "end": end})
+        chains.append({"flops": order, "blocks": blocks, "elements": elements, "end": end})
     return chains
+
+
+def clock_tracer(layout, masters, dividers):
+    """Clock of a cell's CLK pin: the input port, or the divider gate, reached back through
+    buffers, inverters and clock gates. Gives the clock's name, or None and the reason."""
+    pin_net = {}
+    driver = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = (inst, pin)
+                continue
+            pin_net[(inst, pin)] = net
+            master = masters.get(layout["components"][inst]["master"], {})
+            if pin in master.get("outputs", ()):
+                driver[net] = (inst, pin)
+
+    def clock_of(cell):
+        inst, pin = cell, "CLK"
+        seen = set()
+        while (inst, pin) in pin_net:
+            net = pin_net[(inst, pin)]
+            if net in seen:
+                return None, f"net {net} closes a loop"
+            seen.add(net)
+            if net not in driver:
+                return None, f"net {net} has no driver"
+            inst, output = driver[net]
+            if inst == "PIN":
+                return output, None
+            if inst in dividers:
+                return dividers[inst], None
+            master = layout["components"][inst]["master"]
+            pins = masters.get(master, {}).get("pins", set())
+            if output == "Y" and pins == {"A", "Y", "VDD", "VSS"}:
+                pin = "A"
+            elif output == "GCLK" and master.startswith("ICG"):
+                pin = "CLK"
+            else:
+                return None, f"net {net} is driven by {inst}/{output} ({master})"
+        return None, f"{inst}/{pin} is open"
+
+    return clock_of
+
+
+def check_lockups(check, chains, clock_of, end_lockup):
+    """A lockup latch on the launching flop's clock at each change of clock and, where the level
+    above may follow a chain with any clock, at each chain end. A block's chain may be followed
+    by a flop of any clock. Gives the changes, chain ends included, and the latches."""
+    changes = latches = 0
+    untraced = []
+    for number, chain in enumerate(chains):
+        faults = []
+        launch = None
+        between = []
+
+        def no_latch(where):
+            if between:
+                names = ", ".join(name for name, _ in between)
+                faults.append(f"has lockup latch {names} {where}")
+
+        def one_latch(capture):
+            flop, clock = launch
+            if len(between) != 1:
+                faults.append(f"passes from {flop} ({clock}) to {capture} through "
+                              f"{len(between)} lockup latches, target 1")
+            elif between[0][1] not in (None, clock):
+                faults.append(f"has lockup latch {between[0][0]} clocked by {between[0][1]}, "
+                              f"not by {clock} of its launching flop {flop}")
+
+        for kind, name in chain["elements"]:
+            if kind == "block":
+                no_latch(f"before the block chain {name}")
+                launch = None
+                between = []
+                continue
+            clock, problem = clock_of(name)
+            if clock is None:
+                untraced.append(f"{name}, since {problem}")
+            if kind == "latch":
+                latches += 1
+                between.append((name, clock))
+                continue
+            if launch is None:
+                no_latch(f"ahead of {name}, with no flop to launch it")
+            elif launch[1] == clock:
+                no_latch(f"between two {clock} flops, {launch[0]} and {name}")
+            elif None not in (launch[1], clock):
+                changes += 1
+                one_latch(f"{name} ({clock})")
+            launch = (name, clock)
+            between = []
+        if end_lockup and launch:
+            changes += 1
+            one_latch("the chain end")
+        else:
+            no_latch("after its last flop")
+        more = f"; and {len(faults) - 3} more" if len(faults) > 3 else ""
+        check.expect(not faults, f"scan: chain {number} {'; '.join(faults[:3])}{more}")
+    check.expect(not untraced, f"scan: no clock traced to {len(untraced)} flops and latches, "
+                 f"such as {'; '.join(untraced[:3])}")
+    return changes, latches
 
 
 def enable_tree(layout, masters, port):
@@ -497,6 +625,31 @@ def main():
                          f"scan: chain {number} passes {len(chain['blocks'])} block chains "
                          f"({', '.join(chain['blocks'][:4])}), target {want} of one block")
         print(f"check_floorplan: scan chains of {', '.join(str(n) for n in lengths)} flops")
+
+        # LOCKUP LATCHES
+        pairs = target.get("clock_dividers", [])
+        dividers = dict(zip((unescape(name) for name in pairs[::2]), pairs[1::2]))
+        missing = sorted(set(dividers) - set(components))
+        check.expect(len(pairs) % 2 == 0 and not missing,
+                     f"target: clock_dividers ({' '.join(pairs)}) do not pair gates of this "
+                     f"layout with clocks{', such as ' + missing[0] if missing else ''}")
+        end_lockup = settings.get("scan_end_lockup", "0") == "1"
+        changes, latches = check_lockups(check, chains, clock_tracer(layout, masters, dividers),
+                                         end_lockup)
+        ends = " and chain ends" if end_lockup else ""
+        check.expect(changes == latches,
+                     f"scan: {changes} clock changes{ends} against {latches} lockup latches")
+        # Repair may resize a latch or change its threshold voltage, so only its function is held.
+        family = re.match(r"[A-Z]+x", settings.get("lockup_latch_master", ""))
+        check.expect(family is not None, "settings: no lockup_latch_master")
+        family = family[0] if family else ""
+        wrong = [f"{name} ({components[name]['master']})" for chain in chains
+                 for kind, name in chain["elements"]
+                 if kind == "latch" and not components[name]["master"].startswith(family)]
+        check.expect(not wrong, f"scan: {len(wrong)} lockup latches are no {family}* cells, "
+                     f"such as {', '.join(wrong[:3])}")
+        print(f"check_floorplan: scan chains change clock {changes} times through {latches} "
+              f"lockup latches{', chain ends included' if end_lockup else ''}")
 
         enable = settings.get("scan_enable_port", "scan_en")
         fanout = int(settings.get("scan_enable_fanout", 24))

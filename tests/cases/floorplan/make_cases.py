@@ -38,6 +38,25 @@ MACRO BUFx2_ASAP7_75t_R
   PIN VDD DIRECTION INOUT ; USE POWER ; END VDD
   PIN VSS DIRECTION INOUT ; USE GROUND ; END VSS
 END BUFx2_ASAP7_75t_R
+MACRO DLLx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.810 BY 0.270 ;
+  PIN CLK DIRECTION INPUT ; END CLK
+  PIN D DIRECTION INPUT ; END D
+  PIN Q DIRECTION OUTPUT ; END Q
+  PIN VDD DIRECTION INOUT ; USE POWER ; END VDD
+  PIN VSS DIRECTION INOUT ; USE GROUND ; END VSS
+END DLLx1_ASAP7_75t_R
+MACRO ICGx2_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.026 BY 0.270 ;
+  PIN ENA DIRECTION INPUT ; END ENA
+  PIN GCLK DIRECTION OUTPUT ; END GCLK
+  PIN SE DIRECTION INPUT ; END SE
+  PIN CLK DIRECTION INPUT ; END CLK
+  PIN VDD DIRECTION INOUT ; USE POWER ; END VDD
+  PIN VSS DIRECTION INOUT ; USE GROUND ; END VSS
+END ICGx2_ASAP7_75t_R
 MACRO LOGIC_BLOCK
   CLASS CORE ;
   SIZE 5.400 BY 2.700 ;
@@ -59,35 +78,85 @@ def pin(name, direction, side, y):
             f"        + PLACED ( {um(x)} {um(y)} ) N ;\n")
 
 
-def write_def(path, bad_pin):
+def write_def(path, bad_pin=False, lockup="launch"):
+    """Chain 0 passes from clk_root to clk_half; lockup is where its latch takes its clock
+    (launch, capture) or none for no latch."""
     components = []
+    nets = {}
+
+    def connect(net, inst, pin_name):
+        nets.setdefault(net, []).append((inst, pin_name))
+
+    def place(name, master, x, y):
+        components.append(f"    - {name} {master} + PLACED ( {um(x)} {um(y)} ) N ;\n")
+
     sram_x = (WIDTH - SRAM[0]) / 2
     components.append(f"    - u_north fakeregfile_64x64 + FIXED ( {um(sram_x)} {um(HEIGHT - SRAM[1])} ) FN ;\n")
     components.append(f"    - u_south fakeregfile_64x64 + FIXED ( {um(sram_x)} 0 ) FN ;\n")
-    nets = []
+
+    # CLOCKS
+    place("u_root_gate.u_icg", "ICGx2_ASAP7_75t_R", 5.0, 30.24)
+    connect("clk_root", "PIN", "clk_root")
+    connect("clk_root", "u_root_gate.u_icg", "CLK")
+    connect("clk_root_gated", "u_root_gate.u_icg", "GCLK")
+    place("clk_half_buffer", "BUFx2_ASAP7_75t_R", 5.0, 30.51)
+    connect("clk_half", "PIN", "clk_half")
+    connect("clk_half", "clk_half_buffer", "A")
+    connect("clk_half_buffered", "clk_half_buffer", "Y")
+    clock_nets = {"clk_root": "clk_root_gated", "clk_half": "clk_half_buffered"}
+
+    # CHAINS
+    latches = 0
+
+    def lockup_latch(data, clock, y):
+        nonlocal latches
+        name = f"scan_lockup_{latches}"
+        latches += 1
+        place(name, "DLLx1_ASAP7_75t_R", 2.0, y)
+        connect(data, name, "D")
+        connect(clock_nets[clock], name, "CLK")
+        connect(f"{name}_q", name, "Q")
+        return f"{name}_q"
+
+    flops = []
     for chain in range(CHAINS):
-        previous = (f"scan_in[{chain}]", "PIN")
+        previous = f"scan_in[{chain}]"
+        connect(previous, "PIN", previous)
+        clock = "clk_root"
         for position in range(CHAIN_LENGTH):
             flop = f"flop_{chain}_{position}"
             y = 30.24 + 0.27 * (2 * chain + position)
-            components.append(f"    - {flop} SDFHx1_ASAP7_75t_R + PLACED ( {um(1.0)} {um(y)} ) N ;\n")
-            nets.append((previous, (flop, "SI")))
-            previous = (f"{flop}_qn", flop)
+            place(flop, "SDFHx1_ASAP7_75t_R", 1.0, y)
+            if chain == 0 and position == 1:
+                if lockup == "launch":
+                    previous = lockup_latch(previous, clock, y)
+                elif lockup == "capture":
+                    previous = lockup_latch(previous, "clk_half", y)
+                clock = "clk_half"
+            connect(clock_nets[clock], flop, "CLK")
+            connect(previous, flop, "SI")
+            previous = f"{flop}_qn"
+            connect(previous, flop, "QN")
+            flops.append(flop)
+        previous = lockup_latch(previous, clock, 30.24 + 0.27 * (2 * chain + 1))
         buffer = f"scan_out_buffer_{chain}"
-        components.append(f"    - {buffer} BUFx2_ASAP7_75t_R + PLACED ( {um(3.0)} {um(30.24)} ) N ;\n")
-        nets.append((previous, (buffer, "A")))
-        nets.append(((f"scan_out[{chain}]", "PIN"), (buffer, "Y")))
+        place(buffer, "BUFx2_ASAP7_75t_R", 3.0, 30.24)
+        connect(previous, buffer, "A")
+        connect(f"scan_out[{chain}]", "PIN", f"scan_out[{chain}]")
+        connect(f"scan_out[{chain}]", buffer, "Y")
     for block in range(BLOCKS):
         column, row = divmod(block, 19)
         x = 0.5 + 22.0 * column
         y = 2.7 * row + (2.7 if row >= 10 else 0.0)
         components.append(f"    - logic_{block} LOGIC_BLOCK + PLACED ( {um(x)} {um(y)} ) N ;\n")
-
-    flops = [f"flop_{chain}_{position}" for chain in range(CHAINS) for position in range(CHAIN_LENGTH)]
-    nets.extend(((("scan_en", "PIN")), (flop, "SE")) for flop in flops)
+    connect("scan_en", "PIN", "scan_en")
+    for flop in flops:
+        connect("scan_en", flop, "SE")
 
     pins = [pin("rx_valid", "INPUT", "east" if bad_pin else "west", 10.0),
             pin("scan_en", "INPUT", "east", 12.0),
+            pin("clk_root", "INPUT", "east", 14.0),
+            pin("clk_half", "INPUT", "east", 15.0),
             pin("dec_bits[0]", "OUTPUT", "west", 20.0)]
     for chain in range(CHAINS):
         pins.append(pin(f"scan_in[{chain}]", "INPUT", "east", 1.0 + chain))
@@ -104,14 +173,8 @@ def write_def(path, bad_pin):
              "SPECIALNETS 1 ;\n    - VDD ( * VDD ) + USE POWER\n"
              f"      + ROUTED M6 288 + SHAPE STRIPE ( 0 {um(5.4)} ) ( {um(WIDTH)} * ) ;\n"
              "END SPECIALNETS\n"]
-    by_net = {}
-    for (net, driver), load in nets:
-        if driver == "PIN":
-            by_net.setdefault(net, [("PIN", net)]).append(load)
-        else:
-            by_net.setdefault(net, [(driver, "QN")]).append(load)
-    lines.append(f"NETS {len(by_net)} ;\n")
-    for net, connections in by_net.items():
+    lines.append(f"NETS {len(nets)} ;\n")
+    for net, connections in nets.items():
         text = " ".join(f"( {inst} {pin_name} )" for inst, pin_name in connections)
         lines.append(f"    - {net} {text} + USE SIGNAL ;\n")
     lines.append("END NETS\nEND DESIGN\n")
@@ -120,5 +183,7 @@ def write_def(path, bad_pin):
 
 if __name__ == "__main__":
     (HERE / "tiny.lef").write_text(LEF)
-    write_def(HERE / "lane_good.def", bad_pin=False)
+    write_def(HERE / "lane_good.def")
     write_def(HERE / "lane_bad_pin.def", bad_pin=True)
+    write_def(HERE / "lane_no_lockup.def", lockup="none")
+    write_def(HERE / "lane_capture_lockup.def", lockup="capture")
