@@ -8,7 +8,7 @@ if {$::env(VIEW) eq "timing"} {
   set corner [string tolower $::env(CORNER)]
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timer $platform/rcx_patterns.rules
   write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
     $::env(VIEW_DIR)/${top_module}_$corner.lib
 }

@@ -17,7 +17,7 @@ file mkdir $reports
 # The routing stage's repair undoes a round that costs any slack, so a few pins can stay over
 # their slew or load limit where a detour through the crowded middle region loaded a weak driver.
 # The sign-off judges the limits with the test constants lifted, so they are lifted here too.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timer $platform/rcx_patterns.rules
 if {[info exists test_mode_port]} {
   unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 }
@@ -174,7 +174,7 @@ write_db $::env(BUILD_DIR)/eco.odb
 write_def $::env(BUILD_DIR)/eco.def
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timer $platform/rcx_patterns.rules
 stage_reports eco $reports
 set summary [open $reports/summary.txt a]
 puts $summary "eco_buffers [llength $nets]"

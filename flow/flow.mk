@@ -191,11 +191,11 @@ cpe_top-route-picture: build/cpe_top/route.png
 # Each stage also depends on the stamp of its scripts and settings, which is rewritten only when
 # their content changes (the stamp rule is in the Makefile).
 # $(1) level, $(2) stage
-stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
-  $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc) \
+stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) \
+  $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc $(wildcard constraints/$(1).pins.tcl)) \
   $(if $(filter cts route eco,$(2)),$(SCENE_DEPS)) \
-  $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl) \
-  $(if $(filter route,$(2)),$(wildcard $(PNR_HOOKS)/*.tcl))
+  $(if $(filter cts,$(2)),flow/balance.tcl) \
+  $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl)
 
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route eco,\
   $(eval STAMP_INPUTS_$(level)-$(stage) := $(call stage_sources,$(level),$(stage)))\

@@ -1,6 +1,9 @@
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/settings/$level.tcl
 set_thread_count $::env(THREADS)
+foreach hook [lsort [glob -nocomplain $::env(PNR_HOOKS)/*.tcl]] {
+  source $hook
+}
 
 # LIBRARIES
 set platform $::env(PLATFORM_DIR)

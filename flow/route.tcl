@@ -77,9 +77,8 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_lay
 # Extraction moves hold at FF by a few ps against the global routes, so the margin is
 # repaired once more on the routed wires. A level may bound the time that the rounds' routing
 # takes together. The repair is the router's own and comes from its hook.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timer $platform/rcx_patterns.rules
 read_sdc $::env(SDC)
-source $::env(PNR_HOOKS)/route_repair.tcl
 set route_seconds [expr {[info exists repair_route_seconds] ? $repair_route_seconds : ""}]
 repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules \
   $min_route_layer [lindex $signal_layers 1] $route_seconds
@@ -103,7 +102,7 @@ write_db $::env(BUILD_DIR)/route.odb
 write_def $::env(BUILD_DIR)/route.def
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timer $platform/rcx_patterns.rules
 read_sdc $::env(SDC)
 stage_reports route $reports
 set summary [open $reports/summary.txt a]
