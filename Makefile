@@ -7,9 +7,10 @@ STAMPS  := build/stamps
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
-.PHONY: test cases model-test function early clean-ci FORCE
+.PHONY: test cases model-test function early clean-ci handoff FORCE
 
 # REFERENCE MODEL AND VECTORS
 cases:
