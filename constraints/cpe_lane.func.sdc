@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_root clk_half}]
 # The top brings clk_root and clk_half to the lane's pins on separate trunks below its divider
 # gates. It guarantees that the late arrival of either clock is at most X after the early arrival
 # of the other, with the 5% derates and the common path credited only up to the gates (design
-# plan, Clocking). An inter-clock uncertainty replaces the clocks' own values, so each one below
+# plan, Clocks). An inter-clock uncertainty replaces the clocks' own values, so each one below
 # is the capturing clock's own plus X.
 source [file join [file dirname [info script]] cpe_lane.pins.tcl]
 set_clock_uncertainty -setup [expr {0.03 * $half_period + $pin_arrival_budget}] \
