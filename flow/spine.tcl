@@ -167,14 +167,17 @@ proc spine_mean {pins} {
 
 # Delay buffers go in ahead of a pin, one at a time, until the mean arrival at the measured pins
 # is within half of the last buffer's delay of the target. Returns the number of buffers.
-proc spine_delay_line {pin target name measured} {
+proc spine_delay_line {pin target name measured {buffer ""}} {
+  if {$buffer eq ""} {
+    set buffer $::spine_delay_buffer
+  }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set location [list [expr {$x / double($::spine_dbu)}] [expr {$y / double($::spine_dbu)}]]
   set count 0
   set step 15.0
   set arrival [spine_mean $measured]
   while {$target - $arrival > $step / 2 && $count < 32} {
-    insert_buffer -buffer_cell $::spine_delay_buffer -load_pins $pin -location $location \
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location $location \
       -buffer_name ${name}_$count -net_name ${name}_$count
     estimate_parasitics -placement
     set later [spine_mean $measured]
@@ -387,7 +390,7 @@ detailed_placement
 # The port's trunk waits behind delay buffers at its head until its mean arrival at the lanes'
 # pins is within half a buffer of the latest gated trunk's, so that each lane sees its clock
 # pins together. The lanes' pins, not the trunks' inputs, are measured, since the taps carry
-# unequal loads.
+# unequal loads. The buffers are the fastest delay cells, for the finest steps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc spine_lane_clock_pins {clock} {
@@ -404,11 +407,13 @@ foreach clock $spine_clocks {
   }
 }
 set delays [spine_delay_line [get_pins spine_${entry_clock}_head/A] $latest \
-  spine_${entry_clock}_head_delay [spine_lane_clock_pins $entry_clock]]
+  spine_${entry_clock}_head_delay [spine_lane_clock_pins $entry_clock] $spine_head_delay_buffer]
 foreach clock $spine_clocks {
   set arrival [spine_arrival [dict get $trunk_inputs $clock]]
+  set pins [expr {[dict exists $spine_lane_pins $clock] ?
+    [format "%.1f" [spine_mean [spine_lane_clock_pins $clock]]] : "-"}]
   puts "spine: $clock trunk from [format %.1f $arrival] ps, [dict size [dict get $spine_taps $clock]]\
-    taps"
+    taps, lane pins at $pins ps"
 }
 puts "spine: $delays delay buffers ahead of the $entry_clock trunk"
 foreach group $spine_groups {

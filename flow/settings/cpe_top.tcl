@@ -65,7 +65,9 @@ set sync_second_stage sync_out
 set min_route_layer M2
 set place_density 0.62
 set place_seed 1
-set setup_margin 0
+# The sign-off's setup slack came out 3.7 ps below the router's on cpe_top-route-8, and flat
+# timing's 1.8 ps below the views' on cpe_top-route-10 (design plan, Budgets).
+set setup_margin 5
 set max_utilization 80
 set max_wire_length 60
 set clock_spine_m7_reserve 0.8
@@ -83,9 +85,11 @@ set sram_clock_pins {wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_buffer_offset 3.0
 set sram_clock_lead 50.0    ;# SRAMs clocked ahead of their registers, in ps
-# Hold buffers on the lanes' inputs take their setup at SS: the two together miss by about
-# 10 ps (cpe_top-route-1). Hold is repaired in full there, to a small margin.
-set hold_margin 2
+# The views time the inputs into the lanes from the top's own mean clock arrival, flat timing
+# from the mean over the lanes' registers too: its hold at FF came out 9 ps below the views'
+# on cpe_top-route-10 (design plan, Budgets). Hold buffers there take setup at SS, which the
+# inputs into the lanes now have to spare (15.6 ps flat at the worst lane).
+set hold_margin 10
 set hold_takes_setup 1
 
 # CLOCK SPINE
@@ -96,6 +100,9 @@ set spine_tap_x 1.0                ;# lane taps east of the lane column
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_repeat 160.0             ;# longest trunk wire between two buffers, in um
 set spine_delay_buffer BUFx4_ASAP7_75t_SL
+# The root trunk's head delay sets the offset between clk_root and clk_half at every lane pin. With
+# two BUFx4 (23 ps each at SS) clk_root came 15 ps after clk_half once routed (cpe_top-route-9).
+set spine_head_delay_buffer BUFx6f_ASAP7_75t_SL
 set spine_gate_master ICGx5_ASAP7_75t_L
 set spine_gate_reach 60.0         ;# registers farther from their gate's others get a copy of it
 set spine_clock_layers M6-M7
