@@ -151,6 +151,13 @@ build/cpe_lane/route.png: build/cpe_lane/route.odb flow/route_picture.tcl
 ROUTE_PICTURE_WINDOW_cpe_top := 50 120
 ROUTE_PICTURE_LAYERS_cpe_top := M6 M7
 
+# The whole top, for the README: lanes, SRAMs and cells, with the spine's M7 trunks.
+build/cpe_top/whole.png: build/cpe_top/final/cpe_top.def flow/route_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_cpe_top)" PICTURE_DEF=$< \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=240 PICTURE_LAYERS="M7" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/route_picture.tcl \
+	  >build/cpe_top/whole_picture.log 2>&1
+
 build/cpe_top/route.png: build/cpe_top/route.odb flow/route_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_cpe_top)" PICTURE_DEF=build/cpe_top/route.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_cpe_top) \
@@ -180,6 +187,7 @@ cpe_top-route: build/cpe_top/route.odb
 cpe_top-eco: build/cpe_top/eco.odb
 cpe_top-gds: build/cpe_top/final/cpe_top.gds
 cpe_top-route-picture: build/cpe_top/route.png
+cpe_top-whole-picture: build/cpe_top/whole.png
 
 .PHONY: lane-views $(foreach level,cpe_lane cpe_top,$(addprefix $(level)-,$(LAYOUT_STAGES) picture))
 .PHONY: $(addprefix cpe_lane-,cts route eco gds views route-picture)

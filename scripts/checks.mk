@@ -61,12 +61,14 @@ LAYOUT_STAGE ?= place
 
 check-slvt_share: check-slvt_share-cpe_lane check-slvt_share-cpe_top
 
+# The share is counted on each level's final layout, after the trees, the repair and the ECO
+# stage's swaps; the top's count takes in every lane, so it is the whole design's.
 check-slvt_share-cpe_lane:
-	$(PYTHON) scripts/slvt_share.py build/cpe_lane/$(LAYOUT_STAGE).def $(ARGS_slvt_share)
+	$(PYTHON) scripts/slvt_share.py build/cpe_lane/final/cpe_lane.def $(ARGS_slvt_share)
 
 check-slvt_share-cpe_top:
-	$(PYTHON) scripts/slvt_share.py build/cpe_top/$(LAYOUT_STAGE).def \
-	  build/cpe_lane/$(LAYOUT_STAGE).def $(ARGS_slvt_share)
+	$(PYTHON) scripts/slvt_share.py build/cpe_top/final/cpe_top.def \
+	  build/cpe_lane/final/cpe_lane.def $(ARGS_slvt_share)
 
 # FLOORPLAN FIGURES
 # The lane is sized at the floorplan and checked again as placed, after repair has added cells.
