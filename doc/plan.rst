@@ -215,7 +215,54 @@ related clocks carry the shift clock.
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Root to half inside
 a lane, half to quarter and quarter to root at the top are single-cycle paths, and
-there is no multicycle path. ``clk_fabric`` is asynchronous to the rest, and all of
+there is no multicycle path.
+
+Pin-arrival budget
+~~~~~~~~~~~~~~~~~~
+
+A lane takes ``clk_root`` and ``clk_half`` on pins of its own, and the top brings them
+there on separate trunks of the spine. The two clocks share only the entry buffer
+ahead of the divider gates, so about 300 ps of spine to each lane is not common to
+them, and the timer credits nothing below the entry buffer. The lane's constraints
+once defined both clocks at its pins with no skew between them, so every root-to-half
+and half-to-root path inside a lane closed against a skew that the top never delivers
+(DR-13, DR-16).
+
+The top therefore guarantees a pin-arrival budget X at every lane: the late arrival of
+either clock at the lane's pins against the early arrival of the other, with the 5%
+derates, less the common path's spread up to the entry buffer. The derates alone give
+about 42 ps at SS and 30 ps at FF, and the rest is the offset between the two trunks,
+which the spine trims with delay buffers at the root trunk's head in steps of about
+13 ps at SS. Measured at the worst lane on the routed spine (cpe_top-route-10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - root late against half early
+     - half late against root early
+     - X
+   * - SS
+     - 49.7 ps (lane 0)
+     - 32.6 ps
+     - 55 ps
+   * - FF
+     - 35.7 ps (lane 0)
+     - 23.3 ps
+     - 40 ps
+
+X leaves about 5 ps of margin at both corners. The lane's constraints carry it as
+inter-clock uncertainty between its two clocks in both directions. Because an
+inter-clock uncertainty replaces the clocks' own values rather than adding to them
+(DR-17), each is written as a sum: root to half 53.3 ps + X and half to root 26.7 ps + X
+for setup, 8 ps + X for hold, and 150 ps + X for setup in shift mode. The sign-off
+loads one corner at a time and the constraints take that corner's X; the layout
+flow, which loads both, takes the larger. Inside the lane ``clk_half`` waits at its
+pin behind delay buffers until its registers' mean arrival matches ``clk_root``'s, so
+that these paths carry no systematic skew of their own. The top's own clock check
+measures the same difference at every lane at SS and FF and fails above X. Moving
+the divider gates down to the taps would shrink X to the last gate's delay, but the
+lanes close with the figures above, so the gates stay at the north. ``clk_fabric`` is asynchronous to the rest, and all of
 its crossings are two-flop synchronizers or data held stable under a synchronized
 handshake.
 
@@ -349,6 +396,32 @@ edge, written into the lane's sign-off configuration as ``input_pct`` and
 ``output_pct`` of 69. ``fec_`` outputs have 40% outside, so about 390 ps remain after
 the top's east register.
 
+Flat timing of the whole design, with each lane's netlist and parasitics, times these
+ports differently from the sign-off, which sees each lane by its timing view. We put
+the worst input into a lane side by side both ways (run record cpe_top-route-10):
+
+* At SS the view's setup arc at the lane pin equals the flat path inside the lane to
+  the picosecond (required time 1207.8 ps both ways). The whole difference, 1.7 ps, is
+  the port delay's reference register: the view takes the register nearest the mean
+  among the top's own, flat timing among the lanes' registers too, and on 550 ps of
+  derated clock path the two differ by a little.
+* At FF the same reference gives flat timing 9 ps less hold than the views on the
+  inputs into lanes 2 and 3, whose pins the spine reaches last.
+* The derates are not credited on the reference register's clock path (the timer
+  gives a reference pin no common path), so a lane at the far end of the spine from
+  the reference sees about 80 ps of clock difference at SS, of which about 50 ps is
+  derate.
+
+The split itself holds: with the lane's budgets at 69%, the worst input into a lane
+keeps 15.6 ps of setup flat at SS, after the top's two buffers (60 ps) and the lane's
+three (106 ps). The 4.4 ps miss of cpe_top-route-8 came from the taps, where two copied
+clock gates loaded lane 3's pin and made it 17 ps late, and from the 20 ps spread of
+the lanes' pins. The spine now hangs every gate behind a feed buffer (DR-15). The
+hold side is what the split does not cover, so the top's hold repair keeps a guard
+band of 10 ps (the 9 ps measured and 1 ps more), and its setup repair one of 5 ps
+(the sign-off's setup came out 3.7 ps below the router's on cpe_top-route-8). The lane
+keeps its own hold guard band of 10 ps.
+
 Clock insertion from the ``clk_root`` pin: about 330 ps along the M7 spine to a lane's
 clock pins (570 um at about 0.45 ps/um with BUFx12f-class repeaters) and about 200 ps
 inside a lane, 530 ps for the root against 600, and 565 ps for the divided clocks
@@ -361,11 +434,36 @@ Test
 ----
 
 Full scan with SDFH flops, which have no reset, so every flop uses a synchronous
-reset. The flow swaps flops after the floorplan and stitches chains by location
-after global placement. ``cpe_lane`` has four chains. The top strings each lane's four
-chains with its own root flops into eight chains (``scan_in[7:0]``) and puts the
+reset. The flow swaps flops after the floorplan and stitches chains after global
+placement. ``cpe_lane`` has four chains. The top strings each lane's four chains with
+its own root, half and quarter flops into eight chains (``scan_in[7:0]``) and puts the
 ``clk_fabric`` flops on a chain of their own (``scan_in[8]``). Every clock gate takes
 ``test_mode`` as its test enable. ``scan_en`` gets a buffer tree.
+
+In shift mode the three related clocks all carry the shift clock from the one root
+pin, but through different trees that share nothing below the divider gates, so a
+link from a flop of one clock to a flop of another is a hold path across two trees.
+Stitched by location alone, a lane's chains changed clock about 84 times, and flat
+timing of the top missed hold on such links by up to 27.8 ps at FF (DR-13, DR-14).
+The chains are therefore built as follows:
+
+* Each group of chains sorts its flops by clock first and by position second, and is
+  cut into equal bands, so that a chain changes clock only where a band holds the end
+  of one clock's flops and the start of the next. The lane changes clock once in four
+  chains and the top once in nine.
+* At each change of clock the launching flop drives a lockup latch (``DLLx1``, open
+  while its clock is low) on its own clock net, placed beside it, and the latch drives
+  the next flop's scan input. The next flop then sees the shifted bit half a period
+  after its own edge, whatever the skew between the two trees.
+* Every lane chain ends in such a latch, because the top may follow it with a flop of
+  any clock. The lane's ``scan_out`` ports therefore change half a period after the
+  edge, and their functional-mode output budget is 10% of the root period in place of
+  40%. At the top each lane chain feeds the next chain of the same lane.
+* A latch adds no shift cycle, so each chain's length is its count of flops.
+
+The floorplan check counts changes of clock (and lane chain ends) against latches and
+checks each latch's clock against its launching flop's, and the scan shift simulation
+shifts through every latch at both levels.
 
 RTL freeze
 ----------
