@@ -39,7 +39,7 @@ output_pct = [0, 69]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock to another and at each chain's end (design plan, Scan)"
+reason = "lockup latches where a scan chain passes from one clock to another and at each chain's end (design plan, Test)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -82,7 +82,7 @@ name = "scan_in*"
 modes = ["func"]
 input_pct = [0, 40]
 
-# Each chain ends in a lockup latch that opens on the falling edge (design plan, Scan)
+# Each chain ends in a lockup latch that opens on the falling edge (design plan, Test)
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]

@@ -60,7 +60,7 @@ output_ns = [0, 2.0]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock to another (design plan, Scan)"
+reason = "lockup latches where a scan chain passes from one clock to another (design plan, Test)"
 
 [[allow]]
 what = "unread_input"
