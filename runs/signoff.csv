@@ -5,10 +5,10 @@ cpe_lane,core_area_um2,5748.02
 cpe_lane,die_area_um2,5748.02
 cpe_lane,excepted_endpoints,0
 cpe_lane,exceptions,2
-cpe_lane,hold_slack_ns,0.010047
+cpe_lane,hold_slack_ns,0.012126
 cpe_lane,period_ns,0.888889
-cpe_lane,power_mw,25.0352
-cpe_lane,setup_slack_ns,0.02671
+cpe_lane,power_mw,25.546
+cpe_lane,setup_slack_ns,0.007711
 cpe_lane,synth_cells,17385
 cpe_lane,timed_endpoints,8354
 cpe_lane,wire_length_um,79134

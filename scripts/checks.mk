@@ -107,7 +107,8 @@ clock_check   = $(PYTHON) scripts/clock_figures.py --check $(2) --level $(1) \
   --sdc shift=constraints/$(1).shift.sdc --gate-test-port test_mode --pnr "$(PNR_RUN)" \
   --sta "$(STA_RUN)" --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/clocks/$(1) $(3) \
   $(ARGS_clocks)
-LANE_BLOCKS   = --block 'u_lane*=build/cpe_lane/$(ROUTED_STAGE).odb' --pin-clocks 'clk_root clk_half'
+LANE_BLOCKS   = --block 'u_lane*=build/cpe_lane/$(ROUTED_STAGE).odb'
+LANE_PINS     = --pin-clocks 'clk_root clk_half'
 
 .PHONY: check-clocks check-clocks-cpe_lane check-clocks-cpe_top check-clocks-case
 check-clocks: check-clocks-cpe_lane check-clocks-cpe_top
@@ -118,7 +119,7 @@ check-clocks-cpe_lane-%:
 	$(call clock_check,cpe_lane,$*,)
 
 check-clocks-cpe_top-%:
-	$(call clock_check,cpe_top,$*,$(LANE_BLOCKS))
+	$(call clock_check,cpe_top,$*,$(LANE_BLOCKS) $(LANE_PINS))
 
 # A small layout without a tree, for the tests.
 check-clocks-case:
