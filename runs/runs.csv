@@ -43,3 +43,8 @@ cpe_top-route-5,cpe_top,route,-0.2,-0.2,2.7,0,0,,,SLVT trees and constraints rea
 cpe_top-route-6,cpe_top,route,0.1,0.0,4.3,0,0,55992.3,49078,soft blockages in the lane channels; sign-off -2.9 ps setup SS on inputs into lane 3 and 2.89% IR at the lookback SRAMs
 cpe_top-route-7,cpe_top,route,4.2,0.0,4.2,0,0,56195.8,51445,M5 straps over the lookback SRAMs; 88 RVT cells swapped to LVT by the ECO stage
 cpe_top-route-8,cpe_top,route,5.0,0.0,4.8,0,0,56199.2,51214,M8 and M9 straps every 10.8 um; 115 RVT cells swapped to LVT; sign-off passes at 1.3 ps setup SS 4.4 ps hold FF and 1.60% drop
+cpe_lane-route-5,cpe_lane,route,10.0,0.0,10.4,0,0,,,pin-arrival budget 50/38 ps as inter-clock uncertainty; clk_half balanced at its pin; lockup latches; sign-off +13.3 ps setup SS +10.1 ps hold FF
+cpe_lane-route-6,cpe_lane,route,4.9,0.0,12.2,0,0,3151.3,19295,pin-arrival budget 55/40 ps; sign-off +7.7 ps setup SS +12.1 ps hold FF
+cpe_top-route-9,cpe_top,route,5.0,0.0,6.2,0,0,,,lockup latches; clock gates behind feed buffers; flat -0.3 ps hold FF (4 ends); pin arrival 57.5 ps SS
+cpe_top-route-10,cpe_top,route,0.0,0.0,1.0,0,0,,,root head delay in BUFx6f; flat -8.3 ps hold FF on inputs into lanes 2 and 3; pin arrival 49.7 ps SS 35.7 ps FF
+cpe_top-route-11,cpe_top,route,5.0,0.0,10.8,0,0,56364.8,53261,guard bands 5 ps setup 10 ps hold; flat +5.1 ps setup SS +2.6 ps hold FF; pin arrival 50.8 ps SS 36.1 ps FF
