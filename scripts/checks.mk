@@ -13,11 +13,12 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
         check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case
 
 checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures \
-        check-clocks
+        check-clocks crossings-report-cpe_lane crossings-report-cpe_top
 
 checks-test:
 	$(PYTHON) -m pytest -q tests/test_reset_sim.py tests/test_latency.py tests/test_scan_shift.py \
-	  tests/test_slvt_share.py tests/test_floorplan_figures.py tests/test_clock_figures.py
+	  tests/test_slvt_share.py tests/test_floorplan_figures.py tests/test_clock_figures.py \
+	  tests/test_crossings_report.py
 
 # RESET
 check-reset_sim:
@@ -141,4 +142,4 @@ crossings-report-cpe_lane:
 	$(call crossings_report,cpe_lane,clk_root clk_half,)
 
 crossings-report-cpe_top:
-	$(call crossings_report,cpe_top,clk_root clk_half clk_quarter,$(LANE_BLOCKS))
+	$(call crossings_report,cpe_top,clk_root clk_half clk_quarter,$(LANE_BLOCKS) $(LANE_PINS))

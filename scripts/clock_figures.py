@@ -24,6 +24,7 @@ PINS = re.compile(r"^PINS block=(\S+) first=(\S+) second=(\S+) first_late=(-?[\d
                   r"first_early=(-?[\d.]+) second_late=(-?[\d.]+) second_early=(-?[\d.]+) "
                   r"common=(\S+) credit=(-?[\d.]+)$")
 BUDGETS = re.compile(r"^set pin_arrival_budgets \{([^}]*)\}", re.MULTILINE)
+PIN_SCRIPT = ROOT / "scripts" / "pin_arrivals.tcl"
 DIVIDED = ("clk_half", "clk_quarter")
 RELEASES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
             "SIMPLE": "211120.lib.gz", "SEQ": "220123.lib"}
@@ -36,6 +37,18 @@ class NoClockTree(Exception):
 def newer(target, sources):
     return target.is_file() and all(target.stat().st_mtime >= Path(source).stat().st_mtime
                                     for source in sources)
+
+
+def kept_run(log, inputs, environment, script, closing):
+    """The output of an earlier run with the same inputs and settings, or None."""
+    if not newer(log, inputs):
+        return None
+    recorded = log.read_text()
+    first = recorded.split("\n", 1)[0]
+    if first.startswith(" ".join(shlex.quote(word) for word in ["env", *environment]) + " ") \
+            and first.endswith(" " + shlex.quote(str(script))) and closing in recorded:
+        return recorded
+    return None
 
 
 def export(pnr, database, work, platform, timeout):
@@ -81,7 +94,7 @@ def session(args, corner, mode, netlists, spefs, work):
     log = work / f"{corner}_{mode}.log"
     sdc = ROOT / dict(args.sdc)[mode]
     script = ROOT / "scripts" / "clock_timing.tcl"
-    inputs = [*netlists, *(spef for _, spef in spefs), sdc, script,
+    inputs = [*netlists, *(spef for _, spef in spefs), sdc, script, PIN_SCRIPT,
               ROOT / "constraints" / "cpe_lane.pins.tcl"]
     opened = args.gate_test_port if mode == "shift" else []
     blocks = [block.partition("=")[0] for block in args.block] if args.pin_clocks else []
@@ -92,12 +105,9 @@ def session(args, corner, mode, netlists, spefs, work):
                    f"OPEN_GATES={' '.join(opened)}", f"SIGNOFF_ROLE={ROLES[corner]}",
                    f"PIN_CLOCKS={args.pin_clocks}", f"PIN_BLOCKS={' '.join(blocks)}"]
     # The timer's own options, such as its thread count, leave a kept run valid.
-    if newer(log, inputs):
-        recorded = log.read_text()
-        first = recorded.split("\n", 1)[0]
-        if first.startswith(" ".join(shlex.quote(word) for word in ["env", *environment]) + " ") \
-                and first.endswith(" " + shlex.quote(str(script))) and "CLOCKS done" in recorded:
-            return recorded
+    recorded = kept_run(log, inputs, environment, script, "CLOCKS done")
+    if recorded is not None:
+        return recorded
     status, output = run_logged(["env", *environment, *shlex.split(args.sta), script], log,
                                 args.timeout, cwd=ROOT)
     if status != 0 or "CLOCKS done" not in output:
@@ -105,6 +115,14 @@ def session(args, corner, mode, netlists, spefs, work):
         raise CheckError(f"timing at {corner} in {mode} mode ended with {status}, see "
                          f"{log.with_suffix('.failed')}")
     return output
+
+
+def pin_figures(match):
+    """Each clock's late arrival at a block against the other's early one, less the credit."""
+    block, first, second, *times, common, credit = match.groups()
+    first_late, first_early, second_late, second_early = map(float, times)
+    return (block, first, second, first_late - second_early - float(credit),
+            second_late - first_early - float(credit), common)
 
 
 def parse(output, corner, mode):
@@ -131,10 +149,7 @@ def parse(output, corner, mode):
         elif match := ENDPOINTS.match(line):
             figures["endpoints"] = int(match.group(1))
         elif match := PINS.match(line):
-            block, first, second, *times, common, credit = match.groups()
-            first_late, first_early, second_late, second_early = map(float, times)
-            figures["pins"].append((block, first, second, first_late - second_early - float(credit),
-                                    second_late - first_early - float(credit), common))
+            figures["pins"].append(pin_figures(match))
         elif match := SHARED.match(line):
             pins, pin, clocks = match.groups()
             figures["shared"] = (int(pins), pin, clocks.replace(",", " and "))

@@ -7,7 +7,8 @@ from datetime import datetime, timezone
 from pathlib import Path
 
 from checklib import ROOT, CheckError, require, result, run_logged
-from clock_figures import CORNERS, NoClockTree, export, libraries, newer
+from clock_figures import (CORNERS, PIN_SCRIPT, PINS, ROLES, NoClockTree, export, kept_run,
+                           libraries, pin_budgets, pin_figures)
 
 NAME = "crossings_report"
 MODES = ("func", "shift")
@@ -21,7 +22,7 @@ EXCEPTION = re.compile(r"^EXCEPTION line=(\d+) command=(\S+) from=(\S+) through=
                        r"groups=(\S+)$")
 ENDPOINT = re.compile(r"^ENDPOINT from=(\S+) to=(\S+) pin=(\S+)$")
 OPENED = re.compile(r"^OPENED port=(\S+) gates=(\d+) others=(\d+)$")
-TAGS = ("CLOCK", "GROUP", "ENDPOINT", "SKEW", "EXCEPTION", "OPENED", "CROSSINGS")
+TAGS = ("CLOCK", "GROUP", "ENDPOINT", "SKEW", "EXCEPTION", "OPENED", "PINS", "CROSSINGS")
 EXCEPTION_COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
                       "set_clock_groups")
 ASSERTION = re.compile(r"^\s*(\w+)\s*:\s*(?:assert|assume)\s+property\b", re.MULTILINE)
@@ -40,17 +41,20 @@ def session(args, corner, mode, netlists, spefs, work):
     sdc = ROOT / args.sdc[RUNS[mode]]
     script = ROOT / "scripts" / "crossings_report.tcl"
     require([sdc, script, *netlists, *(spef for _, spef in spefs)])
-    # The lane's constraints source its pin-arrival budget, which takes the corner's role.
-    budgets = ROOT / "constraints" / "cpe_lane.pins.tcl"
-    if newer(log, [*netlists, *(spef for _, spef in spefs), sdc, script, budgets]) \
-            and "CROSSINGS done" in log.read_text():
-        return log.read_text()
+    blocks = [block.partition("=")[0] for block in args.block] if args.pin_clocks else []
     environment = [f"LIBS={' '.join(map(str, libraries(args.platform, corner)))}",
                    f"NETLISTS={' '.join(map(str, netlists))}", f"LEVEL={args.level}",
                    f"SDC={sdc}", f"SPEFS={' '.join(f'{path} {spef}' for path, spef in spefs)}",
                    f"CLOCKS={' '.join(args.clocks)}", f"SKEW={int(mode == 'func')}",
                    f"OPEN_GATES={' '.join(args.gate_test_port) if mode == 'shift_open' else ''}",
-                   f"SIGNOFF_ROLE={ {'ss': 'slow', 'ff': 'fast'}[corner.lower()] }"]
+                   f"SIGNOFF_ROLE={ROLES[corner.lower()]}",
+                   f"PIN_CLOCKS={' '.join(args.pin_clocks)}", f"PIN_BLOCKS={' '.join(blocks)}"]
+    # The lane's constraints source its pin-arrival budget, which takes the corner's role.
+    inputs = [*netlists, *(spef for _, spef in spefs), sdc, script, PIN_SCRIPT,
+              ROOT / "constraints" / "cpe_lane.pins.tcl"]
+    recorded = kept_run(log, inputs, environment, script, "CROSSINGS done")
+    if recorded is not None:
+        return recorded
     status, output = run_logged(["env", *environment, *shlex.split(args.sta), script], log,
                                 args.timeout, cwd=ROOT)
     if status != 0 or "CROSSINGS done" not in output:
@@ -62,7 +66,7 @@ def session(args, corner, mode, netlists, spefs, work):
 
 def parse(output, corner, mode):
     run = {"clocks": {}, "groups": {}, "endpoints": {}, "skew": {}, "exceptions": [],
-           "opened": {}}
+           "opened": {}, "pins": []}
     done = False
     for line in output.splitlines():
         if not line.startswith(TAGS):
@@ -91,6 +95,8 @@ def parse(output, corner, mode):
         elif match := OPENED.match(line):
             port, gates, others = match.groups()
             run["opened"][port] = (int(gates), int(others))
+        elif match := PINS.match(line):
+            run["pins"].append(pin_figures(match))
         elif match := EXCEPTION.match(line):
             number, command, source, through, target, groups = match.groups()
             run["exceptions"].append({"line": int(number), "command": command, "from": source,
@@ -115,6 +121,34 @@ def parse(output, corner, mode):
                 raise CheckError(f"timer at {corner} in {mode} mode: no skew line from {source} "
                                  f"to {target}")
     return run
+
+
+def check_pins(runs, pin_clocks):
+    """Every functional run has the pin arrivals asked for, at the same blocks, and no other
+    run has any."""
+    blocks = set()
+    for (corner, mode), run in sorted(runs.items()):
+        if not pin_clocks or mode != "func":
+            if run["pins"]:
+                raise CheckError(f"timer at {corner} in {mode} mode: pin arrivals that were not "
+                                 f"asked for")
+            continue
+        if not run["pins"]:
+            raise CheckError(f"timer at {corner} in {mode} mode: no pin arrivals, though "
+                             f"{' and '.join(pin_clocks)} were asked for")
+        names = []
+        for block, first, second, *_ in run["pins"]:
+            if [first, second] != pin_clocks:
+                raise CheckError(f"timer at {corner} in {mode} mode: pin arrivals at {block} of "
+                                 f"{first} and {second}, against {' and '.join(pin_clocks)} "
+                                 f"asked for")
+            names.append(block)
+        if len(set(names)) != len(names):
+            raise CheckError(f"timer at {corner} in {mode} mode: a block with two pin arrival "
+                             f"lines")
+        blocks.add(tuple(sorted(names)))
+    if len(blocks) > 1:
+        raise CheckError("the corners give pin arrivals at different blocks")
 
 
 # CONSTRAINTS
@@ -225,8 +259,8 @@ def exceptions_of(run, sdc, related, testbench):
 
 
 # REPORT
-def table(headers, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
+def table(headers, rows, title=""):
+    lines = [f".. list-table:: {title}".rstrip(), "   :header-rows: 1", ""]
     for row in [headers, *rows]:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
@@ -248,7 +282,7 @@ def slack(figure):
     return "none" if figure is None else f"{figure:.1f}"
 
 
-def report(args, runs, exceptions, origin):
+def report(args, runs, exceptions, origin, budgets):
     func = {corner: runs[(corner, "func")] for corner in CORNERS}
     periods = func["ss"]["clocks"]
     related = [name for name in args.clocks if periods.get(name) is not None]
@@ -344,6 +378,35 @@ def report(args, runs, exceptions, origin):
                   "the path groups but have no register pair: " + ", ".join(gated) + ".", ""]
     if worst is None:
         misses.append("no register pair crosses between the related clocks")
+
+    # PIN ARRIVALS
+    worst_pins = None
+    if args.pin_clocks:
+        first, second = args.pin_clocks
+        lines += ["Pin arrival at the lanes", "------------------------", ""]
+        lines += [f"At each lane, the late arrival of either clock at the loads of its pin "
+                  f"({first} or {second}) is set against the early arrival of the other, both "
+                  f"derated, and the common path is credited up to the pin where the two clocks "
+                  f"part (the common pin). The worse of the two figures is held to the lane's "
+                  f"pin-arrival budget for the corner's role, as {args.pin_budgets} sets it.", ""]
+        for corner in CORNERS:
+            role = ROLES[corner]
+            budget = budgets[role]
+            rows = []
+            for block, _, _, first_later, second_later, common in func[corner]["pins"]:
+                figure = max(first_later, second_later)
+                over = figure > budget
+                if over:
+                    misses.append(f"pin arrival {figure:.1f} ps at {block} at {corner.upper()}, "
+                                  f"over the {role} budget of {budget:g} ps")
+                if worst_pins is None or figure > worst_pins[0]:
+                    worst_pins = (figure, block, corner, budget)
+                rows.append([literal(block), f"{first_later:.1f}", f"{second_later:.1f}",
+                             f"{figure:.1f}", f"{budget:g}", literal(common),
+                             "over the budget" if over else "within"])
+            lines += table(["lane", f"{first} late against {second} early",
+                            f"{second} late against {first} early", "worst", "budget",
+                            "common pin", "result"], rows, f"{corner.upper()}, {role} budget")
 
     # EXCEPTIONS
     lines += ["Exceptions between the related clocks", "-------------------------------------", ""]
@@ -463,6 +526,9 @@ def report(args, runs, exceptions, origin):
               "* Skew is taken at each register's own clock pin, so a crossing into a clock gate "
               "enable or a port has no skew figure.",
               "* A proof named in a comment would be listed, not rerun."]
+    if args.block and not args.pin_clocks:
+        lines.append("* Pin arrivals at the hardened blocks are not measured, because no pin "
+                     "clocks were given.")
     for text in within:
         lines.append(f"* Within one clock, {text}. This report lists it for reference and leaves "
                      f"it to the flat timing check.")
@@ -474,6 +540,9 @@ def report(args, runs, exceptions, origin):
     if worst is not None:
         lines += ["", f"The worst skew is {abs(worst[0]):.1f} ps from {worst[1]} to {worst[2]} "
                       f"at {worst[3].upper()}."]
+    if worst_pins is not None:
+        lines += ["", f"The worst pin arrival is {worst_pins[0]:.1f} ps at {worst_pins[1]} at "
+                      f"{worst_pins[2].upper()}, against a budget of {worst_pins[3]:g} ps."]
     return "\n".join(lines) + "\n", misses, worst
 
 
@@ -497,6 +566,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--skew-max", type=float, default=100.0, help="ps")
+    parser.add_argument("--pin-clocks", default=[], type=str.split,
+                        help="two clock pins of each hardened block whose arrivals are compared")
+    parser.add_argument("--pin-budgets", default="constraints/cpe_lane.pins.tcl",
+                        help="file that sets pin_arrival_budgets")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     parser.add_argument("--recorded", help="read the timer logs in this folder instead")
     args = parser.parse_args()
@@ -509,6 +582,16 @@ def main():
         if not args.gate_test_port:
             raise CheckError("give --gate-test-port for the shift run with open gates")
         require([ROOT / args.testbench, *(ROOT / path for path in args.sdc.values())])
+        budgets = {}
+        if args.pin_clocks:
+            if len(args.pin_clocks) != 2 or not args.block:
+                raise CheckError("--pin-clocks takes two clocks and needs the hardened blocks "
+                                 "given by --block")
+            budgets = pin_budgets(ROOT / args.pin_budgets)
+            for corner in CORNERS:
+                if ROLES[corner] not in budgets:
+                    raise CheckError(f"{args.pin_budgets} gives no budget for the "
+                                     f"{ROLES[corner]} corner")
         runs = {}
         if args.recorded:
             origin = [f"timer logs recorded in {args.recorded}"]
@@ -550,11 +633,12 @@ def main():
             if absent:
                 raise CheckError(f"no clock {', '.join(absent)} in the timer at {corner} in "
                                  f"func mode, so the pairs asked for cannot be reported")
+        check_pins(runs, args.pin_clocks)
         exceptions = {mode: exceptions_of(runs[("ss", mode)], ROOT / args.sdc[mode], args.clocks,
                                           ROOT / args.testbench) for mode in MODES}
         exceptions["assertions"] = sorted(set(ASSERTION.findall(
             (ROOT / args.testbench).read_text())))
-        text, misses, worst = report(args, runs, exceptions, origin)
+        text, misses, worst = report(args, runs, exceptions, origin, budgets)
     except NoClockTree as error:
         print(f"{NAME}: {error}", file=sys.stderr)
         return result(NAME, False, "no clock tree", limit)

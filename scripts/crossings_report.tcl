@@ -250,6 +250,12 @@ foreach from $related {
   }
 }
 
+# PIN ARRIVALS
+# The arrivals are derated, so they are taken before the skew figures unset the derates.
+if {$::env(SKEW)} {
+  source [file join [file dirname [info script]] pin_arrivals.tcl]
+}
+
 # CROSSING SKEW
 # Every launch register in the fan-in of a crossing register counts, not only those on its
 # worst path. Clock gate enables and ports stay out. Arrivals are taken without the derates,

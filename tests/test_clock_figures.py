@@ -29,7 +29,7 @@ def test_recorded_runs_within_limits_pass(check):
     ("crossing", "CHECK crossing_skew FAIL cpe_top 130.0 ps from clk_quarter to clk_root at ss"),
     ("skew", "CHECK domain_skew FAIL cpe_top 270.0 ps on clk_root at ss (limit 100 ps)"),
     ("insertion", "CHECK insertion_delay FAIL cpe_top root 650.0 ps, divided 640.0 ps"),
-    ("pins", "71.0 ps at u_lane[0] at ss (budget 50) (limit fast 38 ps, slow 50 ps)"),
+    ("pins", "71.0 ps at u_lane[0] at ss (budget 55) (limit fast 40 ps, slow 55 ps)"),
 ])
 def test_recorded_runs_over_limits_fail(check, figure):
     result = judge(check, "late")
