@@ -53,7 +53,8 @@ FORCE:
 
 # $(1) netlist, $(2) top module
 define synthesis_stamp
-STAMP_INPUTS_$(1)-synth := designs/$(2).json constraints/$(2).func.sdc tools/synth.tcl $(RTL)
+STAMP_INPUTS_$(1)-synth := designs/$(2).json constraints/$(2).func.sdc \
+  $(wildcard constraints/$(2).pins.tcl) tools/synth.tcl $(RTL)
 build/$(2)/synth/$(1).v: $(STAMPS)/$(1)-synth.stamp
 endef
 
@@ -97,11 +98,16 @@ SIGNOFF_RUN_JOBS ?= 8
 
 signoff-build: cpe_lane-gds lane-views cpe_top-gds
 
+# A release run gives SIGNOFF_ARGS=--record, so that its figures become the record that later
+# runs are held to.
+SIGNOFF_ARGS ?=
 signoff-cpe_lane: cpe_lane-gds lane-views
-	$(SIGNOFF) run signoff/cpe_lane.toml --out build/signoff/cpe_lane -j $(SIGNOFF_RUN_JOBS)
+	$(SIGNOFF) run signoff/cpe_lane.toml --out build/signoff/cpe_lane -j $(SIGNOFF_RUN_JOBS) \
+	  $(SIGNOFF_ARGS)
 
-signoff-cpe_top: cpe_top-gds signoff-cpe_lane
-	$(SIGNOFF) run signoff/cpe_top.toml --out build/signoff/cpe_top -j $(SIGNOFF_RUN_JOBS)
+signoff-cpe_top: cpe_top-gds
+	$(SIGNOFF) run signoff/cpe_top.toml --out build/signoff/cpe_top -j $(SIGNOFF_RUN_JOBS) \
+	  $(SIGNOFF_ARGS)
 
 signoff: signoff-build
 	@failed=""; \
