@@ -6,7 +6,7 @@ concrete cases through it. A second reading of the plan raised six more cases (R
 R-6). Writing the specification, the model and the own checks raised four of our own
 (S-1 to S-4). The fixes of all these are in the specification. DR-13 to DR-20 were
 raised after both levels had signed off, by flat timing of the top and by the sizes of
-the layout against the plan. The last column names the testbench run (Concertina-CPE
+the layout against the plan, and C-1 to C-6 while closing them. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -217,7 +217,8 @@ verification plan, section Runs) or the check that covers the case.
      - high
      - Every inter-clock value is written as a sum: 53.3 + X and 26.7 + X for setup,
        8 + X for hold, 150 + X for setup in shift mode.
-     - one reported path in each direction showing the uncertainty applied
+     - one reported path in each direction showing the uncertainty applied (run
+       record cpe_lane-route-5)
    * - DR-18
      - The top's area cap did not follow from the plan's own floorplan. The plan gave
        about 200 by 600 um, well over 100,000 um2, against a cap of 85,000 um2, while
@@ -240,3 +241,52 @@ verification plan, section Runs) or the check that covers the case.
      - The lane's die-area goal spans 5,600 to 6,000 um2, and the lane's own
        utilization check stays at 54% of the placed area.
      - the sign-off's goal on ``die_area_um2``; the floorplan check
+   * - C-1
+     - Two copied clock gates of the correctors hung directly on lane 3's root tap and
+       drove long wires, so lane 3's root pin came 17 ps after the others' at SS with
+       a 49 ps edge, which cost the inputs into lane 3 their hold at FF.
+     - medium
+     - Every clock gate hangs on its tap behind a feed buffer of its own, so that each
+       lane pin sees a light load.
+     - the pin-arrival check; run record cpe_top-route-9
+   * - C-2
+     - Balanced on placement estimates with 23 ps delay buffers, the root trunk reached
+       every lane about 15 ps after the half trunk once routed, which alone put the
+       pin-arrival figure at 57.5 ps at SS.
+     - medium
+     - The root trunk's head delay uses the fastest delay cells (13 ps steps) and is
+       judged at the lanes' pins.
+     - the pin-arrival check; run record cpe_top-route-9
+   * - C-3
+     - Inside the lane the half tree reached its registers about 70 ps before the root
+       tree, so with X in place the half clock gate's enable from ``cfg_lane_enable``
+       missed setup by 32 ps on global routes.
+     - medium
+     - ``clk_half`` waits at its pin behind delay buffers until its registers' mean
+       arrival matches ``clk_root``'s, and the lane uses no DC clock gate (50 ps of
+       enable setup at SS against 31 ps).
+     - the lane's sign-off; run record cpe_lane-route-5
+   * - C-4
+     - A lane chain's closing lockup latch opens on the falling edge, so the lane's
+       ``scan_out`` ports missed their 40% functional output budget by up to 63 ps and
+       the repair gave up on every other path.
+     - low
+     - The functional output budget of ``scan_out`` is 10% of the root period in the
+       lane's constraints and sign-off configuration; at the top each lane chain feeds
+       the next chain of the same lane.
+     - the lane's sign-off; run record cpe_lane-route-5
+   * - C-5
+     - Flat timing takes the port delays' reference register from the lanes' registers
+       too, while the views take it from the top's own. On the inputs into lanes 2 and
+       3 this left flat hold at FF 9 ps below the views' figure.
+     - medium
+     - The top's hold repair keeps a guard band of 10 ps and its setup repair one of
+       5 ps (design plan, Budgets).
+     - flat timing at SS and FF; run record cpe_top-route-9
+   * - C-6
+     - Synthesis was not redone when the lane's pin-arrival budget changed, because the
+       file that holds it was not among the inputs of its content stamp, so one lane
+       build carried a netlist synthesized for an older budget.
+     - low
+     - The budget file is an input of the lane's synthesis and floorplan stamps.
+     - the release run from an empty build folder

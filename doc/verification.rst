@@ -81,6 +81,27 @@ rising edge 1.3 ns after the root's.
        commit while busy, slip count read and clear
      - DR-6, DR-12
 
+Resets
+~~~~~~
+
+Each reset has a run that asserts it alone in mid-traffic and makes an access in the
+first cycle after it ends:
+
+* ``reset_root`` asserts ``rst_root_n`` alone while all lanes carry traffic, and drives
+  a word into the lanes in the first cycle they accept after the release (a commit
+  and a slip-count read during the reset answer ERROR).
+* ``reset_fabric`` asserts ``rst_fabric_n`` alone in mid-traffic, keeps the active
+  configuration, and makes an AHB write in the first ``clk_fabric`` cycle after the
+  release.
+
+Netlists
+~~~~~~~~
+
+The sign-off's bench check runs every run above on the RTL, and its gate-level check
+runs every run on the synthesized netlist and on the final routed netlist of each
+level, from three random starts and from all ones. Mutants and coverage are judged on
+the RTL at both levels. The figures of the release run are in the README.
+
 Vector files
 ------------
 
