@@ -47,8 +47,10 @@ set_load 10 [all_outputs]
 set root [at_mean_arrival clk_root]
 set west_budget [expr {0.69 * $root_period}]
 
+# Besides its buffers the top spends on an input the derates on its longer clock path to the
+# reference register, about 40 ps at SS (design plan, Budgets), so the lane's inputs get 73%.
 set west_inputs [get_ports {rx_symbols* rx_tone* rx_valid rx_pilot}]
-set_input_delay {*}$root -max $west_budget $west_inputs
+set_input_delay {*}$root -max [expr {0.73 * $root_period}] $west_inputs
 set_input_delay {*}$root -min 0 $west_inputs
 
 set_output_delay {*}$root -max $west_budget [get_ports dec_bits*]

@@ -418,8 +418,11 @@ three (106 ps). The 4.4 ps miss of cpe_top-route-8 came from the taps, where two
 clock gates loaded lane 3's pin and made it 17 ps late, and from the 20 ps spread of
 the lanes' pins. The spine now hangs every gate behind a feed buffer (DR-15). The
 hold side is what the split does not cover, so the top's hold repair keeps a guard
-band of 10 ps (the 9 ps measured and 1 ps more), and its setup repair one of 5 ps
-(the sign-off's setup came out 3.7 ps below the router's on cpe_top-route-8). The lane
+band of 10 ps (the 9 ps measured and 1 ps more) wherever setup allows it, and its setup
+repair one of 5 ps (the sign-off's setup came out 3.7 ps below the router's on
+cpe_top-route-8). Taken from setup as well, the hold band cost the inputs into lanes 6
+and 7 up to 2.4 ps of setup at SS, where flat timing needs no band, since the spine
+reaches lanes 2 and 3 last. The lane
 keeps its own hold guard band of 10 ps.
 
 Clock insertion from the ``clk_root`` pin: about 330 ps along the M7 spine to a lane's

@@ -25,11 +25,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# West budgets: the top's 65% plus the top's own share of the path (design plan, Budgets)
+# West budgets: the top's 65% plus the top's own share of the path, its derates counted on
+# the inputs (design plan, Budgets)
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_pct = [0, 69]
+input_pct = [0, 73]
 
 [[timing.port]]
 name = "dec_*"

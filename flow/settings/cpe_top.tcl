@@ -87,10 +87,11 @@ set sram_buffer_offset 3.0
 set sram_clock_lead 50.0    ;# SRAMs clocked ahead of their registers, in ps
 # The views time the inputs into the lanes from the top's own mean clock arrival, flat timing
 # from the mean over the lanes' registers too: its hold at FF came out 9 ps below the views'
-# on cpe_top-route-10 (design plan, Budgets). Hold buffers there take setup at SS, which the
-# inputs into the lanes now have to spare (15.6 ps flat at the worst lane).
+# on cpe_top-route-10 (design plan, Budgets). The guard band is kept only where setup allows:
+# taken from setup as well, it cost the inputs into lanes 6 and 7 their setup at SS, while
+# flat timing needs it on lanes 2 and 3, which the spine reaches last.
 set hold_margin 10
-set hold_takes_setup 1
+set hold_takes_setup 0
 
 # CLOCK SPINE
 set spine_clocks {clk_root clk_half clk_quarter}
