@@ -113,6 +113,6 @@ signoff: signoff-build
 	@failed=""; \
 	for step in signoff-cpe_lane signoff-cpe_top checks; do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

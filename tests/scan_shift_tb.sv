@@ -55,8 +55,9 @@ module scan_shift_tb;
       lfsr[c] = 32'h1234_5678 ^ (32'h9E37_79B9 * (c + 1));
     end
 
-    // Each bit is driven after a falling edge and taken at the next rising edge, and the
-    // outputs are read just before the following falling edge.
+    // Each bit is driven after a falling edge and taken at the next rising edge. The outputs
+    // are read late in the low phase, as a tester strobes them, because a chain that ends in
+    // a lockup latch passes its last bit on only when the clock falls.
     for (int k = 0; k < cycles; k++) begin
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = lfsr[c][0];
@@ -64,8 +65,8 @@ module scan_shift_tb;
       end
       driven[k] = scan_in;
       #2.5 shift_clk = 1'b1;
+      #2.5 shift_clk = 1'b0;
       #2.0 seen[k] = scan_out;
-      #0.5 shift_clk = 1'b0;
     end
 
     for (int c = 0; c < CHAINS; c++) begin
