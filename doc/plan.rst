@@ -412,12 +412,19 @@ the worst input into a lane side by side both ways (run record cpe_top-route-10)
   the reference sees about 80 ps of clock difference at SS, of which about 50 ps is
   derate.
 
-The split itself holds: with the lane's budgets at 69%, the worst input into a lane
-keeps 15.6 ps of setup flat at SS, after the top's two buffers (60 ps) and the lane's
-three (106 ps). The 4.4 ps miss of cpe_top-route-8 came from the taps, where two copied
-clock gates loaded lane 3's pin and made it 17 ps late, and from the 20 ps spread of
-the lanes' pins. The spine now hangs every gate behind a feed buffer (DR-15). The
-hold side is what the split does not cover, so the top's hold repair keeps a guard
+The split did not hold once the lane was built for the pin-arrival budget. Its rx
+paths came out longer, with more hold buffers, and by the views the inputs into lanes 6
+and 7 missed setup at SS by 2.4 ps (the first release attempt, with the lanes at 69%).
+At the lane's pin the top's share of an input is not only its buffers (17 to 60 ps) but
+also the difference between its reference register's late, derated clock path (about
+555 ps) and the lane pin's early one plus the lane's own reference (about 515 ps), about
+40 ps more at SS. The lane's ``rx_`` budget is therefore 73% of the root period: 65%
+outside, about 20 ps of the top's buffers and the 40 ps of derate, less a little the
+flat paths showed to spare. The ``dec_`` outputs keep 69%, since flat they leave
+61 ps at SS (cpe_top-route-10). The 4.4 ps miss of cpe_top-route-8 also came from the
+taps, where two copied clock gates loaded lane 3's pin and made it 17 ps late, and from
+the 20 ps spread of the lanes' pins. The spine now hangs every gate behind a feed
+buffer (DR-15). The hold side is what the split does not cover, so the top's hold repair keeps a guard
 band of 10 ps (the 9 ps measured and 1 ps more) wherever setup allows it, and its setup
 repair one of 5 ps (the sign-off's setup came out 3.7 ps below the router's on
 cpe_top-route-8). Taken from setup as well, the hold band cost the inputs into lanes 6
@@ -462,7 +469,10 @@ The chains are therefore built as follows:
   any clock. The lane's ``scan_out`` ports therefore change half a period after the
   edge, and their functional-mode output budget is 10% of the root period in place of
   40%. At the top each lane chain feeds the next chain of the same lane.
-* A latch adds no shift cycle, so each chain's length is its count of flops.
+* A latch adds no shift cycle, so each chain's length is its count of flops, provided
+  that ``scan_out`` is strobed late in the low phase: a lane's chain passes its last
+  bit to ``scan_out`` only when the clock falls. Strobed while the clock is high, a
+  lane chain reads one cycle longer (the first release attempt's scan shift check).
 
 The floorplan check counts changes of clock (and lane chain ends) against latches and
 checks each latch's clock against its launching flop's, and the scan shift simulation
