@@ -12,7 +12,10 @@ from clock_figures import (CORNERS, PIN_SCRIPT, PINS, ROLES, NoClockTree, export
 
 NAME = "crossings_report"
 MODES = ("func", "shift")
-RUNS = {"func": "func", "shift": "shift", "shift_open": "shift"}
+# Shift mode is timed with the constant taken off the test port. Held at 1, it leaves every gated
+# register on the falling edge alone, and in the lane, where every register is gated, the port
+# delays' helper then refuses to place the port delays at all.
+RUNS = {"func": "func", "shift_open": "shift"}
 CLOCK = re.compile(r"^CLOCK name=(\S+) present=([01])(?: period=([\d.]+) generated=([01]))?$")
 GROUP = re.compile(r"^GROUP from=(\S+) to=(\S+) side=(max|min) endpoints=(\d+) scan=(\d+) "
                    r"ports=(\d+)(?: worst=(-?[\d.]+) start=(\S+) end=(\S+))?$")
@@ -457,15 +460,14 @@ def report(args, runs, exceptions, origin, budgets):
 
     # SHIFT
     lines += ["Shift mode", "----------", ""]
-    shift, opened = runs[("ss", "shift")], runs[("ss", "shift_open")]
-    shift_related = [name for name in args.clocks if shift["clocks"].get(name) is not None]
+    opened = runs[("ss", "shift_open")]
+    shift_related = [name for name in args.clocks if opened["clocks"].get(name) is not None]
     gates = sum(count for count, _ in opened["opened"].values())
     added = []
     rows = []
     for source in related:
         for target in related:
             before = func["ss"]["groups"][(source, target, "max")]
-            stands = shift["groups"].get((source, target, "max"))
             after = opened["groups"].get((source, target, "max"))
             new = opened["endpoints"].get((source, target), set()) \
                 - func["ss"]["endpoints"].get((source, target), set())
@@ -473,24 +475,18 @@ def report(args, runs, exceptions, origin, budgets):
                 added.append(f"{len(new)} endpoints from {source} to {target} (such as "
                              f"``{sorted(new)[0]}``)")
             rows.append([source, target, str(before["endpoints"]),
-                         "clock not created" if stands is None else str(stands["endpoints"]),
                          "clock not created" if after is None else str(after["endpoints"]),
                          "" if after is None else str(after["scan"])])
-    stands_total = sum(group["endpoints"] for key, group in shift["groups"].items()
-                       if key[2] == "max")
     open_total = sum(group["endpoints"] for key, group in opened["groups"].items()
                      if key[2] == "max")
     ports = " and ".join(args.gate_test_port)
     text = [f"The shift constraints ({args.sdc['shift']}) create {', '.join(shift_related)}."]
-    text.append(f"As constrained, the shift run at SS times {stands_total} endpoints on the "
-                f"related clocks. A further shift run takes the constant off {ports}, which "
-                f"drives nothing but the SE pins of {gates} clock gates, so that the gates pass "
-                f"the clock as in functional mode, and it times {open_total}.")
-    if stands_total < open_total:
-        text.append(f"The difference is the registers under the gates. With {ports} at 1 the "
-                    f"timer takes only the falling clock edge through a gate, because the "
-                    f"library's arcs for SE at 1 carry no rising edge and displace the arc that "
-                    f"carries both.")
+    text.append(f"Shift mode is timed with the constant taken off {ports}, which drives nothing "
+                f"but the SE pins of {gates} clock gates, so that the gates pass the clock as in "
+                f"functional mode; the run at SS times {open_total} endpoints on the related "
+                f"clocks. With {ports} at 1 the timer takes only the falling clock edge through "
+                f"a gate, because the library's arcs for SE at 1 carry no rising edge and "
+                f"displace the arc that carries both.")
     if len(shift_related) < 2:
         text.append(f"Only {', '.join(shift_related) or 'no related clock'} is created in shift "
                     f"mode, so shift adds no related-clock crossing.")
@@ -509,8 +505,8 @@ def report(args, runs, exceptions, origin, budgets):
     text.append(f"The shift constraints hold {len(shift_between) or 'no'} exception"
                 f"{'' if len(shift_between) == 1 else 's'} between the related clocks.")
     lines += [" ".join(text), ""]
-    lines += table(["launch", "capture", "endpoints, functional", "shift as constrained",
-                    "shift, gates open", "of them scan-in"], rows)
+    lines += table(["launch", "capture", "endpoints, functional", "shift, gates open",
+                    "of them scan-in"], rows)
     shift_hold = min(((group["worst"], corner, source, target, group["start"], group["end"])
                       for corner in CORNERS
                       for (source, target, side), group in
@@ -634,7 +630,8 @@ def main():
                 raise CheckError(f"no clock {', '.join(absent)} in the timer at {corner} in "
                                  f"func mode, so the pairs asked for cannot be reported")
         check_pins(runs, args.pin_clocks)
-        exceptions = {mode: exceptions_of(runs[("ss", mode)], ROOT / args.sdc[mode], args.clocks,
+        exceptions = {mode: exceptions_of(runs[("ss", "shift_open" if mode == "shift" else mode)],
+                                          ROOT / args.sdc[mode], args.clocks,
                                           ROOT / args.testbench) for mode in MODES}
         exceptions["assertions"] = sorted(set(ASSERTION.findall(
             (ROOT / args.testbench).read_text())))
