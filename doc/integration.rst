@@ -1,0 +1,746 @@
+Concertina-CPE integration notes
+================================
+
+``cpe_top`` recovers the carrier phase of eight DP-QPSK subcarriers. Eight hardened
+lanes (``cpe_lane``) stand in a column along the west edge, one per subcarrier, and the
+top's own tracker, slip correctors, lookback SRAMs and AHB-Lite register file lie east
+of them. Every root cycle the block takes 64 symbols from the equalizer on the west
+edge and returns their hard decisions there 28 cycles later. The slip-corrected soft
+symbols leave for the FEC on the east edge 50 cycles after their symbols came in
+(Concertina-CPE interface, Normal operation). Clocks, resets, the register bus and the
+test pins enter on the north edge.
+
+These notes are for the chip team that integrates the block from this repository
+alone. Every figure that comes from a run is from the release run of commit bb88d10,
+which ran ``make signoff`` in a fresh clone with an empty build folder. It synthesized
+and laid out both levels, signed off the lane and the top, and then ran our own checks.
+The sign-off passed at both levels. Our own checks stopped at the first of them to
+fail, the lane's scan shift check, so the clock, flat-timing and crossing checks did
+not run (see What the release run did not meet).
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - die, width by height
+     - 143.424 um by 579.072 um
+     - release run (commit bb88d10)
+   * - die area
+     - 83,052.8 um2, against the specification's goal of at most 85,000 um2
+     - release run (commit bb88d10)
+   * - utilization, cells and macros over the core
+     - 68.3%
+     - release run (commit bb88d10)
+   * - placed cells, top level
+     - 52,679
+     - release run (commit bb88d10)
+   * - lane die, width by height
+     - 95.04 um by 60.48 um (5,748.0 um2)
+     - release run (commit bb88d10)
+   * - macros
+     - 8 ``cpe_lane``, 16 ``fakeregfile_64x64`` SRAMs
+     - design
+
+The core is the whole die. Rows, taps and end caps reach every edge, and there is no
+margin inside the die edge. From west to east the floorplan holds a 5 um strip of port
+buffers, the lane column (lane 0 at the north, channels of about 10 um between lanes),
+a 12 um clock spine, the logic column, the lookback column with each lane's SRAM pair
+beside its lane, and a 6 um strip of ``fec_`` output registers. A 24 um strip along the
+north edge holds the clock unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pin layer
+     - ports
+     - pins
+   * - west
+     - M4
+     - ``rx_symbols``, ``rx_tone``, ``rx_valid``, ``rx_pilot``, ``dec_bits``
+     - 1,328
+   * - east
+     - M4
+     - ``fec_symbols``, ``fec_valid``
+     - 1,032
+   * - north
+     - M5
+     - ``clk_root``, ``clk_fabric``, ``rst_root_n``, ``rst_fabric_n``, the AHB-Lite
+       ports, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 137
+   * - south
+     -
+     - none
+     - 0
+   * - whole die
+     - M9
+     - ``VDD``, ``VSS`` (see Supply and power)
+     - 13 straps each
+
+Pin positions along an edge come from the flow's pin placement, which keeps 1 um clear
+of the corners. The design does not fix them, and they move from run to run. The
+hand-off LEF gives the positions to use (see Hand-off views).
+
+Layers and keep-outs
+--------------------
+
+The specification limits the top's signals and clocks to M7 and its supply to M9.
+Signals route on M2 to M7 (M1 is left to the cells' own pins), and the clock trunks run
+on M6 and M7 in the spine. Over a lane, M1 to M6 are closed by the lane's abstract and
+the top routes on M7 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - in the block
+     - for the chip over the die
+   * - M1 to M7
+     - cells, signals, clock trunks, supply straps on M5, M6 and M7
+     - blocked
+   * - M8
+     - VDD and VSS straps, 1.6 um wide, a pair every 10.8 um, running east to west
+     - no signal of ours, tracks between the straps
+   * - M9
+     - VDD and VSS straps, 1.6 um wide, a pair every 10.8 um, running north to south,
+       which are the supply pins
+     - no signal of ours, tracks between the straps
+
+The top's hand-off LEF closes M1 to M7 over the whole die and carries the supply pins
+on M9 alone. We have not looked at coupling from chip wires routed on M8 or M9 between
+our straps.
+
+Inside the block every lane and SRAM has a 2 um placement halo, and soft blockages keep
+logic out of the channels between lanes while still taking repair buffers. We set no
+halo for the chip around the block.
+
+Supply and power
+----------------
+
+The block has one supply, VDD and VSS. The lanes' supply pins are their M6 straps,
+which the top's M7 straps cross and join. Above them the top has a mesh on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - VDD to VSS spacing (um)
+     - pitch (um)
+     - covers
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4, and 1.08 over the SRAMs
+     - the die outside the lanes
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - the die outside the lanes
+   * - M7
+     - 0.544
+     - 0.5
+     - 10.8
+     - the whole die
+   * - M8
+     - 1.6
+     - 1.6
+     - 10.8
+     - the whole die
+   * - M9
+     - 1.6
+     - 1.6
+     - 10.8
+     - the whole die, supply pins
+
+Supply enters the block only on M9, over 13 VDD and 13 VSS straps that run the full
+height of the die. The top's sign-off configuration names no feed points of its own, so
+the static IR analysis holds VDD and VSS ideal along every M9 strap (the sign-off's
+note in the release run reads "static, with ideal supplies: VDD over its 13 pin shapes
+on M9"). The measured drop is therefore counted from the M9 straps down. It holds only
+if the chip's grid keeps every strap at the supply along its length. The drop from the
+bumps to our M9 is the chip's, and it lies outside the specification's split.
+
+The specification shares static IR drop out as 1% inside the lane and 2% in the top,
+because the two add (Concertina-CPE design plan, Budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit (specification)
+     - result
+     - run
+   * - static drop in the lane, from its M6 pins
+     - 1% of VDD
+     - 0.386% on VDD (2.7 mV), 0.347% on VSS
+     - release run (commit bb88d10)
+   * - static drop in the top, from its M9 straps
+     - 2% of VDD
+     - 1.70% on VDD, 1.91% on VSS (13.4 mV)
+     - release run (commit bb88d10)
+   * - power of the block on the workload
+     -
+     - 337.8 mW
+     - release run (commit bb88d10)
+   * - power of one lane on the workload, its two SRAMs included
+     -
+     - 25.16 mW
+     - release run (commit bb88d10)
+   * - power of each SRAM, as the sign-off counts it
+     - counted at 1.2 mW
+     - 6.9 to 7.0 mW
+     - release run (commit bb88d10)
+
+In the release run a lane cell sees at most about 2.1% of VDD below the M9 straps on
+VDD and 2.3% on VSS, the sums of the two levels' worst drops on each rail, within the
+3% that the two shares add up to.
+
+Power is the sign-off's figure on the final netlist with extracted wires, at the
+activity of the testbench's ``workload`` run (all eight lanes in three groups, laser
+phase noise, constant offsets and pilots) and at the sign-off's default corner, which
+is typical. The top's sign-off counts each lane at the 25.16 mW of the lane's own
+sign-off, so the block's 337.8 mW is 201.3 mW for the eight lanes, 111.3 mW for the
+top's 16 SRAMs and 25.1 mW for the top's own cells. There is no power figure at SS or
+FF.
+
+The specification counts each SRAM at 1.2 mW. The sign-off takes the power of the
+SRAM's typical Liberty view on the workload, 5.7 to 5.8 mW, and its macro power is that
+sum plus 1.2 mW for every SRAM. The 32 SRAMs therefore carry about 184 mW more than the
+specification's count, in the power and in the IR drop. The sign-off gives both as
+estimates for this reason.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - comes from
+     - functional period
+     - shift period
+   * - ``clk_root``
+     - north pin, driven by the chip's balanced clock tree, which the block shares
+       with the equalizer
+     - 888.889 ps (1.125 GHz)
+     - 5,000 ps (200 MHz), the tester's shift clock
+   * - ``clk_fabric``
+     - north pin, the clock of the AHB-Lite interconnect, asynchronous to
+       ``clk_root``
+     - 4,000 ps (250 MHz)
+     - 4,000 ps, for chain 8
+   * - ``clk_half``
+     - clock gate on ``clk_root`` in the clock unit, rising on every second root edge
+     - 1,777.778 ps
+     - carries ``clk_root``
+   * - ``clk_quarter``
+     - clock gate on ``clk_root`` in the clock unit, rising on every fourth root edge
+     - 3,555.556 ps
+     - carries ``clk_root``
+
+The divided clocks are edge-aligned with the root, and paths between the three related
+clocks are single-cycle (Concertina-CPE design plan, Clocks). The block has one
+``clk_root`` pin for both rates. Any mux between the functional clock and the shift
+clock belongs to the chip.
+
+``test_mode`` is static. The chip holds it at 0 in functional mode. At 1 it forces
+every clock gate open, the divider gates included, so that all three related clocks
+carry ``clk_root``. It stays at 1 through shift and capture.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Cells and nets carry
+derates of 5% early and late, and the SRAMs 10%.
+
+Insertion delay from the pin to the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+     - limit at SS
+     - run
+   * - latest register of ``clk_root``, ``clk_half`` and ``clk_quarter``, and the
+       earliest sink
+     - not measured
+     - not measured
+     - 600 ps for the root, 715 ps for the divided clocks (specification)
+     - release run (commit bb88d10), own clock checks not run
+   * - ``clk_root``, mean arrival at the top's registers
+     - 525.3
+     - 349.7
+     -
+     - release run (commit bb88d10), sign-off
+   * - ``clk_root``, the top's port register furthest from that mean
+     - 564.5
+     - 383.8
+     - within 44.4 ps of the mean (sign-off)
+     - release run (commit bb88d10), sign-off
+   * - ``clk_quarter``, mean arrival at the top's registers
+     - 538.6
+     - 365.7
+     -
+     - release run (commit bb88d10), sign-off
+   * - ``clk_fabric``, mean arrival at the top's registers
+     - 76.1
+     - 45.5
+     -
+     - release run (commit bb88d10), sign-off
+   * - ``clk_root`` at the lanes' pins, placement estimate
+     - 370.3 to 386.1
+     - not estimated
+     -
+     - release run (commit bb88d10), clock tree stage
+   * - lane, from its ``clk_root`` pin
+     - 193.3
+     - 108.0
+     -
+     - release run (commit bb88d10), lane's Liberty views
+   * - lane, from its ``clk_half`` pin
+     - 194.6
+     - 107.0
+     -
+     - release run (commit bb88d10), lane's Liberty views
+
+The mean arrivals are the sign-off's, over the top's own registers with each lane timed
+by its view. The top has no ``clk_half`` register of its own, so ``clk_half`` reaches
+only the lanes. The lane figures are the ``max_clock_tree_path`` arcs of the lane's SS
+and FF Liberty views at 0 ps input slew, rising, and they grow by 3 to 4 ps at 10 ps of
+slew. The arrival at the lanes' pins was estimated by the spine at SS only, before
+routing.
+
+Our own clock checks time the flat top with each lane's netlist and parasitics. They
+give the latest register of each clock against the specification's limits, the
+earliest sink (an SRAM read clock, led by 50 ps on purpose) and the arrival of
+``clk_root`` and ``clk_half`` at every lane's pins. None of them ran in the release run,
+so none of these figures has been measured on the release layout.
+
+The lanes were built for a pin-arrival budget of 55 ps at SS and 40 ps at FF, which is
+the late arrival of either ``clk_root`` or ``clk_half`` at a lane's pins against the
+early arrival of the other (Concertina-CPE design plan, Clocks). The spine is meant to
+stay inside it at every lane. The pin-arrival check that holds it to the budget did not
+run, so the pin-arrival figures at SS and FF were not measured in the release run.
+
+Port budgets count from the mean arrival of the clock at the block's registers, at each
+corner. The constraints and the sign-off take as reference the register nearest that
+mean. The budgets in the next section hold only if the equalizer's registers on
+``rx_`` and ``dec_bits`` and the FEC's registers on ``fec_`` are clocked at that same
+arrival, at every corner. To the chip's tree, the ``clk_root`` pin is a sink with the
+block's mean insertion behind it, about 525 ps at SS and 350 ps at FF in the release
+run.
+
+The block's tree is about 1.5 times slower at SS than at FF. A chip tree to the
+equalizer and the FEC that scales differently moves their registers against our
+reference at one corner or the other. Any offset comes out of the outside share for
+setup and out of the outside minimum delay for hold. The inside has nothing to give,
+because the inputs into the lanes keep only a few ps at both corners. In the release
+run the sign-off, with the lanes by their views, gave setup of +2.0 ps at SS on an
+input into lane 6 and hold of +1.1 ps at FF on an input into lane 3.
+
+The same rule applies to the interconnect's registers on the AHB-Lite ports against
+the mean arrival of ``clk_fabric``. An offset there is small against a budget of
+2,000 ps each way.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the reference arrival of the
+port's clock. The minimum delay outside is 0 on every clocked port. Functional mode,
+with ``test_mode`` and ``scan_en`` at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - outside, max
+     - notes
+   * - ``rx_symbols``, ``rx_tone``, ``rx_valid``, ``rx_pilot``
+     - in
+     - ``clk_root``
+     - 65%, 577.8 ps
+     - straight to the lanes' input registers through the top's port buffers
+   * - ``dec_bits``
+     - out
+     - ``clk_root``
+     - 65%, 577.8 ps
+     - from the lanes' output registers
+   * - ``fec_symbols``, ``fec_valid``
+     - out
+     - ``clk_root``
+     - 40%, 355.6 ps
+     - from the top's east registers
+   * - AHB-Lite inputs, ``rst_fabric_n``
+     - in
+     - ``clk_fabric``
+     - 2,000 ps
+     -
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - ``clk_fabric``
+     - 2,000 ps
+     - registered
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk_root``
+     - 10%, 88.9 ps
+     - nominal, the tester holds them still
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - ``clk_fabric``
+     - 40%, 1,600 ps
+     - nominal, the tester holds them still
+   * - ``rst_root_n``
+     - in
+     - asynchronous
+     - at most 888.9 ps from the pin to the synchronizer's first stage
+     - no hold check
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - held at 0
+     -
+
+On the west ports, 65% outside leaves 311 ps inside, less 27 ps of uncertainty. At the
+lane's own pins the lane is constrained with 73% of the root period outside on its
+``rx_`` inputs and 69% on ``dec_bits``. The rest goes to the top's port buffers and
+wire and, on the inputs, to the derates on the top's longer clock path to the reference
+register (Concertina-CPE design plan, Budgets).
+
+Shift mode, with ``test_mode`` and ``scan_en`` at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, max
+   * - ``rx_*``, ``dec_bits``, ``fec_*``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_root`` at 5,000 ps
+     - 2,000 ps (40%)
+   * - AHB-Lite ports, ``rst_fabric_n``, ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_fabric`` at 4,000 ps
+     - 2,000 ps
+   * - ``rst_root_n``
+     - asynchronous
+     - at most 888.9 ps to the synchronizer, as in functional mode
+
+What the block assumes outside:
+
+* A ``BUFx4_ASAP7_75t_R`` drives every input, the clock pins included, and every output
+  drives 10 fF.
+* The outside registers are clocked at the reference arrival (see Clocks).
+* ``rx_`` changes no earlier than the reference arrival. An equalizer register clocked
+  earlier than the reference needs that much delay on its path.
+* ``dec_bits`` and ``fec_`` may change as soon as the reference arrival plus the 8 ps
+  hold uncertainty. A capturing register's hold time, and any lateness of its clock,
+  must be covered by its own path.
+* The documents say nothing of what the equalizer does with ``dec_bits`` before its
+  first register. Whatever logic it has must fit in the 577.8 ps.
+
+Resets
+------
+
+No flop in the block has an asynchronous reset, because the scan flops have no reset
+pin. Both resets are synchronous inside, and each acts only while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - kind
+     - minimum width
+     - clock that must run
+   * - ``rst_root_n``
+     - active low, asynchronous at the pin, synchronized by two ``clk_root`` flops
+     - four root cycles (3.56 ns), so that the divided flops see an edge in reset
+     - ``clk_root``
+   * - ``rst_fabric_n``
+     - active low, the AHB-Lite HRESETn, synchronous to ``clk_fabric``
+     - not set by the specification. The testbench holds it low for one
+       ``clk_fabric`` edge at the start and for three to six cycles in its reset runs
+     - ``clk_fabric``
+
+Root reset alone (Concertina-CPE interface, Resets). If ``rst_root_n`` is low at root
+edge A, the top's root flops are held in reset from edge A+2 and the lanes' from A+3.
+If it is high at edge R after being low, the top's root flops take data from edge R+2
+and the lanes' from R+3. During the reset every clock gate is open and every
+root-domain output is zero. The reset leaves every lane unassigned and loses the active
+configuration. Once the root has left reset, the fabric side sends its committed copy
+again without a write, and a lane takes its first ``rx_`` word at C+5 after the
+quarter edge C that applies it.
+
+Fabric reset alone. The shadow registers and the bus interface return to their reset
+values. The committed copy and any pending send are kept, so a fabric reset never
+commits and never loses an accepted commit. The root domain runs on unchanged.
+
+The two resets need no order between them. At power-on both must be asserted, because
+the committed copy and a pending send clear only while the root is in reset too. The
+register file keeps a fabric reset armed until it sees the root running, so the fabric
+reset may end before the root reset does.
+
+No port takes a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - during the root reset
+     - during the fabric reset
+   * - ``rx_*``
+     - ignored, and taken again from C+5 after the configuration is applied
+     - taken as usual
+   * - ``dec_bits``, ``fec_symbols``, ``fec_valid``
+     - zero
+     - as usual
+   * - AHB-Lite
+     - served. A commit, or a slip-count read, gets ERROR. ``STATUS.ROOT_IN_RESET``
+       reads 1
+     - no transfer taken. ``ahb_hreadyout`` is high, ``ahb_hresp`` OKAY and
+       ``ahb_hrdata`` zero. The first address phase taken is the one at the first
+       ``clk_fabric`` edge with ``rst_fabric_n`` high
+
+The block has no stall and no ready on the symbol ports. Words that arrive while a lane
+is in reset, cleared or unassigned are dropped, and the FEC sees ``fec_valid`` low for
+them.
+
+Scan
+----
+
+The block has full scan with nine chains. Each of chains 0 to 7 starts at its
+``scan_in`` pin, passes through one lane's four chains and then through an eighth of
+the top's own flops on the related clocks, and ends at its ``scan_out`` pin. Chain 8
+holds the top's ``clk_fabric`` flops alone. Lengths are counted in flops, as the scan
+stage's logs of the release run (commit bb88d10) give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - contents, in order
+     - length
+   * - l = 0 to 7
+     - ``scan_in[l]``, ``scan_out[l]``
+     - ``clk_root`` (``clk_half`` and ``clk_quarter`` carry it)
+     - lane l's chains 0 to 3 (481, 482, 481 and 482 flops), then the top's flops of
+       that band (648 on chains 0 and 4, 649 on the others)
+     - 2,574 on chains 0 and 4, 2,575 on the others
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_fabric``
+     - the top's ``clk_fabric`` flops
+     - 170
+
+The lane has 1,926 scan flops and the top's own netlist 5,360, of which 5,190 are on
+chains 0 to 7 and 170 on chain 8. A lockup latch adds no shift cycle at the next flop,
+so a chain of the top takes as many shift cycles as it has flops.
+
+Chains are ordered by clock and stitched by location. A chain changes clock only where
+its band holds the end of one clock's flops and the start of the next. At each change
+of clock, and at the end of each lane chain, a lockup latch (``DLLx1_ASAP7_75t_R``)
+stands beside the launching flop. It is clocked from that flop's clock net and is open
+while that clock is low, so the next flop sees the shifted bit half a period after its
+own edge, whatever the skew between the two trees. The top's chains end at the tester
+with no latch.
+
+In the release run each lane has 5 lockup latches, one at its single change of clock
+and one at the end of each of its four chains. The top has 1, on chain 6, where its
+band passes from ``clk_root`` flops to ``clk_quarter`` flops. Chain 6 therefore runs
+through 6 latches, the other chains 0 to 7 through 5, and chain 8 through none, 41 in
+the block. The latches were laid out and signed off in the release run. Our own shift
+simulation failed on the lane and did not run on the top (see What the release run did
+not meet).
+
+While the chains shift, ``test_mode`` and ``scan_en`` are both 1. Chains 0 to 7 shift
+on ``clk_root`` at 5,000 ps and chain 8 on ``clk_fabric`` at 4,000 ps, with 2,000 ps
+outside on every scan port (see Port budgets).
+
+``scan_en`` feeds a buffer tree of ``BUFx4_ASAP7_75t_R`` with at most 24 loads per
+buffer, built by the scan stage and repaired for slew after the clock tree. It is a
+constant in both constraint modes, so its change between shift and capture is not
+timed, and neither is a change of ``test_mode``. The tester must let ``scan_en`` settle
+through the tree before the next clock edge. No constraint mode times capture
+(``test_mode`` at 1, ``scan_en`` at 0), and we have not timed it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the chip into ``build/handoff/``, one folder for
+each level, from the final layout that ``make signoff`` leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.odb``
+     - the routed database
+   * - ``LEVEL.gds``
+     - the GDS, with the lanes merged into the top's and each SRAM as an empty cell
+   * - ``LEVEL.lef``
+     - the abstract, with the supply pins on the level's top supply layer alone (M9 for
+       the top, M6 for the lane) and the signal layers closed over the whole die (M1 to
+       M7 for the top, M1 to M6 for the lane)
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - a timing model for each corner
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the netlist without and with supply pins, with fillers, taps and decaps left out
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - the parasitics for each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints for each mode, standalone, under a header of what the integrator
+       must supply
+   * - ``manifest.txt``, beside the two folders
+     - the size and SHA-256 of every file, the commit the views were built from, and
+       whether the work tree was clean
+
+Each timing model and SPEF is written in a session that loads its corner alone, with
+the functional constraints less their driving cells, which the model would otherwise
+count into every arc. The top's sessions read the lane's hand-off Liberty of the same
+corner. The three SPEF files of a level come from the same extraction rules, since the
+kit has one rules file. The top's SPEF holds its own nets only, and each lane's
+parasitics are in the lane's SPEF.
+
+The header of each SDC lists what the integrator must supply:
+
+* the source latency of every clock at its port, as ``set_clock_latency -source``,
+  since the constraints set none
+* the drive and load of the ports, in place of the ``BUFx4_ASAP7_75t_R`` and 10 fF
+  that the block assumes
+
+It also notes that the constraints source the sign-off's SDC helper for the proc
+``at_mean_arrival``, which is not part of the hand-off. The proc returns the port
+delays' clock and, once the Tcl variable ``::clock_tree_built`` is 1, the register
+nearest the clock's mean arrival as reference. Where the helper is missing, a proc of
+the same name must be supplied.
+
+The release run ended with ``make signoff`` and did not write the hand-off views, so
+none has been written or checked from the layout of commit bb88d10.
+
+Sign-off status
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS, hold at FF
+     - run
+   * - ``cpe_lane``
+     - SIGNOFF PASS, 28 checks
+     - +4.5 ps, +13.8 ps
+     - release run (commit bb88d10)
+   * - ``cpe_top``, lanes by their views, merged GDS
+     - SIGNOFF PASS, 29 checks
+     - +2.0 ps, +1.1 ps
+     - release run (commit bb88d10)
+   * - ``cpe_top`` flat, lanes by their netlists and parasitics
+     - not run
+     - not measured
+     - release run (commit bb88d10)
+
+Both modes were timed at SS, TT and FF. The top's worst setup at SS is on an input
+into lane 6 and its worst hold at FF on an input into lane 3, both in functional mode.
+The router's own timing on the routed top gave +5.2 ps of setup at SS and +4.6 ps of
+hold at FF, and the ECO stage passed the database on unchanged. On the lane it gave
++3.7 ps and +14.0 ps after the ECO stage. Antenna rules were not checked, because the
+kit has none.
+
+What the release run did not meet
+---------------------------------
+
+The sign-off found nothing to fail at either level. The own checks first stopped at the
+lane's scan shift check, whose testbench read ``scan_out`` while the clock was high; a
+lane chain now ends in a lockup latch that passes its last bit on when the clock falls.
+With the testbench strobing late in the low phase, as a tester does, every chain shifts
+its length (lane 4 of 4, top 9 of 9), and all own checks were run again on the release
+databases (run record release-1). Two fail, both at lane 3, whose root pin the spine
+reaches 12 to 17 ps after the other lanes':
+
+* flat timing: hold at FF -4.9 ps on 82 endpoints (81 in shift mode); setup at SS
+  +1.3 ps
+* pin arrival: 56.9 ps at SS against 55 ps, 40.9 ps at FF against 40 ps
+
+At the top each chain ends on one of the top's flops, so ``scan_out`` changes after the
+rising edge of the shift clock. A lane's own ``scan_out``, at the lane's boundary, changes
+only after the falling edge.
+
+What is open or rests on estimates
+----------------------------------
+
+* Flat timing of the top misses hold at FF by 4.9 ps at lane 3 (above). The sign-off times the
+  lanes by their views and passes. Flat timing picks its reference register among the
+  lanes' registers too and has differed from the views by several ps on the inputs
+  into the lanes (Concertina-CPE design plan, Budgets), so a chip team that times the
+  block flat may see misses that the sign-off does not.
+* The inputs into the lanes keep only a few ps at both corners, set by the budgets, the
+  derates on the common spine and the lanes' own input windows.
+* The SRAM (``fakeregfile_64x64``) has a typical timing view only, which the
+  constraints derate by 10% early and late at both corners. Every timing figure through
+  an SRAM is therefore an estimate. The SRAM also has no layout. The GDS holds it as an
+  empty cell, DRC and LVS took it as a black box, and its power is its typical Liberty
+  view's plus the 1.2 mW of the sign-off's configuration (see Supply and power).
+* IR drop was analysed with ideal supplies along every M9 strap and no feed points from
+  the chip. Power exists only at the typical corner.
+* The sign-off's DRC ran on a sample of windows, 174 of the top's 870 and 36 of the
+  lane's 70, and did not judge the markers in the rules that stock blocks also break
+  (134,353 in the top, 11,631 in the lane). The kit has no LVS deck, so LVS traced the
+  metal to the cells' pins without extracting devices, and the top's LVS stopped at the
+  lanes' pins.
+* The hand-off views were not written from the release layout. The top's timing model
+  has not been compared with flat timing.
+* Capture is not timed, nor are the changes of ``scan_en`` and ``test_mode``. Our own
+  shift simulation runs through the chains without delays, which shows how they are
+  connected and not their timing, and it did not pass in the release run. No test
+  patterns or fault coverage exist.
+* The specification sets no minimum width for ``rst_fabric_n``. It acts at
+  ``clk_fabric`` edges and also reaches the root through a synchronizer on
+  ``clk_quarter``, and we have not worked out the shortest reset that both sides
+  see.
+* The equivalence checker compares synthesized netlists against the RTL, with the SRAMs
+  as black boxes and without looking at glitches on clocks and resets or at crossings.
+  The records give its result for the lane only. It does not compare the netlists after
+  scan, clock trees and repair. The sign-off's own comparison with the RTL held
+  ``scan_en`` and ``test_mode`` at 0, left out the ``scan_out`` ports and is not a full
+  proof. In the release run 338 of the top's 20,974 compare points and 732 of the
+  lane's 6,234 rest on 20,000 random cycles.
+
+Steps by tool (Tools, Versions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run by
+   * - synthesis
+     - the installed synthesis tool
+   * - floorplan, scan, placement, clock tree, routing and ECO
+     - the installed router
+   * - RTL and gate-level simulation
+     - the installed simulator
+   * - equivalence of the synthesized netlist to the RTL
+     - the installed equivalence checker
+   * - sign-off timing, power, IR drop, DRC and LVS
+     - the sign-off command, with open tools
+   * - netlists and parasitics for our own clock checks and the crossings report
+     - the installed router
+   * - timing in our own clock checks and the crossings report
+     - open tools
+   * - shift simulation of the scan chains
+     - the installed simulator
+   * - GDS merge and pictures
+     - open tools
+
+None of the installed tools ran a sign-off check, the GDS merge or the timing of our
+own clock and crossing checks.

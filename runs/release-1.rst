@@ -1,0 +1,120 @@
+Release run 1: one make signoff from a clean checkout
+=====================================================
+
+Commit bb88d10, cloned afresh into an empty folder with an empty build folder, and
+``make signoff PNR_THREADS=8 CHECK_THREADS=8 SIGNOFF_ARGS=--record``. Synthesis, layout
+to GDS and the lane's views of both levels, the sign-off command on the lane and then
+on the top, and our own checks took 45 minutes 45 seconds (22:30 to 23:16 UTC). The
+sign-off's figures were recorded into runs/signoff.csv, so its ``record`` check was not
+applicable in this run.
+
+The own checks stopped at the first that failed, the lane's scan shift simulation,
+because each chain read one cycle longer than its flops. The bench read ``scan_out``
+while the clock was high, and a lane chain now ends in a lockup latch that passes its
+last bit on when the clock falls. The bench was changed to strobe late in the low phase
+(commit c736975), ``make signoff`` now runs every check after a failing one, and the
+crossings report no longer times shift mode with the test port held at 1, which in the
+lane leaves no register on a rising edge (commit ba73add). Neither change touches the
+design, the constraints or the layout scripts. All own checks were then run again on
+the databases of this run, in its folder, with ``make`` on those commits.
+
+The first attempt at this run (commit 222b552, the lane's inputs at 69%) was stopped
+after the top's layout: by the views the inputs into lanes 6 and 7 missed setup by
+2.4 ps at SS (design plan, Budgets).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off, ``cpe_lane``
+     - SIGNOFF PASS, 28 checks (record not applicable)
+   * - sign-off, ``cpe_top``
+     - SIGNOFF PASS, 29 checks (record not applicable)
+   * - reset simulation
+     - PASS, no unknown after root edge 8
+   * - latency
+     - PASS, 23 cycles against 32; state update 4 cycles after capture
+   * - scan shift
+     - PASS, lane 4 of 4 chains (481, 482, 481, 482), top 9 of 9 (2,574 to 2,575, and 170)
+   * - SLVT share, final layouts
+     - PASS, lane 11.9%, whole design 12.7%, against 28%
+   * - floorplan figures
+     - PASS, lane 53.4% placed at 1.57:1, channels 10.176 um
+   * - flat timing, lane
+     - PASS, setup +3.7 ps, hold +14.0 ps
+   * - domain skew, lane
+     - PASS, 71.4 ps on ``clk_root`` at SS
+   * - flat timing, top
+     - FAIL, setup +1.3 ps at SS; hold -4.9 ps at FF (82 endpoints functional, 81 shift)
+   * - crossing skew, top
+     - PASS, 41.7 ps (half to root at FF)
+   * - domain skew, top
+     - PASS, 98.0 ps on ``clk_root`` at SS
+   * - insertion delay, top
+     - PASS, root 546.5 ps, divided 542.1 ps at SS
+   * - pin arrival, top
+     - FAIL, 56.9 ps at SS against 55, 40.9 ps at FF against 40, both at lane 3
+   * - crossings report, lane
+     - PASS, worst skew 7.3 ps
+   * - crossings report, top
+     - see runs/cpe_top-crossings.rst
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cpe_lane``
+     - ``cpe_top``
+   * - setup slack at SS (sign-off)
+     - +4.5 ps
+     - +2.0 ps
+   * - hold slack at FF (sign-off)
+     - +13.8 ps
+     - +1.1 ps
+   * - router's setup at SS / hold at FF
+     - +3.7 / +14.0 ps
+     - +5.2 / +4.6 ps
+   * - synthesized cells
+     - 17,091
+     - 29,762
+   * - die area
+     - 5,748 um2
+     - 83,053 um2
+   * - power at the workload
+     - 25.2 mW
+     - 337.8 mW
+   * - lockup latches
+     - 5
+     - 1, and 5 in each lane
+
+Lane 3
+------
+
+Both misses come from lane 3's root pin, which the spine reaches 12 to 17 ps after the
+other lanes' at SS. Its tap's input comes 5 ps after its neighbours', and the wire from
+the tap to the lane's pin carries a 16 ps edge against 7 ps at lanes 2 and 4 (flat at
+FF, the release databases):
+
+.. code-block:: text
+
+   TAP 2 tapA 222.8  tapY 236.8  slewY 6.3   lane pin 237.7  slew 6.8
+   TAP 3 tapA 228.0  tapY 245.0  slewY 9.7   lane pin 249.4  slew 16.3
+   TAP 4 tapA 222.1  tapY 235.7  slewY 6.3   lane pin 236.8  slew 6.9
+
+Its root pin thus sits further from its half pin (56.9 ps at SS against 52.6 ps at the
+next worst lane), and the inputs into it see the latest capture clock. The feed
+buffers on the taps (cpe_top-route-9) had brought lane 3 back in line on that build;
+here the routed wire at its tap is what differs, and it was not looked into further.
+
+Not run
+-------
+
+``signoff run --release`` was not run on these databases, and the hand-off views were
+not built from them.
