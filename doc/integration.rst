@@ -624,8 +624,9 @@ delays' clock and, once the Tcl variable ``::clock_tree_built`` is 1, the regist
 nearest the clock's mean arrival as reference. Where the helper is missing, a proc of
 the same name must be supplied.
 
-The release run ended with ``make signoff`` and did not write the hand-off views, so
-none has been written or checked from the layout of commit bb88d10.
+The hand-off views of the release run were written by ``make handoff`` from its
+databases; the manifest, with each file's size and SHA-256, is in the run records
+(release-1-handoff).
 
 Sign-off status
 ---------------

@@ -68,9 +68,8 @@ Also open or thin:
 * The top's sign-off margins are small: setup +2.0 ps at SS, hold +1.1 ps at FF. The
   router's guard bands (5 ps setup, 10 ps hold where setup allows) did not carry
   through on the inputs into the lanes, whose setup and hold windows are narrow.
-* `signoff run --release` has not been run, and the hand-off views have not been built
-  from the release databases (`make handoff` was run on an earlier build of both
-  levels only).
+* `signoff run --release` has not been run. The hand-off views were built from the
+  release databases with `make handoff`; their manifest is runs/release-1-handoff.txt.
 * Domain skew at the top is 98.0 ps against 100 ps, the SRAMs' deliberate 50 ps lead
   included.
 
