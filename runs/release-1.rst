@@ -108,6 +108,14 @@ FF, the release databases):
    TAP 3 tapA 228.0  tapY 245.0  slewY 9.7   lane pin 249.4  slew 16.3
    TAP 4 tapA 222.1  tapY 235.7  slewY 6.3   lane pin 236.8  slew 6.9
 
+All 82 flat hold misses at FF are inputs into lane 3, the worst of them:
+
+.. code-block:: text
+
+   rx_symbols[412] (input)   u_lane[3]/word_in[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)    -4.89
+   rx_symbols[489] (input)   u_lane[3]/word_in[105]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)   -4.59
+   rx_tone[64] (input)       u_lane[3]/tone_in[4]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)     -3.92
+
 Its root pin thus sits further from its half pin (56.9 ps at SS against 52.6 ps at the
 next worst lane), and the inputs into it see the latest capture clock. The feed
 buffers on the taps (cpe_top-route-9) had brought lane 3 back in line on that build;
