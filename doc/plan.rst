@@ -390,11 +390,12 @@ buffers, about 20 um of wire and the port register's distance from the mean cloc
 arrival. Port delays count from that mean arrival (as the sign-off does), so the
 insertion delay cancels against the equalizer's, which shares the chip's balanced
 tree. Port registers are LVT flops within 5% of the period (44 ps) of the mean. The
-lane takes 250 ps of the top's 284 on the west side, leaving the top 34 ps for its
-port buffer and wire; the lane's own budgets are therefore 65% + 34 ps at the top's
-edge, written into the lane's sign-off configuration as ``input_pct`` and
-``output_pct`` of 69. ``fec_`` outputs have 40% outside, so about 390 ps remain after
-the top's east register.
+first split gave the lane 250 ps of the top's 284 on the west side, leaving the top
+34 ps for its port buffer and wire, so that the lane's own budgets were 65% + 34 ps at
+the top's edge, 69%. The ``dec_bits`` outputs keep that figure; the ``rx_`` inputs now
+take 73%, for the reasons below. Both are written into the lane's sign-off
+configuration as ``input_pct`` and ``output_pct``. ``fec_`` outputs have 40% outside,
+so about 390 ps remain after the top's east register.
 
 Flat timing of the whole design, with each lane's netlist and parasitics, times these
 ports differently from the sign-off, which sees each lane by its timing view. We put
