@@ -72,6 +72,9 @@ Also open or thin:
   release databases with `make handoff`; their manifest is runs/release-1-handoff.txt.
 * Domain skew at the top is 98.0 ps against 100 ps, the SRAMs' deliberate 50 ps lead
   included.
+* The SRAMs have a typical timing view only, derated 10% at SS and FF, so every timing
+  figure of a path through an SRAM, and the power figures that count the SRAMs' own
+  power, are estimates (the sign-off says so in its notes).
 
 The closure's findings are in doc/design_review.rst (DR-13 to DR-20, C-1 to C-6), and
 the runs behind them in runs/ (cpe_lane-route-5, cpe_top-route-9, release-1).
