@@ -119,7 +119,14 @@ All 82 flat hold misses at FF are inputs into lane 3, the worst of them:
 Its root pin thus sits further from its half pin (56.9 ps at SS against 52.6 ps at the
 next worst lane), and the inputs into it see the latest capture clock. The feed
 buffers on the taps (cpe_top-route-9) had brought lane 3 back in line on that build;
-here the routed wire at its tap is what differs, and it was not looked into further.
+here the tap buffer itself stands 25 um south of the lane's pin. In the release DEF
+lane 3's ``clk_root`` pin is at y = 304.9 um and its tap at y = 278.3 um, so an M7
+wire of 24 um joins them, while lane 2's tap stands beside its pin (y = 375.6 and
+375.8 um). Lane 3's pin lies in the y range of the ``middle`` region, which holds the
+tracker and slip detector, and the region's box starts at the lane column's east edge,
+so it covers the spine column too; detailed placement keeps cells of no group out of a
+region, and moved the tap out of it. The fix, not made in this run, is to start the
+region east of the spine.
 
 Not run
 -------
