@@ -118,8 +118,10 @@ if {$floorplan_style eq "pair"} {
   # Units that serve every lane are held to the middle of the logic column, where the longest
   # trip to a lane's corrector is half the column, and the clock unit to the north strip. Only
   # registers keep their unit's name after synthesis, so the rest of each unit follows them.
+  # The middle box leaves the spine out: detailed placement keeps cells of no group out of a
+  # region, and moved lane 3's clock tap 25 um from its pin (release run 1).
   set boxes [dict create \
-    middle [list [expr {$lane_x + $lane_width}] [expr {($height - $middle_height) / 2}] \
+    middle [list [expr {$lane_x + $lane_width + $spine_width}] [expr {($height - $middle_height) / 2}] \
       [expr {$sram_x - $macro_halo}] [expr {($height + $middle_height) / 2}]] \
     north [list 0 [expr {$height - $north_strip}] $width $height]]
   foreach {name units} $unit_regions {

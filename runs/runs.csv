@@ -49,3 +49,4 @@ cpe_top-route-9,cpe_top,route,5.0,0.0,6.2,0,0,,,lockup latches; clock gates behi
 cpe_top-route-10,cpe_top,route,0.0,0.0,1.0,0,0,,,root head delay in BUFx6f; flat -8.3 ps hold FF on inputs into lanes 2 and 3; pin arrival 49.7 ps SS 35.7 ps FF
 cpe_top-route-11,cpe_top,route,5.0,0.0,10.8,0,0,56364.8,53261,guard bands 5 ps setup 10 ps hold; flat +5.1 ps setup SS +2.6 ps hold FF; pin arrival 50.8 ps SS 36.1 ps FF
 release-1,both,signoff,2.0,0.0,1.1,0,0,,,make signoff from a clean checkout of bb88d10 in 45 min 45 s; SIGNOFF PASS at both levels; flat hold -4.9 ps FF and pin arrival 56.9/40.9 ps at lane 3
+cpe_top-route-12,cpe_top,route,5.1,0.0,10.0,0,0,,,middle region kept off the spine column (lane 3's tap had been moved 25 um from its pin); flat +1.8 ps setup SS +2.4 ps hold FF; pin arrival 56.5 ps SS 41.1 ps FF at lane 4; not a clean run

@@ -1,0 +1,42 @@
+cpe_top routing 12: lane 3's clock tap back at its pin
+=====================================================
+
+Netlist and lanes as in the release run (commit bb88d10, lanes at 73% on their
+inputs); built with ``make cpe_top-gds PNR_THREADS=8`` in the working build folder
+from the floorplan on, not from a clean checkout, and timed flat with
+``make check-clocks-cpe_top-timing check-clocks-cpe_top-pins``.
+
+In the release run the ``middle`` region, which holds the tracker and the slip
+detector, started at the lane column's east edge and so covered the spine column over
+lanes 3 and 4. Detailed placement keeps cells of no group out of a region, and moved
+lane 3's ``clk_root`` tap 25 um south of the lane's pin (runs/release-1.rst). The
+region now starts east of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - cpe_top-route-12
+   * - router: setup SS / hold FF
+     - +5.2 / +4.6 ps
+     - +5.1 / +10.0 ps
+   * - lane pins' ``clk_root`` arrival, placement estimate at SS
+     - 370.3 to 386.1 ps
+     - 372.5 to 373.1 ps
+   * - flat setup SS / hold FF, functional
+     - +1.3 / -4.9 ps (82 ends, lane 3)
+     - +1.8 / +2.4 ps
+   * - flat hold FF, shift
+     - -4.9 ps (81 ends)
+     - +3.1 ps
+   * - pin arrival, worst lane, SS / FF
+     - 56.9 / 40.9 ps, lane 3
+     - 56.5 / 41.1 ps, lane 4
+
+Flat timing is met in both modes at both corners. The pin-arrival figure now misses
+at lanes 4 to 7, where ``clk_root`` reaches the pins about 13 ps after ``clk_half`` at
+SS, while lanes 0 to 3 are balanced (41.8 to 45.1 ps). The placement estimate put all
+eight root pins within 0.6 ps, so the offset between the two halves of the spine
+appears only once it is routed; a correction would have to be measured on the routed
+spine. This run was not signed off and not made from a clean checkout.
