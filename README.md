@@ -63,6 +63,14 @@ Each is listed in `signoff/pending` with its figure:
 * The pin-arrival figure at lane 3 is 56.9 ps at SS and 40.9 ps at FF, against budgets
   of 55 and 40 ps. The crossings report lists the same two figures.
 
+The cause was found after the release run: the `middle` region covered the spine column
+over lanes 3 and 4, and detailed placement moved lane 3's clock tap 25 um from its pin.
+With the region kept off the spine (commit 3048f30, run cpe_top-route-12, built in the
+working folder and not yet through a clean `make signoff`) flat timing is met in both
+modes at both corners (+1.8 ps setup at SS, +2.4 ps hold at FF), and the pin-arrival
+figure misses by 1.5 ps at SS and 1.1 ps at FF at lanes 4 to 7 instead, where the
+routed root trunk arrives about 13 ps after the half trunk.
+
 Also open or thin:
 
 * The top's sign-off margins are small: setup +2.0 ps at SS, hold +1.1 ps at FF. The
@@ -78,6 +86,16 @@ Also open or thin:
 
 The closure's findings are in doc/design_review.rst (DR-13 to DR-20, C-1 to C-6), and
 the runs behind them in runs/ (cpe_lane-route-5, cpe_top-route-9, release-1).
+
+## Release 1.0
+
+The release run is the `make signoff` of commit bb88d10 (run record runs/release-1.rst).
+On its databases `signoff run --release` gives SIGNOFF PASS at `cpe_lane` (29 checks)
+and @TOPREL@ at `cpe_top`. Not met in it, and listed in `signoff/pending`: flat hold at FF
+on the inputs into lane 3 (-4.9 ps) and the pin-arrival figure at lane 3 (56.9 ps at SS,
+40.9 ps at FF), so the design is not signed off as closed. The hand-off views were
+built from its databases with `make handoff`; their manifest is
+runs/release-1-handoff.txt.
 
 ## Using the repository
 
