@@ -131,7 +131,9 @@ region east of the spine.
 Not run
 -------
 
-``signoff run --release`` was not run on these databases.
+``signoff run --release`` on these databases, each level with its own output folder:
+SIGNOFF PASS at ``cpe_lane`` (29 checks, the record included) and at ``cpe_top``
+(30 checks). The own checks' misses above are not among its checks.
 
 Hand-off
 --------

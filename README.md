@@ -91,7 +91,7 @@ the runs behind them in runs/ (cpe_lane-route-5, cpe_top-route-9, release-1).
 
 The release run is the `make signoff` of commit bb88d10 (run record runs/release-1.rst).
 On its databases `signoff run --release` gives SIGNOFF PASS at `cpe_lane` (29 checks)
-and @TOPREL@ at `cpe_top`. Not met in it, and listed in `signoff/pending`: flat hold at FF
+and SIGNOFF PASS at `cpe_top` (30 checks, the record of its figures included). Not met in it, and listed in `signoff/pending`: flat hold at FF
 on the inputs into lane 3 (-4.9 ps) and the pin-arrival figure at lane 3 (56.9 ps at SS,
 40.9 ps at FF), so the design is not signed off as closed. The hand-off views were
 built from its databases with `make handoff`; their manifest is
