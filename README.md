@@ -76,8 +76,8 @@ Also open or thin:
 * The top's sign-off margins are small: setup +2.0 ps at SS, hold +1.1 ps at FF. The
   router's guard bands (5 ps setup, 10 ps hold where setup allows) did not carry
   through on the inputs into the lanes, whose setup and hold windows are narrow.
-* `signoff run --release` has not been run. The hand-off views were built from the
-  release databases with `make handoff`; their manifest is runs/release-1-handoff.txt.
+* `signoff run --release` passes at both levels on the release databases (see
+  Release 1.0), but it does not judge our own checks, two of which fail.
 * Domain skew at the top is 98.0 ps against 100 ps, the SRAMs' deliberate 50 ps lead
   included.
 * The SRAMs have a typical timing view only, derated 10% at SS and FF, so every timing
@@ -91,9 +91,10 @@ the runs behind them in runs/ (cpe_lane-route-5, cpe_top-route-9, release-1).
 
 The release run is the `make signoff` of commit bb88d10 (run record runs/release-1.rst).
 On its databases `signoff run --release` gives SIGNOFF PASS at `cpe_lane` (29 checks)
-and SIGNOFF PASS at `cpe_top` (30 checks, the record of its figures included). Not met in it, and listed in `signoff/pending`: flat hold at FF
-on the inputs into lane 3 (-4.9 ps) and the pin-arrival figure at lane 3 (56.9 ps at SS,
-40.9 ps at FF), so the design is not signed off as closed. The hand-off views were
+and SIGNOFF PASS at `cpe_top` (30 checks, the record of its figures included). Not met
+in it, and listed in `signoff/pending`: flat hold at FF on the inputs into lane 3
+(-4.9 ps) and the pin-arrival figure at lane 3 (56.9 ps at SS, 40.9 ps at FF), so the
+design is not closed. The hand-off views were
 built from its databases with `make handoff`; their manifest is
 runs/release-1-handoff.txt.
 
