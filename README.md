@@ -21,7 +21,9 @@ column, the lookback SRAMs and the `fec_` strip in the east.*
 
 Every figure below is from one `make signoff` run from a clean checkout of commit
 bb88d10 with an empty build folder (run record runs/release-1.rst), on the RTL frozen
-at 253e0e2 (`ANGLE_BITS` 7). Own checks are the project's scripts in `scripts/`.
+at 253e0e2 (`ANGLE_BITS` 7). Own checks are the project's scripts in `scripts/`; the run
+stopped at the first of them to fail, and they were all run again on its databases after
+two fixes to the scripts (commits c736975 and ba73add), as the record says.
 
 | target (specification) | limit | result | source |
 |---|---|---|---|
