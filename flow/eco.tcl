@@ -91,9 +91,35 @@ foreach pin [lsort -unique $over] {
 }
 puts "eco: [llength [lsort -unique $over]] pins over their limits on [llength $nets] nets"
 
+# SPINE TRIM
+# The placement estimate put every lane's clock pins within a picosecond of each other, but the
+# routed branches of the spine differ: on cpe_top-route-12, clk_half reached lanes 4 to 7 13 to
+# 15 ps before clk_root, and lanes 0 to 3 within 3.4 ps. Each lane whose pins on the two clocks
+# of spine_trim_clocks differ by more than spine_trim_threshold at SS on the routed wires gets
+# delay buffers ahead of the earlier clock's pin, one at a time, each of the cells of
+# spine_trim_buffers that leaves the smallest difference, while one still brings it closer. Only
+# the lane's pin waits: the top's own registers on that tap keep their arrival.
+proc eco_lane_arrival {lane pin} {
+  return [get_property [get_pins [$lane getName]/$pin] arrival_max_rise]
+}
+set trim_lanes {}
+if {[info exists spine_trim_clocks]} {
+  lassign $spine_trim_clocks trim_first trim_second
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} {
+      continue
+    }
+    set difference [expr {[eco_lane_arrival $inst $trim_first] - [eco_lane_arrival $inst $trim_second]}]
+    puts [format "eco: %s %s %.1f ps after %s" [$inst getName] $trim_first $difference $trim_second]
+    if {abs($difference) > $spine_trim_threshold} {
+      lappend trim_lanes $inst
+    }
+  }
+}
+
 # Without a pin over its limit the routed database passes on unchanged, since writing it from
 # this session after extraction would drop the router's patches.
-if {![llength $nets] && ![llength $swaps]} {
+if {![llength $nets] && ![llength $swaps] && ![llength $trim_lanes]} {
   set routed [file rootname $::env(STAGE_IN)]
   foreach suffix {odb def} {
     file copy -force $routed.$suffix $::env(BUILD_DIR)/eco.$suffix
@@ -103,6 +129,7 @@ if {![llength $nets] && ![llength $swaps]} {
   set summary [open $reports/summary.txt a]
   puts $summary "eco_buffers 0"
   puts $summary "eco_swaps 0"
+  puts $summary "eco_trims 0"
   close $summary
   puts "eco: the routed database passes on unchanged"
   exit
@@ -135,6 +162,62 @@ foreach net $nets {
     for [llength $loads] loads"
   incr count
 }
+
+set trim_nets {}
+set trims 0
+foreach inst $trim_lanes {
+  set difference [expr {[eco_lane_arrival $inst $trim_first] - [eco_lane_arrival $inst $trim_second]}]
+  set pin [expr {$difference > 0 ? $trim_second : $trim_first}]
+  set iterm [$inst findITerm $pin]
+  set tap [[lindex [lmap i [[$iterm getNet] getITerms] {
+    if {[$i getIoType] ne "OUTPUT"} continue
+    set i
+  }] 0] getInst]
+  lassign [$tap getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  lappend trim_nets [get_nets -of_objects [get_pins [$inst getName]/$pin]]
+  set remaining [expr {abs($difference)}]
+  set waits 0
+  while {$waits < 4} {
+    set before [eco_lane_arrival $inst $pin]
+    set name spine_trim_[expr {$trims + 1}]
+    insert_buffer -buffer_cell [lindex $spine_trim_buffers 0] \
+      -load_pins [get_pins [$inst getName]/$pin] -location $location -buffer_name $name \
+      -net_name ${name}_out
+    # The new buffer is the pin's driver now: the tool may add a number to the name given.
+    set buffer [lindex [lmap i [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$i getIoType] ne "OUTPUT"} continue
+      $i getInst
+    }] 0]
+    set name [$buffer getName]
+    set best ""
+    foreach master $spine_trim_buffers {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      set left [expr {$remaining - ([eco_lane_arrival $inst $pin] - $before)}]
+      if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+        set best [list $master $left]
+      }
+    }
+    lassign $best master left
+    if {abs($left) >= abs($remaining)} {
+      # No buffer brings the pins closer: the pin goes back on the net it came from.
+      set output [[$buffer findITerm Y] getNet]
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      $iterm connect $input
+      odb::dbNet_destroy $output
+      break
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    puts [format "eco: %s ahead of %s/%s, %.1f ps left" $master [$inst getName] $pin $left]
+    set remaining $left
+    incr trims
+    incr waits
+    set iterm [$inst findITerm $pin]
+  }
+  puts [format "eco: %s %s waits %d buffers, %.1f ps left" [$inst getName] $pin $waits $remaining]
+}
+lappend nets {*}$trim_nets
 
 # Only the new buffers move. The cells that were there stay where they were routed. The
 # router then runs even where only swaps were made, since this session's extraction left the
@@ -177,7 +260,8 @@ write_def $::env(BUILD_DIR)/eco.def
 extract_for_timer $platform/rcx_patterns.rules
 stage_reports eco $reports
 set summary [open $reports/summary.txt a]
-puts $summary "eco_buffers [llength $nets]"
+puts $summary "eco_buffers $count"
 puts $summary "eco_swaps [llength $swaps]"
+puts $summary "eco_trims $trims"
 puts $summary "drc $drc_faults"
 close $summary

@@ -107,6 +107,13 @@ set spine_head_delay_buffer BUFx6f_ASAP7_75t_SL
 set spine_gate_master ICGx5_ASAP7_75t_L
 set spine_gate_reach 60.0         ;# registers farther from their gate's others get a copy of it
 set spine_clock_layers M6-M7
+# The routed branches differ by up to 15 ps where the placement estimate saw one (cpe_top-route-12):
+# the ECO stage trims each lane's pins on these two clocks that differ by more than the threshold,
+# in ps, with the buffer of the list that leaves the smallest difference.
+set spine_trim_clocks {clk_root clk_half}
+set spine_trim_threshold 5.0
+set spine_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # ROUTE
 # The repair on extracted wires ran 44 rounds in 40 minutes without keeping one, most of them
