@@ -6,7 +6,7 @@ concrete cases through it. A second reading of the plan raised six more cases (R
 R-6). Writing the specification, the model and the own checks raised four of our own
 (S-1 to S-4). The fixes of all these are in the specification. DR-13 to DR-20 were
 raised after both levels had signed off, by flat timing of the top and by the sizes of
-the layout against the plan, and C-1 to C-6 while closing them. The last column names the testbench run (Concertina-CPE
+the layout against the plan, and C-1 to C-8 while closing them. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -290,3 +290,22 @@ verification plan, section Runs) or the check that covers the case.
      - low
      - The budget file is an input of the lane's synthesis and floorplan stamps.
      - the release run from an empty build folder
+   * - C-7
+     - The ``middle`` region, which holds the tracker and the slip detector, covered
+       the spine column over lanes 3 and 4. Detailed placement keeps cells of no group
+       out of a region, so it moved lane 3's ``clk_root`` tap 25 um south of the pin:
+       the pin came 12 to 17 ps late, and flat hold at FF missed by 4.9 ps on the
+       inputs into lane 3 in the first release run.
+     - medium
+     - The region starts east of the spine column.
+     - flat timing at SS and FF and the pin-arrival check; run record cpe_top-route-12
+   * - C-8
+     - With the region off the spine, the routed ``clk_half`` branches reached lanes 4
+       to 7 12 to 15 ps before ``clk_root`` at SS, where the placement estimate had put
+       all eight lanes within a picosecond, and the pin-arrival figure read 56.5 ps
+       against 55.
+     - medium
+     - The ECO stage measures both pins of every lane on the routed wires and puts a
+       delay buffer ahead of the earlier pin where they differ by more than 5 ps
+       (design plan, Pin-arrival budget).
+     - the pin-arrival check; run record cpe_top-route-12

@@ -231,9 +231,17 @@ and half-to-root path inside a lane closed against a skew that the top never del
 The top therefore guarantees a pin-arrival budget X at every lane: the late arrival of
 either clock at the lane's pins against the early arrival of the other, with the 5%
 derates, less the common path's spread up to the entry buffer. The derates alone give
-about 42 ps at SS and 30 ps at FF, and the rest is the offset between the two trunks,
-which the spine trims with delay buffers at the root trunk's head in steps of about
-13 ps at SS. Measured at the worst lane on the routed spine (cpe_top-route-10):
+about 42 ps at SS and 30 ps at FF, and the rest is the offset between the two trunks.
+The spine balances their means on placement estimates with delay buffers at the root
+trunk's head, in steps of about 13 ps at SS. The routed branches then differ where the
+estimate saw none: on cpe_top-route-12 ``clk_half`` reached lanes 4 to 7 12 to 15 ps
+before ``clk_root`` at SS, and lanes 0 to 3 within 3.4 ps. The ECO stage therefore
+measures both pins of every lane on the routed wires and puts a delay buffer ahead of
+the earlier pin wherever they differ by more than 5 ps, choosing among nine buffers the
+one that leaves the smallest difference; on that database one BUFx3 ahead of
+``clk_half`` at each of lanes 4 to 7 left every lane within 3.1 ps. Only the lane's pin
+waits, so the top's registers on that tap keep their arrival. Measured at the worst
+lane on the routed spine (cpe_top-route-10):
 
 .. list-table::
    :header-rows: 1

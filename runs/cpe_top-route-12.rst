@@ -40,3 +40,48 @@ SS, while lanes 0 to 3 are balanced (41.8 to 45.1 ps). The placement estimate pu
 eight root pins within 0.6 ps, so the offset between the two halves of the spine
 appears only once it is routed; a correction would have to be measured on the routed
 spine. This run was not signed off and not made from a clean checkout.
+
+Trim on the routed spine
+------------------------
+
+The ECO stage of commit 108e986 was then run on this run's routed database in a scratch
+folder. It measures both pins of every lane on the extracted wires at SS and puts a
+delay buffer ahead of the earlier pin where they differ by more than 5 ps. The figures
+below are ``clk_root`` less ``clk_half`` at the pins, as the stage reads them before
+the trim and as a new session reads them from the trimmed, routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - before
+     - buffer
+     - after routing
+   * - 0 / 1
+     - +2.9 / +3.2 ps
+     - none
+     - +2.9 / +3.2 ps
+   * - 2 / 3
+     - -0.8 / -0.7 ps
+     - none
+     - -0.8 / -0.7 ps
+   * - 4
+     - +15.1 ps
+     - BUFx3_ASAP7_75t_SL on ``clk_half``
+     - -0.2 ps
+   * - 5
+     - +13.5 ps
+     - BUFx3_ASAP7_75t_SL on ``clk_half``
+     - -1.5 ps
+   * - 6
+     - +12.9 ps
+     - BUFx3_ASAP7_75t_SL on ``clk_half``
+     - -2.2 ps
+   * - 7
+     - +12.0 ps
+     - BUFx3_ASAP7_75t_SL on ``clk_half``
+     - -3.1 ps
+
+The router's figures did not move (setup +5.1 ps at SS, hold +10.0 ps at FF) and the
+router left no marker. The flat timing and the pin-arrival check of the trimmed
+layout come from the next clean run.
