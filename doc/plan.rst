@@ -240,26 +240,36 @@ measures both pins of every lane on the routed wires and puts a delay buffer ahe
 the earlier pin wherever they differ by more than 5 ps, choosing among nine buffers the
 one that leaves the smallest difference; on that database one BUFx3 ahead of
 ``clk_half`` at each of lanes 4 to 7 left every lane within 3.1 ps. Only the lane's pin
-waits, so the top's registers on that tap keep their arrival. Measured at the worst
-lane on the routed spine (cpe_top-route-10):
+waits, so the top's registers on that tap keep their arrival. X was set from the routed
+spine of cpe_top-route-10, before the trim. The worst lane of each run reads, with the
+common path's credit taken off:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - run and corner
      - root late against half early
      - half late against root early
      - X
-   * - SS
+   * - cpe_top-route-10, SS
      - 49.7 ps (lane 0)
      - 32.6 ps
      - 55 ps
-   * - FF
+   * - cpe_top-route-10, FF
      - 35.7 ps (lane 0)
      - 23.3 ps
      - 40 ps
+   * - release run 2, SS
+     - 45.1 ps (lane 1)
+     - 44.5 ps (lane 7)
+     - 55 ps
+   * - release run 2, FF
+     - 32.8 ps (lane 4)
+     - 31.6 ps (lanes 2 and 3)
+     - 40 ps
 
-X leaves about 5 ps of margin at both corners. The lane's constraints carry it as
+X left about 5 ps of margin at both corners on cpe_top-route-10. With the trim, release
+run 2 leaves 9.9 ps at SS and 7.2 ps at FF, and the two directions are nearly equal. The lane's constraints carry it as
 inter-clock uncertainty between its two clocks in both directions. Because an
 inter-clock uncertainty replaces the clocks' own values rather than adding to them
 (DR-17), each is written as a sum: root to half 53.3 ps + X and half to root 26.7 ps + X
