@@ -31,10 +31,11 @@ check-latency:
 	  --jobs $(CHECK_THREADS) --work $(CHECK_DIR)/latency $(ARGS_latency)
 
 # SCAN SHIFT
-# The placed netlist is written from the layout database by a step of our own.
-$(CHECK_DIR)/netlists/%.v: build/%/place.odb scripts/export_netlist.tcl
+# The final netlist, with the clock trees, the repair and the ECO stage's buffers in the
+# chains, is written from the final layout database by a step of our own.
+$(CHECK_DIR)/netlists/%.v: build/%/final/%.def scripts/export_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE_IN=$< NETLIST_OUT=$@ $(PNR_RUN) scripts/export_netlist.tcl >$(@D)/$*.log 2>&1 \
+	STAGE_IN=build/$*/final/$*.odb NETLIST_OUT=$@ $(PNR_RUN) scripts/export_netlist.tcl >$(@D)/$*.log 2>&1 \
 	  || (tail -n 20 $(@D)/$*.log; rm -f $@; exit 1)
 
 check-scan_shift: check-scan_shift-cpe_lane check-scan_shift-cpe_top

@@ -67,7 +67,7 @@ def measured_length(driven, seen):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Shift a stream through every scan chain of a placed netlist and check that "
+        description="Shift a stream through every scan chain of a netlist and check that "
                     "it arrives after exactly the chain's length.")
     parser.add_argument("--simulate", required=True, help="four-state simulator command")
     parser.add_argument("--kit-models", required=True, help="folder of the kit's cell models")
