@@ -102,6 +102,94 @@ runs every run on the synthesized netlist and on the final routed netlist of eac
 level, from three random starts and from all ones. Mutants and coverage are judged on
 the RTL at both levels. The figures of the release run are in the README.
 
+Mutants
+~~~~~~~
+
+The sign-off's mutant check runs every mutant against the same list as the bench
+check, the ``+test=`` entries of ``designs/cpe_lane.json`` and ``designs/cpe_top.json``,
+all on ``tb/cpe_tb.sv``. At the top level the mutants are drawn over ``cpe_top`` and its
+lanes, and at the lane level in ``cpe_lane`` (instance ``u_lane[0]``). A mutant is
+caught when a run fails or hangs.
+
+Four mutants survived every run in release run 2. None of them changes a port of
+``cpe_top`` or ``cpe_lane`` in any cycle under the inputs that the interface
+specification allows, so no run can catch them and none was added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port changes
+   * - ``cpe_top`` 10
+     - ``test_enable`` of lane 3's slip corrector clock gate inverted, so the gate is
+       always open in functional mode
+     - the extra edges come only while lane 3 is unassigned, when the corrector holds
+       its reset state
+   * - ``cpe_top`` 13
+     - lane 0's delay line resets ``valid_delay`` with bit 1 set
+     - the stray valid leaves the delay line while ``pair_valid`` is low
+   * - ``cpe_top`` 25
+     - lane 2 sets the block arctangent's ``x_negative`` when ``block_sum_re`` is zero
+     - with x = 0 the arctangent gives the same angle for either sign
+   * - ``cpe_lane`` 26
+     - bit 11 of ``block_sum_im`` inverted at its register's output
+     - the half clock samples the block sum only in the second cycle of its hold, where
+       the value is right
+
+``cpe_top`` 10
+  The corrector's gate closes only while its lane is unassigned and no clear is
+  running, and by then a clear or a root reset has put every flop that reaches an
+  output or the detector in its reset state. The stopped lane drives zeros with its
+  valids low, so the extra edges load 0 into ``fec_valid`` and ``fec_symbols`` again
+  and keep ``pilot_pending`` low. Only ``write_addr`` counts on, and the clear that
+  assigns the lane again resets it. This is a power-saving enable whose extra loads
+  nothing uses. In ``acquire`` the mutant gave corrector 3 1264 edges with its gate
+  enable low, and 1539 in ``tracker``, with no change at any port.
+
+``cpe_top`` 13
+  After a clear at quarter edge C the set bit leaves the delay line as ``read_valid``
+  in cycle C+26, as if a word had been taken at C+2, inside the clear. The lane's
+  valid for that word is ``read_valid`` and ``pair_valid``, and the first pair that
+  the lane can take starts at C+6, so ``pair_valid`` first rises in cycle C+30. In
+  ``reset_root`` the stray valid is in cycle 851 and ``pair_valid`` rises in cycle
+  855, after the commit at edge 825. After a root reset every lane is unassigned and
+  its clocks stop before the bit moves, so the stray valid only follows the clear
+  that assigns the lane again.
+
+``cpe_top`` 25
+  With ``block_sum_re`` zero the arctangent's x is zero and the mutant turns its
+  result q into HALF - q (HALF + q in place of -q when y is negative). The two agree
+  only when q is exactly a quarter. From the y axis the vectoring always ends at or
+  past the quarter, which the clamp makes exactly a quarter, and x = y = 0 gives
+  angle 0 through ``zero_mid``. We simulated ``cpe_arctan`` alone with x = 0, every
+  12-bit y and both signs of y, and got the same angle for either ``x_negative``
+  (the same bench with x = 1 gives 26 differing angles). The reference model's
+  ``atan_index`` also gives exactly a quarter for x = 0 and every nonzero y at seven
+  angle bits. The faint blocks of ``acquire`` with a sum of 24j reach this case on
+  lane 2.
+
+``cpe_lane`` 26
+  The register takes a new sum when ``phase[0]`` is set and otherwise reloads its
+  own output, so with the inverted bit the sum reads wrong in the cycle after a load
+  and right in the cycle after that, the second of the two root cycles in which the
+  sum is stable. Every half-clock edge falls at the end of that second cycle, except
+  while the root reset is asserted, when the half clock runs at the root rate. Its
+  first extra edge comes one edge before the lanes enter reset, and the value it
+  samples is never used because ``valid_step`` is reset at the next edge. In test
+  mode both clocks run at the root rate, which the interface specification does not
+  define for function.
+
+For all four we compared every port of ``cpe_top`` and every AHB response, cycle by
+cycle, between the mutant and the RTL, and for the lane mutant the ports of
+``u_lane[0]`` as well. This covered the twelve runs and 40 random stimuli (root resets
+of 4 to 40 cycles, commits that assign and unassign lanes at random, gaps in
+``rx_valid`` and near-zero words). Nothing differed, while top mutant 21 and lane
+mutant 20, which the runs catch, differed in over a thousand cycles of each of the
+first three random stimuli. The random stimuli, the arctangent bench and the
+comparison are not kept in the project. No run was changed, so the sign-off's mutant
+check will count the four as survivors again.
+
 Vector files
 ------------
 
