@@ -364,7 +364,7 @@ the run records in runs/ give the figures in use.
   over the core). The SRAM pair and the 4 um gap between them set the height
   (2 x 28.0 + 4.0 um, rounded up to 60.48 um), and the width follows from the area.
   As built the lane is 95.0 by 60.5 um with the core equal to the die, 5,748 um2 at
-  1.57:1 (cpe_lane-route-4). Its die-area goal spans 5,600 to 6,000 um2, which at this
+  1.57:1 (cpe_lane-route-4, and the same in release run 2). Its die-area goal spans 5,600 to 6,000 um2, which at this
   height is 54 to 57 site steps of width against the 55 in use, so the lane can take
   the lockup latches and hold buffers that closure adds and still be placed near 54%.
   The 150 ``rx_`` pins and 16 ``dec_bits`` pins are on the west edge, every
@@ -386,7 +386,7 @@ the run records in runs/ give the figures in use.
   The lane column sets the height. The top's own cells need less room than the
   columns leave, so the width is the sum of the columns with the logic column at its
   least width of 12 um. As built the top is 143.4 by 579.1 um, 83,053 um2
-  (cpe_top-route-8):
+  (cpe_top-route-8, and the same in release run 2):
 
   * width: 5.0 + 95.04 (lane) + 12.0 (spine) + 12.0 (logic) + 12.36 (an 8.36 um
     SRAM and its two 2 um halos) + 6.0 = 142.4 um, rounded up to 83 site steps of
@@ -449,15 +449,20 @@ repair one of 5 ps (the sign-off's setup came out 3.7 ps below the router's on
 cpe_top-route-8). Taken from setup as well, the hold band cost the inputs into lanes 6
 and 7 up to 2.4 ps of setup at SS, where flat timing needs no band, since the spine
 reaches lanes 2 and 3 last. The lane
-keeps its own hold guard band of 10 ps.
+keeps its own hold guard band of 10 ps. In release run 2 the router ended at +5.1 ps
+of setup at SS and +10.0 ps of hold at FF, the sign-off at +3.3 ps and +8.3 ps, and
+flat timing at +4.6 ps and +2.3 ps, the last on an input into lane 5.
 
 Clock insertion from the ``clk_root`` pin: about 330 ps along the M7 spine to a lane's
 clock pins (570 um at about 0.45 ps/um with BUFx12f-class repeaters) and about 200 ps
 inside a lane, 530 ps for the root against 600, and 565 ps for the divided clocks
 against 715. The flow estimates clock wires with M7's resistance and capacitance.
+Release run 2 measured 552.0 ps to the latest root register and 578.3 ps to the latest
+divided one at SS, flat with the derates.
 
 Static IR drop is shared out as 1% inside ``cpe_lane`` and 2% in ``cpe_top``, since
-they add. Each SRAM counts at 1.2 mW.
+they add. Each SRAM counts at 1.2 mW. Release run 2 dropped 0.386% in the lane and
+1.38% in the top.
 
 Test
 ----
