@@ -84,4 +84,12 @@ the trim and as a new session reads them from the trimmed, routed database:
 
 The router's figures did not move (setup +5.1 ps at SS, hold +10.0 ps at FF) and the
 router left no marker. The flat timing and the pin-arrival check of the trimmed
-layout come from the next clean run.
+layout come from release run 2 (runs/release-2.rst), which rebuilt this database from
+a clean checkout: pin arrival 45.1 ps at SS and 32.8 ps at FF, flat timing +4.6 ps
+setup at SS and +2.3 ps hold at FF.
+
+The routed branch wires of the two trunks have nearly the same lengths (for example
+151.2 and 146.3 um for the two ``clk_half`` halves, 144.8 and 144.7 um for
+``clk_root``'s, read from the final database), so the offset is not a detour of one
+branch. Its cause inside the routed wires (the split between M6 and M7, the via stacks
+down to the buffers' pins, the tap wires of 0.7 to 5.5 um) was not traced further.
