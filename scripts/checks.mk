@@ -33,7 +33,10 @@ check-latency:
 # SCAN SHIFT
 # The final netlist, with the clock trees, the repair and the ECO stage's buffers in the
 # chains, is written from the final layout database by a step of our own.
-$(CHECK_DIR)/netlists/%.v: build/%/final/%.def scripts/export_netlist.tcl
+# Make replaces only the first % of a prerequisite, so each level names its own.
+$(CHECK_DIR)/netlists/cpe_lane.v: build/cpe_lane/final/cpe_lane.def scripts/export_netlist.tcl
+$(CHECK_DIR)/netlists/cpe_top.v: build/cpe_top/final/cpe_top.def scripts/export_netlist.tcl
+$(CHECK_DIR)/netlists/%.v:
 	@mkdir -p $(@D)
 	STAGE_IN=build/$*/final/$*.odb NETLIST_OUT=$@ $(PNR_RUN) scripts/export_netlist.tcl >$(@D)/$*.log 2>&1 \
 	  || (tail -n 20 $(@D)/$*.log; rm -f $@; exit 1)
