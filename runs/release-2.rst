@@ -182,3 +182,19 @@ The scan shift check of this call read the netlists of the placement stage. It w
 moved to the final netlists (scripts/checks.mk), and run by hand with the same script on
 netlists written from this run's final databases: 4 of 4 lane chains (481, 482, 481,
 482 flops) and 9 of 9 top chains (2,574 to 2,575, and 170) shift their length.
+
+Repeat at a later commit
+------------------------
+
+The same ``make signoff PNR_THREADS=8 CHECK_THREADS=8`` was run again from a fresh clone
+of commit 73ee751 (this design, with its records, documents and the scan shift check on
+the final netlists) into an empty build folder, without ``--record``, so that the
+sign-off's ``record`` check held it to the figures above. It took 71 minutes 34
+seconds. The top's final DEF and merged GDS are byte-identical to this run's. Both
+levels gave SIGNOFF PASS, the record check included (cpe_lane 28 checks, cpe_top 29),
+and every own check passed with the same figures, except that the scan shift check
+found no make rule for the final netlists: make replaces only the first % of a
+prerequisite. The call therefore ended with exit code 2. The rule was fixed (commit
+dbc0846), and ``make check-scan_shift`` in the same folder then wrote the final
+netlists and shifted 4 of 4 lane chains and 9 of 9 top chains without rebuilding
+anything.

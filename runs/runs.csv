@@ -52,3 +52,4 @@ release-1,both,signoff,2.0,0.0,1.1,0,0,,,make signoff from a clean checkout of b
 cpe_top-route-12,cpe_top,route,5.1,0.0,10.0,0,0,,,middle region kept off the spine column (lane 3's tap had been moved 25 um from its pin); flat +1.8 ps setup SS +2.4 ps hold FF; pin arrival 56.5 ps SS 41.1 ps FF at lane 4; not a clean run
 cpe_top-route-12-trim,cpe_top,eco,5.1,0.0,10.0,0,0,56113.9,50403,ECO stage trims the spine at each lane's pins on the routed wires; one BUFx3 ahead of clk_half at lanes 4 to 7; every lane within 3.1 ps; scratch folder
 release-2,both,signoff,3.3,0.0,8.3,0,0,,,make signoff from a clean checkout of 108e986 in 71 min 31 s; SIGNOFF PASS at both levels; every own check passes; flat +4.6 ps setup SS +2.3 ps hold FF; pin arrival 45.1 ps SS 32.8 ps FF
+release-2-repeat,both,signoff,3.3,0.0,8.3,0,0,,,make signoff from a clean checkout of 73ee751 in 71 min 34 s; identical GDS; SIGNOFF PASS at both levels with the record check; scan shift rule missing (fixed in dbc0846) then passed
