@@ -90,7 +90,9 @@ PASS at `cpe_lane` (28 checks) and at `cpe_top` (29 checks, the record of its fi
 included). The lock check was not applicable in that clean checkout, which has no
 locked limits beside it; `signoff lock` passes in the project's own checkout. The
 hand-off views were built from the run's databases with `make handoff`; their
-manifest is runs/release-2-handoff.txt.
+manifest is runs/release-2-handoff.txt. A repeat of the whole `make signoff` from a
+clean checkout of 73ee751 gave a byte-identical GDS and the same verdicts and figures,
+the sign-off's record check included (runs/release-2.rst).
 
 Four mutants survive at the two levels (three of 30 at the top, one of 30 in the
 lane), within the sign-off's bars. None of them changes a port under the inputs that
