@@ -66,7 +66,8 @@ $(eval $(call synthesis_stamp,cpe_top_flat,cpe_top))
 # Every step runs even after one has failed, so that a run shows all that fails, and the time of
 # each step is kept in build/ci/times.txt.
 CI_STEPS := model-test function-cpe_lane function-cpe_top synth-cpe_lane cpe_lane-global \
-  gate-cpe_lane equiv-cpe_lane early-cpe_lane synth-cpe_top early-cpe_top check-global-cpe_lane
+  gate-cpe_lane equiv-cpe_lane early-cpe_lane synth-cpe_top early-cpe_top check-global-cpe_lane \
+  rules-signoff
 CI_TIMES := build/ci/times.txt
 
 test:
@@ -84,6 +85,14 @@ test:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; fi; \
 	echo "test: $$(( $(words $(CI_STEPS)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]
+
+# The release call and the hand-off run nowhere in CI, so a dry run shows at least that make
+# finds a rule for every file they need.
+.PHONY: rules-signoff
+rules-signoff:
+	@mkdir -p build/ci
+	$(MAKE) --no-print-directory -n signoff handoff >build/ci/rules-signoff.txt 2>&1 \
+	  || (grep -i "no rule\|error" build/ci/rules-signoff.txt; exit 1)
 
 clean-ci:
 	rm -rf build/ci

@@ -103,7 +103,7 @@ for each.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the model's and scripts' unit tests, the sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane's flow through global placement with its gates, the lane's equivalence check, the early sign-off of both levels and the floorplan check |
+| `make test` | what CI runs: the model's and scripts' unit tests, the sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane's flow through global placement with its gates, the lane's equivalence check, the early sign-off of both levels, the floorplan check, and a dry run of `make signoff handoff` that shows make finds a rule for every file they need |
 | `make signoff` | rebuilds both levels to GDS from the sources, runs the sign-off command on the lane and then the top, and our own checks (`make checks`), the crossings reports included; `SIGNOFF_ARGS=--record` records the run's figures |
 | `make handoff` | after `make signoff`, the hand-off views of both levels in `build/handoff/`: database, GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists with and without supplies, SDC for each mode, and a manifest |
 | `make cases` | regenerates the testbench vectors from the reference model |
