@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 LEVELS  := cpe_lane cpe_top
 STAMPS  := build/stamps
 
+-include constraints/grades.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
@@ -12,10 +13,19 @@ STAMPS  := build/stamps
 
 .PHONY: test cases model-test function early clean-ci handoff FORCE
 
+# The own checks and the hand-off take the grade that GRADE names.
+GRADE ?= $(LAYOUT_GRADE)
+export ROOT_PERIOD_PS := $(ROOT_PERIOD_PS_$(GRADE))
+
 # REFERENCE MODEL AND VECTORS
 cases:
 	$(PYTHON) model/gen_tables.py
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The 1.2 GHz grade's vectors: the same runs at 4.8 root cycles to a fabric cycle
+.PHONY: cases-1200
+cases-1200:
+	$(PYTHON) model/gen_cases.py --root-period-ns 0.833333 --out tests/cases-1200
 
 model-test:
 	$(PYTHON) -m pytest -q model tests
@@ -29,6 +39,14 @@ function: $(addprefix function-,$(LEVELS))
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out build/ci/$*-function \
 	  -j $(SIGNOFF_JOBS)
+
+# The faster grade runs the same RTL, so only its design file and its bench, at its own periods
+# and on its own vectors, are judged again.
+GRADE_FUNCTION_CHECKS := design,bench
+
+function-%-1200:
+	$(SIGNOFF) run signoff/$*-1200.toml --only $(GRADE_FUNCTION_CHECKS) \
+	  --out build/ci/$*-1200-function -j $(SIGNOFF_JOBS)
 
 # EARLY SIGN-OFF
 # The lane is judged on its layout after global placement, and the top on its netlist, in which
@@ -54,7 +72,7 @@ FORCE:
 # $(1) netlist, $(2) top module
 define synthesis_stamp
 STAMP_INPUTS_$(1)-synth := designs/$(2).json constraints/$(2).func.sdc \
-  $(wildcard constraints/$(2).pins.tcl) tools/synth.tcl $(RTL)
+  $(wildcard constraints/$(2).pins.tcl) $(GRADE_SOURCES) tools/synth.tcl $(RTL)
 build/$(2)/synth/$(1).v: $(STAMPS)/$(1)-synth.stamp
 endef
 
@@ -65,7 +83,8 @@ $(eval $(call synthesis_stamp,cpe_top_flat,cpe_top))
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run shows all that fails, and the time of
 # each step is kept in build/ci/times.txt.
-CI_STEPS := model-test function-cpe_lane function-cpe_top synth-cpe_lane cpe_lane-global \
+CI_STEPS := model-test function-cpe_lane function-cpe_top function-cpe_lane-1200 function-cpe_top-1200 \
+  synth-cpe_lane cpe_lane-global \
   gate-cpe_lane equiv-cpe_lane early-cpe_lane synth-cpe_top early-cpe_top check-global-cpe_lane \
   rules-signoff
 CI_TIMES := build/ci/times.txt
@@ -103,24 +122,27 @@ clean-ci:
 # not run in CI.
 SIGNOFF_RUN_JOBS ?= 8
 
-.PHONY: signoff signoff-build signoff-cpe_lane signoff-cpe_top
+# One configuration for each level and grade: cpe_lane and cpe_top at 1.125 GHz with the locked
+# limits, cpe_lane-1200 and cpe_top-1200 at 1.2 GHz.
+SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),\
+  $(if $(filter 1125,$(grade)),$(level),$(level)-$(grade))))
+
+.PHONY: signoff signoff-build $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 signoff-build: cpe_lane-gds lane-views cpe_top-gds
 
 # A release run gives SIGNOFF_ARGS=--record, so that its figures become the record that later
 # runs are held to.
 SIGNOFF_ARGS ?=
-signoff-cpe_lane: cpe_lane-gds lane-views
-	$(SIGNOFF) run signoff/cpe_lane.toml --out build/signoff/cpe_lane -j $(SIGNOFF_RUN_JOBS) \
-	  $(SIGNOFF_ARGS)
+$(filter signoff-cpe_lane%,$(addprefix signoff-,$(SIGNOFF_CONFIGS))): cpe_lane-gds lane-views
+$(filter signoff-cpe_top%,$(addprefix signoff-,$(SIGNOFF_CONFIGS))): cpe_top-gds
 
-signoff-cpe_top: cpe_top-gds
-	$(SIGNOFF) run signoff/cpe_top.toml --out build/signoff/cpe_top -j $(SIGNOFF_RUN_JOBS) \
-	  $(SIGNOFF_ARGS)
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 
 signoff: signoff-build
 	@failed=""; \
-	for step in signoff-cpe_lane signoff-cpe_top checks; do \
+	for step in $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \

@@ -1,8 +1,8 @@
 source /opt/signoff/sdc.tcl
 
+source [file join [file dirname [info script]] grade.tcl]
+
 # CLOCKS
-set root_period 888.889
-set half_period 1777.778
 
 create_clock -name clk_root -period $root_period [get_ports clk_root]
 create_clock -name clk_half -period $half_period -waveform [list 0 [expr {$root_period / 2}]] [get_ports clk_half]
@@ -44,17 +44,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # CLK_ROOT WEST
+# The top's share of a west path is its wire and buffers and the derates on its longer clock
+# path to the reference register. It does not scale with the period, so the lane's budgets are
+# the top's 65% plus these shares in ps (design plan, Budgets).
 set root [at_mean_arrival clk_root]
-set west_budget [expr {0.69 * $root_period}]
+set top_input_share 71.1
+set top_output_share 35.6
 
-# Besides its buffers the top spends on an input the derates on its longer clock path to the
-# reference register, about 40 ps at SS (design plan, Budgets), so the lane's inputs get 73%.
 set west_inputs [get_ports {rx_symbols* rx_tone* rx_valid rx_pilot}]
-set_input_delay {*}$root -max [expr {0.73 * $root_period}] $west_inputs
+set_input_delay {*}$root -max [expr {0.65 * $root_period + $top_input_share}] $west_inputs
 set_input_delay {*}$root -min 0 $west_inputs
 
-set_output_delay {*}$root -max $west_budget [get_ports dec_bits*]
-set_output_delay {*}$root -min 0 [get_ports dec_bits*]
+set west_outputs [get_ports dec_bits*]
+set_output_delay {*}$root -max [expr {0.65 * $root_period + $top_output_share}] $west_outputs
+set_output_delay {*}$root -min 0 $west_outputs
 
 # CLK_ROOT EAST
 set control_inputs [get_ports {rst_n sync_phase* cfg_lane_enable}]

@@ -1,9 +1,8 @@
 source /opt/signoff/sdc.tcl
 
+source [file join [file dirname [info script]] grade.tcl]
+
 # CLK_ROOT
-set root_period 888.889
-set half_period [expr {2 * $root_period}]
-set quarter_period [expr {4 * $root_period}]
 
 create_clock -name clk_root -period $root_period [get_ports clk_root]
 

@@ -59,7 +59,8 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # ROOT RESET
 # The crossing bounds stay at the functional root period, since the same wires serve both modes.
-set crossing_bound 888.889
+source [file join [file dirname [info script]] grade.tcl]
+set crossing_bound $root_period
 set root_reset_first [get_cells u_clocks.u_reset_sync.first_stage*]
 
 # rst_root_n is asynchronous and enters through the root reset synchronizer.

@@ -18,6 +18,7 @@ FAST_MACRO_LIBS_cpe_top := $(LANE_VIEWS)/cpe_lane_ff.lib
 
 # $(1) level
 layout_env = FLOW_DIR=flow PNR_HOOKS=$(PNR_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=build/$(1) \
+  ROOT_PERIOD_PS=$(ROOT_PERIOD_PS_$(LAYOUT_GRADE)) \
   THREADS=$(PNR_THREADS) CORNER=SS NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   FAST_MACRO_LIBS="$(FAST_MACRO_LIBS_$(1))"
@@ -107,9 +108,9 @@ build/cpe_top/final/cpe_top.gds: build/cpe_top/final/cpe_top.def build/cpe_lane/
 # arc.
 # The pin-arrival budget that the SDC sources goes beside the copy, and each corner's view takes
 # the budget of its corner's role.
-$(LANE_VIEWS)/cpe_lane.view.sdc: constraints/cpe_lane.func.sdc constraints/cpe_lane.pins.tcl
+$(LANE_VIEWS)/cpe_lane.view.sdc: constraints/cpe_lane.func.sdc constraints/cpe_lane.pins.tcl $(GRADE_SOURCES)
 	@mkdir -p $(LANE_VIEWS)
-	cp constraints/cpe_lane.pins.tcl $(LANE_VIEWS)/
+	cp constraints/cpe_lane.pins.tcl constraints/grade.tcl $(LANE_VIEWS)/
 	grep -v set_driving_cell $< >$@
 
 $(LANE_VIEWS)/cpe_lane_%.lib: private THREADS = $(PNR_THREADS)
@@ -200,7 +201,7 @@ cpe_top-whole-picture: build/cpe_top/whole.png
 # their content changes (the stamp rule is in the Makefile).
 # $(1) level, $(2) stage
 stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) \
-  $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc $(wildcard constraints/$(1).pins.tcl)) \
+  $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc $(wildcard constraints/$(1).pins.tcl) $(GRADE_SOURCES)) \
   $(if $(filter cts route eco,$(2)),$(SCENE_DEPS)) \
   $(if $(filter cts,$(2)),flow/balance.tcl) \
   $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl)
@@ -221,7 +222,7 @@ build/%/global_place.odb build/%/global_place.def: build/%/scan.odb $(STAMPS)/%-
 
 $(foreach level,$(LEVELS),$(eval STAMP_INPUTS_$(level)-gate := scripts/ci_gate.tcl \
   flow/load.tcl flow/settings/$(level).tcl constraints/$(level).func.sdc \
-  constraints/$(level).shift.sdc))
+  constraints/$(level).shift.sdc $(GRADE_SOURCES)))
 
 build/%/gate/summary.txt: private THREADS = $(PNR_THREADS)
 build/%/gate/summary.txt: build/%/global_place.odb $(STAMPS)/%-gate.stamp

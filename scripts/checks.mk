@@ -12,8 +12,15 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
         check-floorplan_figures-cpe_top check-floorplan_figures-cpe_lane-floorplan \
         check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case
 
+# The clock checks and the crossings reports time the layout, so they run once for each grade.
 checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures \
-        check-clocks crossings-report-cpe_lane crossings-report-cpe_top
+        $(addprefix checks-grade-,$(GRADES))
+
+.PHONY: checks-grade $(addprefix checks-grade-,$(GRADES))
+checks-grade: check-clocks crossings-report-cpe_lane crossings-report-cpe_top
+
+$(addprefix checks-grade-,$(GRADES)): checks-grade-%:
+	$(MAKE) --no-print-directory -k checks-grade GRADE=$*
 
 checks-test:
 	$(PYTHON) -m pytest -q tests/test_reset_sim.py tests/test_latency.py tests/test_scan_shift.py \
@@ -110,7 +117,7 @@ ROUTED_STAGE ?= eco
 clock_check   = $(PYTHON) scripts/clock_figures.py --check $(2) --level $(1) \
   --routed build/$(1)/$(ROUTED_STAGE).odb --sdc func=constraints/$(1).func.sdc \
   --sdc shift=constraints/$(1).shift.sdc --gate-test-port test_mode --pnr "$(PNR_RUN)" \
-  --sta "$(STA_RUN)" --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/clocks/$(1) $(3) \
+  --sta "$(STA_RUN)" --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/$(GRADE)/clocks/$(1) $(3) \
   $(ARGS_clocks)
 LANE_BLOCKS   = --block 'u_lane*=build/cpe_lane/$(ROUTED_STAGE).odb'
 LANE_PINS     = --pin-clocks 'clk_root clk_half'
@@ -139,7 +146,8 @@ crossings_report = $(PYTHON) scripts/crossings_report.py --level $(1) \
   --routed build/$(1)/$(ROUTED_STAGE).odb --sdc func=constraints/$(1).func.sdc \
   --sdc shift=constraints/$(1).shift.sdc --clocks '$(2)' --gate-test-port test_mode \
   --testbench tb/cpe_tb.sv --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" --platform $(PLATFORM_DIR) \
-  --work $(CHECK_DIR)/crossings/$(1) --out runs/$(1)-crossings.rst $(3) $(ARGS_crossings)
+  --work $(CHECK_DIR)/$(GRADE)/crossings/$(1) --out runs/$(1)-crossings-$(GRADE).rst $(3) \
+  $(ARGS_crossings)
 
 .PHONY: crossings-report-cpe_lane crossings-report-cpe_top
 crossings-report-cpe_lane:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shlex
 import sys
@@ -95,7 +96,7 @@ def session(args, corner, mode, netlists, spefs, work):
     sdc = ROOT / dict(args.sdc)[mode]
     script = ROOT / "scripts" / "clock_timing.tcl"
     inputs = [*netlists, *(spef for _, spef in spefs), sdc, script, PIN_SCRIPT,
-              ROOT / "constraints" / "cpe_lane.pins.tcl"]
+              ROOT / "constraints" / "cpe_lane.pins.tcl", ROOT / "constraints" / "grade.tcl"]
     opened = args.gate_test_port if mode == "shift" else []
     blocks = [block.partition("=")[0] for block in args.block] if args.pin_clocks else []
     environment = [f"LIBS={' '.join(map(str, libraries(args.platform, corner)))}",
@@ -103,6 +104,7 @@ def session(args, corner, mode, netlists, spefs, work):
                    f"SDC={sdc}", f"SPEFS={' '.join(f'{path} {spef}' for path, spef in spefs)}",
                    f"FIGURES={int(mode == 'func')}", f"CROSSINGS={args.crossings}",
                    f"OPEN_GATES={' '.join(opened)}", f"SIGNOFF_ROLE={ROLES[corner]}",
+                   f"ROOT_PERIOD_PS={os.environ.get('ROOT_PERIOD_PS', '')}",
                    f"PIN_CLOCKS={args.pin_clocks}", f"PIN_BLOCKS={' '.join(blocks)}"]
     # The timer's own options, such as its thread count, leave a kept run valid.
     recorded = kept_run(log, inputs, environment, script, "CLOCKS done")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shlex
 import sys
@@ -51,10 +52,11 @@ def session(args, corner, mode, netlists, spefs, work):
                    f"CLOCKS={' '.join(args.clocks)}", f"SKEW={int(mode == 'func')}",
                    f"OPEN_GATES={' '.join(args.gate_test_port) if mode == 'shift_open' else ''}",
                    f"SIGNOFF_ROLE={ROLES[corner.lower()]}",
+                   f"ROOT_PERIOD_PS={os.environ.get('ROOT_PERIOD_PS', '')}",
                    f"PIN_CLOCKS={' '.join(args.pin_clocks)}", f"PIN_BLOCKS={' '.join(blocks)}"]
     # The lane's constraints source its pin-arrival budget, which takes the corner's role.
     inputs = [*netlists, *(spef for _, spef in spefs), sdc, script, PIN_SCRIPT,
-              ROOT / "constraints" / "cpe_lane.pins.tcl"]
+              ROOT / "constraints" / "cpe_lane.pins.tcl", ROOT / "constraints" / "grade.tcl"]
     recorded = kept_run(log, inputs, environment, script, "CROSSINGS done")
     if recorded is not None:
         return recorded
