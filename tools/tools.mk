@@ -28,7 +28,7 @@ synth-$(1): build/$(2)/synth/$(1).v
 # newer date alone does not redo synthesis.
 build/$(2)/synth/$(1).v:
 	@mkdir -p $$(@D)
-	$$(SYNTH) tools/synth.tcl top=$(2) name=$(1) threads=$$(THREADS) $(3) >$$(@D)/$(1).log 2>&1 \
+	ROOT_PERIOD_PS=$$(ROOT_PERIOD_PS_$$(LAYOUT_GRADE)) $$(SYNTH) tools/synth.tcl top=$(2) name=$(1) threads=$$(THREADS) $(3) >$$(@D)/$(1).log 2>&1 \
 	  || (tail -n 20 $$(@D)/$(1).log; rm -f $$@; exit 1)
 
 cells-$(1): build/$(2)/synth/$(1).v
