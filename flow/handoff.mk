@@ -36,7 +36,7 @@ $(HANDOFF_DIR)/%: private THREADS = $(PNR_THREADS)
 define handoff_level
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.odb .gds .lef .v _pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),.$(mode).$(grade).sdc)))
 
 handoff-$(1): $$(HANDOFF_FILES_$(1))
 
@@ -51,9 +51,10 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.odb .gds): $(HANDOFF_DIR)/$(1)/%: $(HANDOF
 
 # The sessions take the SDC without its driving cells, which the timing views would otherwise
 # count into every arc.
-$(HANDOFF_WORK)/$(1)/$(1).view.sdc: constraints/$(1).func.sdc $(wildcard constraints/$(1).pins.tcl)
+$(HANDOFF_WORK)/$(1)/$(1).view.sdc: constraints/$(1).func.sdc $(wildcard constraints/$(1).pins.tcl) \
+  $(GRADE_SOURCES)
 	@mkdir -p $$(@D)
-	$(if $(wildcard constraints/$(1).pins.tcl),cp constraints/$(1).pins.tcl $$(@D)/)
+	cp $(wildcard constraints/$(1).pins.tcl) constraints/grade.tcl $$(@D)/
 	grep -v set_driving_cell $$< >$$@
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(call handoff_deps,$(1),ss)
@@ -64,10 +65,15 @@ $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_pg.v &: $(call handoff_deps,
 	@mkdir -p $$(@D)
 	$$(call handoff_session,$(1),netlist,ss,netlist)
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(wildcard constraints/$(1).pins.tcl) \
-  scripts/handoff_sdc.py
+endef
+
+# Each grade's constraints carry its root period at their head.
+# $(1) level, $(2) mode, $(3) grade
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(wildcard constraints/$(1).pins.tcl) \
+  $(GRADE_SOURCES) scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/handoff_sdc.py $$< --out $$@
+	$(PYTHON) scripts/handoff_sdc.py $$< --set ROOT_PERIOD_PS=$(ROOT_PERIOD_PS_$(3)) --out $$@
 endef
 
 # $(1) level, $(2) corner
@@ -78,6 +84,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef &: $(call h
 endef
 
 $(foreach level,cpe_lane cpe_top,$(eval $(call handoff_level,$(level))))
+$(foreach level,cpe_lane cpe_top,$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(grade))))))
 $(foreach level,cpe_lane cpe_top,$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_corner,$(level),$(corner)))))
 

@@ -52,7 +52,7 @@ def expand(path, inlined):
     return lines
 
 
-def header(sdc, body, inlined):
+def header(sdc, body, inlined, settings):
     level, mode = sdc.name.split(".")[:2]
     clocks = [match.group(1) for match in map(CLOCK_PORT.match, body) if match]
     drives = [line.strip() for line in body if DRIVE.match(line)]
@@ -60,7 +60,8 @@ def header(sdc, body, inlined):
     latencies = [line.strip() for line in body if LATENCY.match(line)]
     helper = any(SOURCE.match(line) and HELPER in line for line in body)
     uses_helper = any("at_mean_arrival" in line for line in body if not line.lstrip().startswith("#"))
-    variables = sorted({name for line in body for name in ENVIRONMENT.findall(line)})
+    variables = sorted({name for line in body for name in ENVIRONMENT.findall(line)}
+                       - set(settings))
 
     if not clocks:
         raise Refused(f"{sdc}: no create_clock on a port")
@@ -88,6 +89,9 @@ def header(sdc, body, inlined):
                        "a -reference_pin at the register clock pin nearest the clock's mean "
                        "arrival. Where that file is missing, a proc of the same name must be "
                        "supplied.")
+    for name, value in settings.items():
+        assumed.append(f"The Tcl variable {name} is set to {value} at the head of the "
+                       "constraints, which fixes the speed grade that they describe.")
     for name in variables:
         assumed.append(f"The environment variable {name} is read by the lines below, whose "
                        "comments give its values and what is taken without it.")
@@ -107,12 +111,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc", type=Path, help="the project's SDC of one level and mode")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a Tcl variable set at the head of the constraints")
     args = parser.parse_args()
 
     try:
+        settings = {}
+        for item in args.set:
+            name, equals, value = item.partition("=")
+            if not equals or not re.fullmatch(r"\w+", name) or not value.strip():
+                raise Refused(f"--set {item}: expected NAME=VALUE")
+            settings[name] = value
         inlined = []
         body = expand(args.sdc, inlined)
-        text = "\n".join(header(args.sdc, body, inlined) + [""] + body) + "\n"
+        head = [f"set ::{name} {value}" for name, value in settings.items()]
+        text = "\n".join(header(args.sdc, body, inlined, settings) + [""] + head
+                         + ([""] if head else []) + body) + "\n"
     except (Refused, OSError) as error:
         print(f"handoff_sdc: {error}", file=sys.stderr)
         return 1
