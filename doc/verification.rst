@@ -180,15 +180,32 @@ specification allows, so no run can catch them and none was added for them.
   mode both clocks run at the root rate, which the interface specification does not
   define for function.
 
-For all four we compared every port of ``cpe_top`` and every AHB response, cycle by
-cycle, between the mutant and the RTL, and for the lane mutant the ports of
-``u_lane[0]`` as well. This covered the twelve runs and 40 random stimuli (root resets
-of 4 to 40 cycles, commits that assign and unassign lanes at random, gaps in
-``rx_valid`` and near-zero words). Nothing differed, while top mutant 21 and lane
-mutant 20, which the runs catch, differed in over a thousand cycles of each of the
-first three random stimuli. The random stimuli, the arctangent bench and the
-comparison are not kept in the project. No run was changed, so the sign-off's mutant
-check will count the four as survivors again.
+``make check-mutant_compare`` (``scripts/mutant_compare.py``) repeats the comparison.
+It builds each mutant from the RTL by the exact edits listed in
+``tests/mutants/mutants.toml``, each of which must match once, renames the copy's
+modules, and puts the mutant beside the unchanged RTL in one harness
+(``tests/mutants/cpe_top_compare.sv``) that the locked testbench drives. Lanes 0 and 2
+are mutated alone through a lane mask, and lane 3's corrector through a parameter. Every
+output of ``cpe_top`` and every lane port is compared once in each root cycle and once
+in each fabric cycle, from all-zero and from all-one flops, over the twelve runs and 40
+random stimuli of 5,000 root cycles (``tests/mutants/random_cases.py``: root resets of 4
+to 40 cycles, fabric resets, commits that assign and unassign lanes, reads of slip
+counts, ERROR transfers, gaps in ``rx_valid`` and near-zero words). A probe counts the
+cycles in which each mutation acts, and a mutant that never acts fails the check. The
+arctangent bench (``tests/mutants/arctan_tb.sv``) runs every y at x = 0 with both signs.
+
+On the RTL of commit c72bbe1 all four were equal in 454,050 compared cycles over 52
+stimuli, while the mutations acted in 203,758 (top 10), 440 (top 13), 3,830 (top 25)
+and 330,172 (lane 26) of them. The arctangent gave the same angle for both signs of x
+at all 8,192 inputs, and 26 angles differed at x = 1. A visible mutant, which the
+check offers as ``--mutant visible``, differs from cycle 353 on, and
+``tests/test_mutant_compare.py`` holds that failure, an edit that matches twice or not
+at all, a mutation that never acts and a missing simulator. The harness samples once
+per cycle and clock, the bench's AHB master drives only NONSEQ and IDLE transfers with
+``hsel`` high, and the comparison is a simulation, not a proof. Top mutant 10 in test
+mode is not covered, since the bench holds ``test_mode`` low and the RTL's scan outputs
+are tied. No run was changed, so the sign-off's mutant check counts the four as
+survivors again.
 
 Vector files
 ------------

@@ -14,7 +14,7 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The clock checks and the crossings reports time the layout, so they run once for each grade.
 checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures \
-        $(addprefix checks-grade-,$(GRADES))
+        check-mutant_compare $(addprefix checks-grade-,$(GRADES))
 
 .PHONY: checks-grade $(addprefix checks-grade-,$(GRADES))
 checks-grade: check-clocks crossings-report-cpe_lane crossings-report-cpe_top
@@ -25,7 +25,7 @@ $(addprefix checks-grade-,$(GRADES)): checks-grade-%:
 checks-test:
 	$(PYTHON) -m pytest -q tests/test_reset_sim.py tests/test_latency.py tests/test_scan_shift.py \
 	  tests/test_slvt_share.py tests/test_floorplan_figures.py tests/test_clock_figures.py \
-	  tests/test_crossings_report.py
+	  tests/test_crossings_report.py tests/test_mutant_compare.py
 
 # RESET
 check-reset_sim:
@@ -36,6 +36,14 @@ check-reset_sim:
 check-latency:
 	$(PYTHON) scripts/latency.py --verilate "$(VERILATE)" --library $(SEQ_MODELS) \
 	  --jobs $(CHECK_THREADS) --work $(CHECK_DIR)/latency $(ARGS_latency)
+
+# MUTANT COMPARISON
+# The mutants that survive the sign-off's mutant check, compared with the RTL at every port in
+# every cycle over the bench runs and random stimuli, with the block arctangent at x = 0.
+.PHONY: check-mutant_compare
+check-mutant_compare:
+	$(PYTHON) scripts/mutant_compare.py --verilate "$(VERILATE)" --library $(SEQ_MODELS) \
+	  --jobs $(CHECK_THREADS) $(ARGS_mutant_compare)
 
 # SCAN SHIFT
 # The final netlist, with the clock trees, the repair and the ECO stage's buffers in the
