@@ -101,7 +101,438 @@ below includes the SRAMs or the lane boxes.
 
 Besides what the lane adds, the top's placed count holds the port buffers, the spine
 and the trees below its taps, and the hold and repair buffers on the nets to and
-between the lanes. Its growth was not broken down by kind of cell.
+between the lanes. The next section breaks it down by kind.
+
+Placed cells by kind
+--------------------
+
+``scripts/cell_kinds.py`` sorts every component of a level's DEF into a kind. A cell
+that keeps its name from the synthesized netlist is logic, and that includes the scan
+flops, since the scan stage swaps each flop for its scan twin under the same name. The
+cells that layout adds are known by the names that the flow's stages and the repair give
+them, checked against their masters, and taps, fillers and macros by the class of their
+master in the LEF. Of the kinds that layout adds:
+
+* rebuilt logic is the cells of the cones that the setup repair rebuilt or cloned, in
+  place of synthesized cells
+* tie cells are the copies of a tie cell that the placement's repair makes, one for each
+  tied pin
+* port buffers, design-rule repair (long wires, slew, load and fanout), rebuffering and
+  hold repair are the repair's buffers, by the names it gives them
+* the clock tree holds the tree builder's buffers and the SRAMs' clock buffers, and the
+  clock spine the top's spine buffers, while the spine's copies of clock gates count as
+  clock gates
+* scan stitch buffers are the scan enable tree and the chain outputs
+* ECO is the ECO stage's buffers, in this run the four spine trims
+
+Every component is counted, so the total equals the DEF's own count. A cell that no rule
+fits is listed as unclassified and fails the run, and so do a master that no LEF gives
+and a COMPONENTS section that ends early or holds fewer components than it declares.
+The tables below come from the databases of release run 2 (commit 108e986), one column
+for each stage from scan insertion on. The final layout is a byte-for-byte copy of the ECO
+stage's, and the last column gives its area by kind. Without macros and physical-only
+cells, the counts are those of the release record, 50,379 at the top and 19,077 in the
+lane, which are below the placed counts of cpe_top-route-8 and cpe_lane-route-4 above.
+
+Top's own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - synthesized
+     - scan
+     - place
+     - cts
+     - route
+     - final
+     - final area (um2)
+   * - logic
+     - 29,752
+     - 29,750
+     - 28,527
+     - 27,445
+     - 27,438
+     - 27,438
+     - 4,282.0
+   * - clock gates
+     - 10
+     - 10
+     - 10
+     - 14
+     - 14
+     - 14
+     - 4.5
+   * - rebuilt logic
+     - 0
+     - 0
+     - 2,657
+     - 4,523
+     - 4,570
+     - 4,570
+     - 506.7
+   * - tie cells
+     - 0
+     - 0
+     - 1,023
+     - 1,023
+     - 1,023
+     - 1,023
+     - 44.7
+   * - port buffers
+     - 0
+     - 0
+     - 2,437
+     - 2,436
+     - 2,436
+     - 2,436
+     - 214.4
+   * - design-rule repair
+     - 0
+     - 0
+     - 1,025
+     - 972
+     - 1,104
+     - 1,104
+     - 102.8
+   * - rebuffering
+     - 0
+     - 0
+     - 10,620
+     - 8,383
+     - 9,402
+     - 9,402
+     - 804.9
+   * - hold repair
+     - 0
+     - 0
+     - 0
+     - 1,002
+     - 3,589
+     - 3,589
+     - 294.6
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 376
+     - 376
+     - 376
+     - 70.2
+   * - clock spine
+     - 0
+     - 0
+     - 0
+     - 192
+     - 192
+     - 192
+     - 34.2
+   * - scan stitch buffers
+     - 0
+     - 243
+     - 236
+     - 230
+     - 230
+     - 230
+     - 24.9
+   * - scan lockup latches
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0.2
+   * - ECO
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+     - 0.3
+   * - macros
+     - 24
+     - 24
+     - 24
+     - 24
+     - 24
+     - 24
+     - 49,729.4
+   * - taps and end caps
+     - 0
+     - 12,553
+     - 12,553
+     - 12,553
+     - 12,553
+     - 12,553
+     - 366.0
+   * - fillers and decaps
+     - 0
+     - 0
+     - 0
+     - 0
+     - 649,285
+     - 649,273
+     - 18,714.4
+   * - unclassified
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0
+   * - all components
+     - 29,786
+     - 42,581
+     - 59,113
+     - 59,174
+     - 712,237
+     - 712,229
+     - 75,194.4
+   * - less macros and physical-only
+     - 29,762
+     - 30,004
+     - 46,536
+     - 46,597
+     - 50,375
+     - 50,379
+     - 6,384.5
+
+Lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - synthesized
+     - scan
+     - place
+     - cts
+     - route
+     - final
+     - final area (um2)
+   * - logic
+     - 17,089
+     - 17,084
+     - 16,564
+     - 16,501
+     - 16,501
+     - 16,501
+     - 2,423.4
+   * - clock gates
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0.6
+   * - rebuilt logic
+     - 0
+     - 0
+     - 602
+     - 613
+     - 613
+     - 613
+     - 70.3
+   * - tie cells
+     - 0
+     - 0
+     - 131
+     - 131
+     - 131
+     - 131
+     - 5.7
+   * - port buffers
+     - 0
+     - 0
+     - 340
+     - 340
+     - 340
+     - 340
+     - 25.5
+   * - design-rule repair
+     - 0
+     - 0
+     - 8
+     - 8
+     - 8
+     - 8
+     - 0.7
+   * - rebuffering
+     - 0
+     - 0
+     - 558
+     - 505
+     - 525
+     - 525
+     - 35.9
+   * - hold repair
+     - 0
+     - 0
+     - 0
+     - 529
+     - 748
+     - 748
+     - 65.8
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 119
+     - 119
+     - 119
+     - 21.8
+   * - scan stitch buffers
+     - 0
+     - 89
+     - 85
+     - 85
+     - 85
+     - 85
+     - 8.7
+   * - scan lockup latches
+     - 0
+     - 5
+     - 5
+     - 5
+     - 5
+     - 5
+     - 1.1
+   * - macros
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 468.2
+   * - taps and end caps
+     - 0
+     - 1,122
+     - 1,122
+     - 1,122
+     - 1,122
+     - 1,122
+     - 32.7
+   * - fillers and decaps
+     - 0
+     - 0
+     - 0
+     - 0
+     - 81,889
+     - 81,889
+     - 2,304.6
+   * - unclassified
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0
+   * - all components
+     - 17,093
+     - 18,304
+     - 19,419
+     - 19,962
+     - 102,090
+     - 102,090
+     - 5,465.0
+   * - less macros and physical-only
+     - 17,091
+     - 17,180
+     - 18,295
+     - 18,838
+     - 19,077
+     - 19,077
+     - 2,659.6
+
+Added cells by kind, as a share of each level's synthesized count less macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - top's own
+     - lane
+   * - rebuffering
+     - 31.6%
+     - 3.1%
+   * - hold repair
+     - 12.1%
+     - 4.4%
+   * - port buffers
+     - 8.2%
+     - 2.0%
+   * - rebuilt logic, less the synthesized cells that it replaced
+     - 7.6%
+     - 0.1%
+   * - design-rule repair
+     - 3.7%
+     - 0.05%
+   * - tie cells
+     - 3.4%
+     - 0.8%
+   * - clock tree, spine, the spine's gate copies and ECO
+     - 1.9%
+     - 0.7%
+   * - scan stitch buffers and lockup latches
+     - 0.8%
+     - 0.5%
+   * - all
+     - 69.3%
+     - 11.6%
+
+At the top, 16,532 of the 20,617 added cells come with placement, and 10,620 of them
+are rebuffering, though the placement's setup repair reports only 913 buffers inserted
+(and 2,369 removed). New cells carry a number that rises in the order in which they are
+made: the port buffers run from ``input13559`` to ``output15995``, the placement's
+design-rule buffers from 17019 and its rebuilt logic from 18823. 9,878 of the rebuffer
+cells have numbers below the first port buffer's, so they were made before the ports were
+buffered, in the timing-driven global placement. Its log gives 984 um2 added in those
+passes, 23.4% of the movable cells' area, against 1.9% in the lane, where 498 of the 558
+rebuffer cells came before the port buffers in the same way. The clock tree stage's repair
+took out about a fifth of them, and the routing stage added 1,019 again. Rebuffering,
+rebuilt logic and design-rule repair account for 43 of the top's 69 points of growth,
+against about 3 in the lane. The placement's design-rule repair found 983 wires over the
+60 um limit at the top and 24 in the lane, which points at the top's long nets across the
+logic column and out to the lanes, the SRAMs and the ports. This was not analysed further,
+and whether a placement that keeps fewer of these buffers would end with fewer cells was
+not tried.
+
+Hold repair adds 1,002 buffers at the clock tree stage and 2,587 in the routing stage,
+nearly all of them in the repair on global routes, to the 10 ps margin. A one-off count
+from the final DEF's nets, which the script does not make, finds them mostly in chains
+ahead of 755 output ports (693 of them ``fec_symbols`` bits), 807 register data pins and
+330 scan inputs. Port buffers are one for each buffered port bit, and the top has 2,497
+port bits against the lane's 344. The 1,023 tie cells hold the write masks of the 16
+lookback SRAMs high, 64 pins each, which synthesis tied to one cell. The lane's 131 tie
+the masks and the read and write enables of its two SRAMs. The clock tree, the spine with
+its gate copies and trims, and scan add 807 cells at the top, 1.6% of its placed count.
+
+The script reads the DEF as a stream and stops at the end of its COMPONENTS section.
+Cell areas come from each master's SIZE in the LEFs of ``$FLOW_HOME/platforms/asap7/lef``
+(or ``--lef-dir``), with the lane's abstract added at the top:
+
+.. code-block:: text
+
+   python3 scripts/cell_kinds.py --netlist build/cpe_top/synth/cpe_top.v \
+     --lef build/cpe_lane/abstract/cpe_lane.lef \
+     build/cpe_top/scan.def build/cpe_top/place.def build/cpe_top/cts.def \
+     build/cpe_top/route.def build/cpe_top/final/cpe_top.def --rst
+   python3 scripts/cell_kinds.py --netlist build/cpe_lane/synth/cpe_lane.v \
+     build/cpe_lane/scan.def build/cpe_lane/place.def build/cpe_lane/cts.def \
+     build/cpe_lane/route.def build/cpe_lane/final/cpe_lane.def --rst
+
+Without ``--rst`` it prints a count table and an area table for all columns. Without a
+netlist, the synthesized cells cannot be told from unknown ones and count as
+unclassified. ``--max-unclassified`` sets how many unclassified cells a layout may have
+(none by default), and each layout ends in a ``CHECK cell_kinds`` line. The kinds rest
+on the instance names that the layout tool and the flow's scripts give, so a new stage
+or a renamed cell shows up as unclassified until a rule is added.
 
 Against the plan
 ----------------
