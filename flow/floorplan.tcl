@@ -70,6 +70,12 @@ if {$floorplan_style eq "pair"} {
   set needed [expr {($free_area + $macro_area) / $height}]
   set width [snap [expr {max($needed, $fixed_width + $logic_min_width)}] $step_x]
 }
+
+# A fixed outline in the settings stands in for the sized one.
+if {[info exists die_outline]} {
+  puts "floorplan: sized die $width x $height um, fixed outline $die_outline um"
+  lassign $die_outline width height
+}
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2,\
   die $width x $height um"
 

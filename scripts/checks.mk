@@ -100,7 +100,9 @@ check-floorplan_figures: check-floorplan_figures-cpe_lane-floorplan check-floorp
 
 # The floorplan is sized below 54% for the cells that scan, repair and the tree add, so at
 # that stage the lane is held to its own setting; the 54% target applies to the placed lane.
-LANE_FLOORPLAN_PCT = $(shell $(PYTHON) -c "import re; print(100 * float(re.search(r'set core_utilization ([0-9.]+)', open('flow/settings/cpe_lane.tcl').read()).group(1)))")
+# With its outline fixed, the floorplan is held to 51%, three points below the target, for
+# what placement adds (3.5 points on cpe_lane-route-6).
+LANE_FLOORPLAN_PCT = $(shell $(PYTHON) -c "import re; text = open('flow/settings/cpe_lane.tcl').read(); print(51.0 if re.search(r'^set die_outline', text, re.M) else 100 * float(re.search(r'set core_utilization ([0-9.]+)', text).group(1)))")
 
 check-floorplan_figures-cpe_lane-floorplan:
 	$(PYTHON) scripts/floorplan_figures.py $(CHECK_LEFS) build/cpe_lane/floorplan.def \

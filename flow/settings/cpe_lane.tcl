@@ -18,6 +18,10 @@ set floorplan_style pair
 # of the core. Centred on both, 54% / (1 + 0.81 x 0.13) = 48.9%. The width is then rounded up
 # to a whole site step, which takes 0 to 1 point off every figure, so half a step is added back.
 set core_utilization 0.494
+# The lane keeps release 1.0's outline at both grades. Synthesis at 1.2 GHz maps 6% more cell
+# area (2,464 against 2,323 um2), which the utilization would have taken to 100.2 x 60.5 um,
+# over the 6,000 um2 goal (cpe_lane-route-6).
+set die_outline {95.04 60.48}
 set aspect_max 2.0          ;# width over height
 set step_x 1.728            ;# sites, M5 and M7 tracks
 set step_y 8.64             ;# rows, M4 and M6 tracks
