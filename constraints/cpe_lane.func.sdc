@@ -62,7 +62,15 @@ set_output_delay {*}$root -min 0 $west_outputs
 # CLK_ROOT EAST
 set control_inputs [get_ports {rst_n sync_phase* cfg_lane_enable}]
 set_input_delay {*}$root -max [expr {0.50 * $root_period}] $control_inputs
-set_input_delay {*}$root -min 0 $control_inputs
+set_input_delay {*}$root -min 0 [get_ports sync_phase*]
+
+# The top drives rst_n and cfg_lane_enable from registers of its own, so they change no sooner
+# than a clock-to-output and a port buffer after the edge. The lane takes 30 ps of that at FF,
+# derived from the top's hold slack on these pins of at least 95 ps (design plan, Budgets). With
+# 0 the repair could not hold their paths into clk_half registers without breaking the setup of
+# the same registers (cpe_lane-route-7). In shift mode both clocks are the root and the paths
+# hold with 0.
+set_input_delay {*}$root -min 30 [get_ports {rst_n cfg_lane_enable}]
 
 set group_inputs [get_ports {grp_phase* grp_tag*}]
 set_input_delay {*}$root -max [expr {0.40 * $root_period}] $group_inputs

@@ -26,10 +26,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# The top's registers and port buffers give rst_n and cfg_lane_enable at least 30 ps after the
+# edge, 3.6% of the 1.2 GHz period (design plan, Budgets).
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [3.6, 50]
 
 [[timing.port]]
 name = "sync_phase*"
@@ -39,7 +41,7 @@ input_pct = [0, 50]
 [[timing.port]]
 name = "cfg_lane_enable"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [3.6, 50]
 
 [[timing.port]]
 name = "grp_*"
