@@ -94,11 +94,14 @@ puts "eco: [llength [lsort -unique $over]] pins over their limits on [llength $n
 # SPINE TRIM
 # The placement estimate put every lane's clock pins within a picosecond of each other, but the
 # routed branches of the spine differ: on cpe_top-route-12, clk_half reached lanes 4 to 7 13 to
-# 15 ps before clk_root, and lanes 0 to 3 within 3.4 ps. Each lane whose pins on the two clocks
-# of spine_trim_clocks differ by more than spine_trim_threshold at SS on the routed wires gets
-# delay buffers ahead of the earlier clock's pin, one at a time, each of the cells of
+# 15 ps before clk_root, and lanes 0 to 3 within 3.4 ps. Each lane whose second clock of
+# spine_trim_clocks reaches its pin more than spine_trim_threshold before the first at SS on the
+# routed wires gets delay buffers ahead of that pin, one at a time, each of the cells of
 # spine_trim_buffers that leaves the smallest difference, while one still brings it closer. Only
-# the lane's pin waits: the top's own registers on that tap keep their arrival.
+# the lane's pin waits: the top's own registers on that tap keep their arrival. The first clock
+# never waits, since the lane's ports are timed on it: on cpe_top-route-16 a buffer ahead of lane
+# 2's clk_root pin took 4.1 ps of setup from its dec_bits outputs and 3.1 ps of hold from its
+# inputs.
 proc eco_lane_arrival {lane pin} {
   return [get_property [get_pins [$lane getName]/$pin] arrival_max_rise]
 }
@@ -111,8 +114,11 @@ if {[info exists spine_trim_clocks]} {
     }
     set difference [expr {[eco_lane_arrival $inst $trim_first] - [eco_lane_arrival $inst $trim_second]}]
     puts [format "eco: %s %s %.1f ps after %s" [$inst getName] $trim_first $difference $trim_second]
-    if {abs($difference) > $spine_trim_threshold} {
+    if {$difference > $spine_trim_threshold} {
       lappend trim_lanes $inst
+    } elseif {$difference < -$spine_trim_threshold} {
+      puts [format "eco: %s %s is left %.1f ps early, since its ports are timed on it" \
+        [$inst getName] $trim_first [expr {-$difference}]]
     }
   }
 }
