@@ -12,3 +12,11 @@ vars = { ROOT_PERIOD_PS = "833.333" }
 name = "shift"
 sdc = ["constraints/cpe_top.shift.sdc"]
 vars = { ROOT_PERIOD_PS = "833.333" }
+
+# The lane's sign-off at the same grade
+[[macro]]
+name = "cpe_lane"
+lef = "build/cpe_lane/abstract/cpe_lane.lef"
+gds = "build/cpe_lane/final/cpe_lane.gds"
+lib = { slow = "build/cpe_lane/abstract/cpe_lane_ss.lib", typical = "build/cpe_lane/abstract/cpe_lane_tt.lib", fast = "build/cpe_lane/abstract/cpe_lane_ff.lib" }
+report = "build/signoff/cpe_lane-1200/report.json"

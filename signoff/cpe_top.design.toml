@@ -16,12 +16,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-[[macro]]
-name = "cpe_lane"
-lef = "build/cpe_lane/abstract/cpe_lane.lef"
-gds = "build/cpe_lane/final/cpe_lane.gds"
-lib = { slow = "build/cpe_lane/abstract/cpe_lane_ss.lib", typical = "build/cpe_lane/abstract/cpe_lane_tt.lib", fast = "build/cpe_lane/abstract/cpe_lane_ff.lib" }
-
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
