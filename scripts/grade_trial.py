@@ -32,6 +32,10 @@ def session(args, corner, netlists, spefs, work):
                                 args.timeout, cwd=ROOT)
     if status != 0 or "ENDPOINTS done" not in output:
         raise CheckError(f"endpoints at {corner} ended with {status}, see {log}")
+    return parse(output, corner)
+
+
+def parse(output, corner):
     paths = []
     for line in output.splitlines():
         if line.startswith(("PATH ", "WINDOW ")):
