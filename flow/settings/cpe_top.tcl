@@ -108,8 +108,9 @@ set spine_gate_master ICGx5_ASAP7_75t_L
 set spine_gate_reach 60.0         ;# registers farther from their gate's others get a copy of it
 set spine_clock_layers M6-M7
 # The routed branches differ by up to 15 ps where the placement estimate saw one (cpe_top-route-12):
-# the ECO stage trims each lane's pins on these two clocks that differ by more than the threshold,
-# in ps, with the buffer of the list that leaves the smallest difference.
+# the ECO stage delays each lane's clk_half pin where it comes more than the threshold, in ps,
+# before clk_root, with the buffer of the list that leaves the smallest difference. An early
+# clk_root is left, since the lane's ports are timed on it (cpe_top-route-16).
 set spine_trim_clocks {clk_root clk_half}
 set spine_trim_threshold 5.0
 set spine_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
@@ -121,3 +122,9 @@ set spine_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 set route_setup_floor -50   ;# ps on global routes, below which detailed routing is not started
 set repair_route_seconds 900
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO
+# The sign-off read the inputs into lane 6 5.5 ps slower than the router on cpe_top-route-17
+# (setup -0.5 ps against the router's +5.0), so the threshold-voltage swaps take every path
+# within 10 ps at SS, each kept only where its endpoint keeps the hold margin at FF.
+set eco_setup_margin 10.0
