@@ -6,7 +6,8 @@ concrete cases through it. A second reading of the plan raised six more cases (R
 R-6). Writing the specification, the model and the own checks raised four of our own
 (S-1 to S-4). The fixes of all these are in the specification. DR-13 to DR-20 were
 raised after both levels had signed off, by flat timing of the top and by the sizes of
-the layout against the plan, and C-1 to C-8 while closing them. The last column names the testbench run (Concertina-CPE
+the layout against the plan, and C-1 to C-8 while closing them. DR-21 to DR-26 were raised
+on the plan of the 1.2 GHz grade, and C-9 to C-13 while closing it. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -309,3 +310,108 @@ verification plan, section Runs) or the check that covers the case.
        delay buffer ahead of the earlier pin where they differ by more than 5 ps
        (design plan, Pin-arrival budget).
      - the pin-arrival check; run record cpe_top-route-12
+   * - DR-21
+     - The west inputs have a window at two corners that placement and buffering cannot
+       widen: 266.7 ps from the external arrival to a lane's input register at 1.2 GHz,
+       17.8 ps less than at 1.125 GHz, where release 1.0 met them by about 5 ps of setup
+       at SS and 2.3 ps of hold at FF.
+     - high
+     - The window of every west bit was measured on release 1.0's flat database first:
+       at 833.333 ps the ``rx_`` bits had -13.2 ps of setup at SS at worst, +2.3 ps of
+       hold at FF, and 36 of 1,200 a negative window. On the grade's layout the ECO
+       stage's wider LVT swaps close setup at SS flat by 0.1 ps, while hold at FF misses
+       by 0.6 ps into lane 1 (C-13, listed in ``signoff/pending``). The lane's minimum
+       ``rx_`` delay stays 0: derived from the flat path at FF it would be negative and
+       add hold buffers that the setup side cannot pay for (design plan, Speed grades).
+     - run records grade-1200-trial, grade-1200-closure and release-3; flat timing at
+       SS and FF
+   * - DR-22
+     - Cycle-identical behaviour cannot hold across the fabric crossing, so the locked
+       vectors written at 4.5 root cycles to a fabric cycle would fail at 4.8.
+     - high
+     - The vector generator takes the two periods and writes the grade's vectors at
+       4.8 to 1 into ``tests/cases-1200``, and the grade's configurations run the
+       locked bench on them at 833.333 and 4,000 ps. Only ``acquire`` and ``tracker``
+       differ in content. The premise did not hold for this bench: the old vectors
+       also pass at 833.333 ps, because the bench selects the expected variant by the
+       stamp of the commit, and eight variants cover the landing edge up to a ratio of
+       about 5.7.
+     - the bench of ``cpe_top-1200`` and ``cpe_lane-1200``; ``model/test_ratio.py``
+   * - DR-23
+     - The divided clocks lose 107.8 and 215.6 ps of period, and the ``fec_`` outputs
+       31.7 ps.
+     - medium
+     - Ranked on release 1.0 at 833.333 ps: the quarter tracker's update missed by
+       36.3 ps and the crossings into and out of the quarter clock by up to 39.7 ps;
+       the half-rate phase extractor by 0.2 ps; no ``fec_`` output failed.
+     - run record grade-1200-trial
+   * - DR-24
+     - Literals in the constraints would keep the old period, and a budget rounded to a
+       whole percent takes ps from the lane.
+     - medium
+     - Every period comes from ``ROOT_PERIOD_PS`` through ``constraints/grade.tcl``,
+       which stops without it, and the lane's west budgets are the top's 65% plus
+       71.1 ps (``rx_``) and 35.6 ps (``dec_``). The shift mode's crossing bounds follow
+       the root period too.
+     - the sign-off's ``sdc`` check at both grades (``period_ns`` 0.83333 and 0.88889)
+   * - DR-25
+     - RTL changes would be checked only against themselves.
+     - low
+     - No RTL changed for the grade, so release 1.0's RTL is the grade's.
+     - ``git diff`` of ``rtl/`` against commit 108e986 is empty
+   * - DR-26
+     - The lane may grow only to about 5,950 um2; ``scan_in`` paths lose 48 ps; the
+       SRAM figures stay estimates.
+     - low
+     - The lane keeps its outline (C-9). No ``scan_in`` path failed at the grade. The
+       SRAM paths and power are estimates on a typical view, as the integration notes
+       say.
+     - the sign-off's goals and flat timing
+   * - C-9
+     - Synthesis at 833.333 ps maps 6% more cell area, and the floorplan sized by
+       utilization grew the lane to 100.2 x 60.5 um (6,061 um2), over its 6,000 um2
+       goal.
+     - medium
+     - The lane's outline is fixed at 95.04 x 60.48 um; it places at 56.1%.
+     - the sign-off's goals; run record cpe_lane-route-7
+   * - C-10
+     - With a minimum input delay of 0, the lane's repair could not hold the paths from
+       ``cfg_lane_enable`` into the phase extractor's ``clk_half`` registers without
+       breaking the setup of the same registers (sign-off hold -5.5 ps at FF, -10.2 ps
+       at TT).
+     - medium
+     - ``rst_n`` and ``cfg_lane_enable`` take 30 ps of the top's clock-to-output and
+       buffer as their minimum delay, where the top holds them with at least 95 ps to
+       spare (design plan, Budgets).
+     - the lane's sign-off and flat timing; run record cpe_lane-route-8
+   * - C-11
+     - The spine trim put a buffer ahead of lane 2's ``clk_root`` pin, where the routed
+       root branch came 10.3 ps early, and the lane's ports paid for it (setup -4.1 ps
+       on ``dec_bits``, hold -3.1 ps on its inputs by the router).
+     - medium
+     - Only ``clk_half`` waits in the trim; an early ``clk_root`` is reported and left.
+     - the pin-arrival check; run records cpe_top-route-16 and cpe_top-route-17
+   * - C-12
+     - The sign-off read the inputs into lane 6 5.5 ps slower than the router, so the
+       top's sign-off missed setup by 0.5 ps where the router had left +5.0 ps.
+     - medium
+     - The ECO stage's threshold-voltage swaps take every path within 10 ps at SS at
+       the top (5 ps before), each kept only where hold at FF keeps its margin.
+     - the top's sign-off at 1.2 GHz; run records cpe_top-route-17 and cpe_top-route-18
+   * - C-13
+     - Flat timing charges the derates on the spine shared with the port delays'
+       reference register in full, and the lanes' input paths carry two hold buffers,
+       so hold at FF into lane 1 misses by 0.6 ps on 11 inputs while the views pass.
+     - medium
+     - Not fixed: early clocking of the lanes' input registers and a second routed hold
+       repair after the ECO swaps did not close it (run record grade-1200-closure). It
+       is listed in ``signoff/pending``.
+     - flat timing at FF; run record release-3
+   * - C-14
+     - A partition's timing views written with several corners loaded give the fast
+       view the slow clock-to-output, which hides hold misses at the top.
+     - medium
+     - The lane's views are written one corner to a session (``make lane-views``), as
+       they were for release 1.0.
+     - the lane's view logs in ``build/cpe_lane/abstract``; the top's sign-off at FF
+

@@ -190,15 +190,15 @@ Clocks
      - shift period
    * - ``clk_root``
      - north pin
-     - 0.888889 ns
+     - 0.888889 ns at 1.125 GHz, 0.833333 ns at 1.2 GHz
      - 5 ns
    * - ``clk_half``
      - clock gate on the root, in ``cpe_clocks``
-     - 1.777778 ns
+     - 1.777778 ns, 1.666667 ns
      - 5 ns (gate forced open)
    * - ``clk_quarter``
      - clock gate on the root, in ``cpe_clocks``
-     - 3.555556 ns
+     - 3.555556 ns, 3.333333 ns
      - 5 ns (gate forced open)
    * - ``clk_fabric``
      - north pin
@@ -213,7 +213,8 @@ counter is held at 0 while the root reset is asserted, and every functional cloc
 gate is forced open then. In shift mode ``test_mode`` opens every gate, and all three
 related clocks carry the shift clock.
 
-Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Root to half inside
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The two speed grades
+and what changes between them are in the section Speed grades. Root to half inside
 a lane, half to quarter and quarter to root at the top are single-cycle paths, and
 there is no multicycle path.
 
@@ -463,6 +464,116 @@ divided one at SS, flat with the derates.
 Static IR drop is shared out as 1% inside ``cpe_lane`` and 2% in ``cpe_top``, since
 they add. Each SRAM counts at 1.2 mW. Release run 2 dropped 0.386% in the lane and
 1.38% in the top.
+
+Speed grades
+------------
+
+The design is built once and sold at two grades, 1.125 GHz (release 1.0's) and
+1.2 GHz. One layout serves both: it is closed with the 1.2 GHz constraints and signed
+off at both, so setup at 1.125 GHz follows from 1.2 GHz, and hold does not depend on the
+period, but both are run and recorded. ``clk_fabric`` (4 ns) and the 5 ns scan shift
+are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - ``clk_root``, ``clk_half``, ``clk_quarter``
+     - 888.889, 1,777.778, 3,555.556 ps
+     - 833.333, 1,666.667, 3,333.333 ps
+   * - setup uncertainty, 3% of each period
+     - 26.7, 53.3, 106.7 ps
+     - 25.0, 50.0, 100.0 ps
+   * - ``rx_`` and ``dec_`` outside the top, 65%
+     - 577.8 ps
+     - 541.7 ps
+   * - lane's ``rx_`` budget, 65% + 71.1 ps
+     - 648.9 ps (73.0%)
+     - 612.8 ps (73.5%)
+   * - lane's ``dec_`` budget, 65% + 35.6 ps
+     - 613.4 ps (69.0%)
+     - 577.3 ps (69.3%)
+   * - ``fec_`` outside, 40%
+     - 355.6 ps
+     - 333.3 ps
+   * - vectors (root cycles to a fabric cycle)
+     - ``tests/cases`` (4.5)
+     - ``tests/cases-1200`` (4.8)
+
+Every period follows from one number, the grade's root period in ps, which
+``constraints/grade.tcl`` takes from ``ROOT_PERIOD_PS``. Each grade's sign-off
+configuration gives it in its modes' variables (``signoff/cpe_lane.toml`` and
+``cpe_top.toml`` at 1.125 GHz, ``cpe_lane-1200.toml`` and ``cpe_top-1200.toml`` at
+1.2 GHz), and make passes the grade of ``constraints/grades.mk`` to the flow
+(``LAYOUT_GRADE``) and to the own checks (``GRADE``). The constraints stop if it is
+missing. The 1.2 GHz configurations include the grade's clock limits ahead of the
+locked limits, whose first matching entry binds, so that every other locked limit
+holds at both grades. The lane's west budgets are written as the top's 65% plus the
+top's own share in ps, because that share (its wire, port buffers and the derates on
+its longer clock path) does not scale with the period (DR-24).
+
+At 1.2 GHz synthesis maps 6% more cell area, which the floorplan sized by utilization
+would have turned into a 100.2 um wide lane, over its 6,000 um2 goal. The lane
+therefore keeps release 1.0's outline of 95.04 by 60.48 um (C-9).
+
+Control inputs
+~~~~~~~~~~~~~~
+
+``rst_n`` and ``cfg_lane_enable`` feed the phase extractor's ``clk_half`` registers
+as well as root registers. With a minimum input delay of 0 at the lane's mean root
+arrival, and the pin-arrival budget added to the hold uncertainty into ``clk_half``,
+the lane's repair could not hold those paths without taking the same registers' setup
+at 1.2 GHz (C-10). The top drives both from registers of its own through its port
+buffers, and on cpe_top-route-14 it held them at every lane pin with 95 ps to spare at
+FF, so the lane takes 30 ps of that as its minimum input delay (3.6% of the 1.2 GHz
+period in its sign-off configuration). ``sync_phase`` keeps 0, because shift mode,
+where every clock is the root, is guided only by the functional constraints.
+
+The west window
+~~~~~~~~~~~~~~~
+
+A west bit has a window rather than a path: its setup slack at SS and its hold slack at
+FF come from the same wires, and a delay added to one side is taken from the other
+roughly twice over, since a cell at SS is about twice as slow as at FF. The window is
+therefore set by what differs between the corners: the derates on the clock paths
+from the port delays' reference register and to the lane's input register, which share
+only the spine's trunk, the input register's setup plus hold, and the data path's own
+spread between SS and FF. On release 1.0's layout timed at 833.333 ps the ``rx_`` bits
+had a median window of 6.8 ps, and 36 of 1,200 a negative one (run record
+grade-1200-trial). Each hold buffer on an input path costs about 38 ps at SS for 16 ps
+at FF, so 22 ps of window.
+On the grade's layout the lane's input paths carry two hold buffers on 141 of 148
+``rx_`` inputs, which its own hold and guard band ask for, and flat timing charges the
+derates on the spine shared with the port delays' reference register in full, so the
+windows stay narrow: setup at SS is met with 0.1 ps into lane 7 and hold at FF misses by
+0.6 ps into lane 1 (run record grade-1200-closure, with the three attempts at it).
+The lane's minimum ``rx_`` delay stays 0: derived from the flat path at FF as DR-21
+asks, it would be negative and add hold buffers that the setup side cannot pay for.
+
+Margins
+~~~~~~~
+
+The repair guard bands are release 1.0's or wider. The lane's router repairs hold to
+10 ps and setup to 0, the top's router setup to 5 ps and hold to 10 ps where setup
+allows, and the ECO stage's threshold-voltage swaps take every path within 5 ps at SS
+in the lane and within 10 ps at the top (5 ps in release 1.0). How much of each kind's
+slack rests on them, at 1.2 GHz in release run 3:
+
+* Root logic inside the lanes and the top closes with the router's own margin: the
+  lane's sign-off setup is +6.9 ps against the router's +6.8 ps, and the top's +4.5 ps
+  against the router's +8.1 ps, the difference being the sign-off's slower extraction
+  on the inputs into the lanes.
+* The top's hold of +2.2 ps at FF, on an input into a lane, and the lane's of +2.3 ps,
+  in shift mode at FF, are what remains of the 10 ps bands. The lane's repair sees shift
+  mode only through the functional constraints.
+* The west inputs rest wholly on the bands: flat timing reads them 7 ps below the
+  views' hold at FF, against a band of 10 ps that the router could reach only to 6.7 ps
+  into lanes 0 and 1.
+* The crossings between the related clocks rest on the pin-arrival budget X, which the
+  top meets with 3.4 ps to spare at SS and 1.9 ps at FF in release run 3, at lane 2,
+  whose early ``clk_root`` branch the trim now leaves alone.
 
 Test
 ----

@@ -53,3 +53,17 @@ cpe_top-route-12,cpe_top,route,5.1,0.0,10.0,0,0,,,middle region kept off the spi
 cpe_top-route-12-trim,cpe_top,eco,5.1,0.0,10.0,0,0,56113.9,50403,ECO stage trims the spine at each lane's pins on the routed wires; one BUFx3 ahead of clk_half at lanes 4 to 7; every lane within 3.1 ps; scratch folder
 release-2,both,signoff,3.3,0.0,8.3,0,0,,,make signoff from a clean checkout of 108e986 in 71 min 31 s; SIGNOFF PASS at both levels; every own check passes; flat +4.6 ps setup SS +2.3 ps hold FF; pin arrival 45.1 ps SS 32.8 ps FF
 release-2-repeat,both,signoff,3.3,0.0,8.3,0,0,,,make signoff from a clean checkout of 73ee751 in 71 min 34 s; identical GDS; SIGNOFF PASS at both levels with the record check; scan shift rule missing (fixed in dbc0846) then passed
+grade-1200-trial,both,signoff,-39.7,-5255.0,2.3,,,,,release 1.0's databases (73ee751) timed at 833.333 ps; lane -22.9 ps and top -39.6 ps by level; flat -39.7 ps on 1162 endpoints; 36 rx_ bits with a negative window
+cpe_lane-route-6,cpe_lane,eco,5.0,0.0,-3.4,0,0,3270.3,20664,first build at 833.333 ps (b1be920); floorplan by utilization grew the die to 100.2 x 60.5 um (6061.5 um2 over the 6000 goal); sign-off otherwise passed
+cpe_top-route-13,cpe_top,eco,5.1,0.0,2.8,0,0,58939.1,53986,on cpe_lane-route-6; flat -0.6 ps setup SS and -6.9 ps hold FF; domain skew 116.2 ps over 100
+cpe_lane-route-7,cpe_lane,eco,5.0,0.0,-17.2,0,0,3270.3,20664,lane outline fixed at 95.04 x 60.48 um (6aa919f); sign-off hold -5.5 ps FF and -10.2 ps TT from cfg_lane_enable into clk_half registers; a routed balance trim of clk_half in a scratch folder cost 7.5 ps of setup and was dropped
+cpe_top-route-14,cpe_top,eco,5.0,0.0,9.7,0,0,56205.6,51737,on cpe_lane-route-7; flat -0.8 ps setup SS and -6.2 ps hold FF; domain skew 104.4 ps over 100
+cpe_lane-route-8,cpe_lane,eco,5.2,0.0,11.5,0,0,3247.1,20412,30 ps minimum delay on every control input; sign-off hold in shift mode -1.2 ps on sync_phase[1]
+cpe_lane-route-9,cpe_lane,eco,6.8,0.0,11.5,0,0,3245.6,20390,30 ps minimum on rst_n and cfg_lane_enable only (df8beaf); sign-off passes but for the record check (setup +6.9 ps hold +2.3 ps); flat lane +6.8 ps setup +2.7 ps hold
+cpe_top-route-16,cpe_top,eco,-4.1,-12.2,-3.1,0,0,56450.3,54476,on cpe_lane-route-9; the spine trim put a BUFx3 ahead of lane 2's clk_root pin and cost its ports
+cpe_top-route-17,cpe_top,eco,5.0,0.0,6.7,0,0,56450.3,54475,only clk_half waits in the trim (5efa108); sign-off setup -0.5 ps into lane 6; flat -3.0 ps setup SS and -0.6 ps hold FF; pin arrival 51.6 ps SS 38.1 ps FF at lane 2; domain skew 83.2 ps
+cpe_top-route-18,cpe_top,eco,8.1,0.0,6.7,0,0,56450.3,54475,ECO swaps within 10 ps (e298bc2); sign-off slack +4.5 ps setup +2.2 ps hold; flat +0.1 ps setup SS and -0.6 ps hold FF on 11 inputs into lane 1
+cpe_lane-route-10,cpe_lane,eco,8.2,0.0,10.9,0,0,3252.7,20401,west input registers on 13 BUFx8 of their own beside the leaves; the same depth as before, so 127 of 148 rx inputs kept two hold buffers; not kept
+cpe_lane-route-11,cpe_lane,eco,10.6,0.0,12.7,0,0,3246.6,20433,the same two levels above the leaves (11 BUFx8); 87 of 148 rx inputs still carried two hold buffers, the new buffers as slow as the two levels they skip; not kept
+cpe_lane-route-12,cpe_lane,eco,5.2,0.0,5.8,0,0,3263.3,20617,the same with 20 BUFx12f for clusters of 8; rx setup fell to -7.2 ps by the router, 55 inputs kept two or three hold buffers and clk_half ended 18 ps after clk_root; not kept
+cpe_top-route-19,cpe_top,eco,8.1,0.0,6.7,0,0,56450.3,54475,the router's repair on extracted wires once more after the ECO swaps; it added no cell, so hold into lanes 0 and 1 stayed at 6.7 ps; not kept
