@@ -11,13 +11,52 @@ symbols leave for the FEC on the east edge 50 cycles after their symbols came in
 test pins enter on the north edge.
 
 These notes are for the chip team that integrates the block from this repository
-alone. Release 1.0 is the design of release run 2 (commit 108e986), which ran ``make
-signoff`` in a fresh clone with an empty build folder, and every figure that comes from
-a run is from it unless it is labelled otherwise. The run synthesized and laid out both
-levels, signed off the lane and the top, and then ran our own checks. The sign-off
-passed at both levels and every own check passed, flat timing of the top and the
-pin-arrival budget included (see What the release run did not meet). The hand-off views
-were written afterwards from the same databases.
+alone. Release 1.1 is the design of release run 3 (commit e298bc2), which ran ``make
+signoff`` in a fresh clone with an empty build folder: one layout, closed with the
+1.2 GHz constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades).
+Release 1.0 was the design of release run 2 (commit 108e986), at 1.125 GHz alone. Each
+figure below names the run that gave it; where a table still gives release run 2's
+figures, they are release 1.0's layout and are labelled so.
+
+Speed grades
+------------
+
+The block is sold at 1.2 GHz (``clk_root`` 833.333 ps, ``clk_half`` 1,666.667 ps,
+``clk_quarter`` 3,333.333 ps) and at 1.125 GHz (888.889, 1,777.778 and 3,555.556 ps),
+with ``clk_fabric`` at 4 ns and the scan shift at 5 ns at both. Setup uncertainty is 3%
+of each period and hold uncertainty 8 ps. The port budgets are the same shares at both
+grades: ``rx_`` and ``dec_`` 65% of the root period outside the block, ``fec_`` 40%,
+AHB-Lite 2 ns. The hand-off's constraints come in one file for each level, mode and
+grade (``cpe_top.func.1200.sdc``, ``cpe_top.func.1125.sdc`` and so on), each with its
+root period set at its head, and the Liberty and SPEF views serve both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, release run 3 (commit e298bc2)
+     - 1.2 GHz
+     - 1.125 GHz
+   * - ``cpe_lane`` sign-off, setup at SS and hold
+     - SIGNOFF PASS, +6.9 ps, +2.3 ps
+     - SIGNOFF PASS, +24.6 ps, +2.3 ps
+   * - ``cpe_top`` sign-off, lanes by their views
+     - SIGNOFF PASS, +4.5 ps, +2.2 ps
+     - SIGNOFF PASS, +22.3 ps, +2.2 ps
+   * - flat timing of the whole design, setup at SS and hold at FF
+     - +0.1 ps, -0.6 ps (not met)
+     - +17.9 ps, -0.6 ps (not met)
+   * - static IR drop, lane and top
+     - 0.406%, 1.48%
+     - 0.386%, 1.39%
+   * - power at the workload, top with the lanes (estimate)
+     - 357.8 mW
+     - 338.7 mW
+
+The design's behaviour at its ports is release 1.0's, cycle for cycle, on the three
+related clocks. Where a commit or snapshot crosses between ``clk_fabric`` and the root
+clocks, the root cycle at which it lands follows the ratio of the clocks (4.8 root
+cycles to a fabric cycle at 1.2 GHz, 4.5 at 1.125 GHz). The testbench vectors of each
+grade are in ``tests/cases-1200`` and ``tests/cases``.
 
 Outline and pins
 ----------------
@@ -723,33 +762,48 @@ Sign-off status
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - level and grade
      - verdict
-     - setup at SS, hold at FF
+     - setup at SS, hold
      - run
-   * - ``cpe_lane``
-     - SIGNOFF PASS, 27 checks
-     - +4.5 ps, +13.8 ps
-     - release run 2 (commit 108e986)
-   * - ``cpe_top``, lanes by their views, merged GDS
+   * - ``cpe_lane-1200``
      - SIGNOFF PASS, 28 checks
-     - +3.3 ps, +8.3 ps
-     - release run 2 (commit 108e986)
-   * - ``cpe_top`` flat, lanes by their netlists and parasitics
-     - PASS, own flat timing check
-     - +4.6 ps, +2.3 ps
-     - release run 2 (commit 108e986)
+     - +6.9 ps, +2.3 ps (shift mode at FF)
+     - release run 3 (commit e298bc2)
+   * - ``cpe_top-1200``, lanes by their views, merged GDS
+     - SIGNOFF PASS, 29 checks
+     - +4.5 ps, +2.2 ps at FF
+     - release run 3 (commit e298bc2)
+   * - ``cpe_lane`` at 1.125 GHz
+     - SIGNOFF PASS, 28 checks
+     - +24.6 ps, +2.3 ps
+     - release run 3 (commit e298bc2)
+   * - ``cpe_top`` at 1.125 GHz
+     - SIGNOFF PASS, 29 checks
+     - +22.3 ps, +2.2 ps
+     - release run 3 (commit e298bc2)
+   * - ``cpe_top`` flat, lanes by their netlists and parasitics, 1.2 GHz
+     - FAIL, own flat timing check
+     - +0.1 ps, -0.6 ps at FF
+     - release run 3 (commit e298bc2)
+   * - ``cpe_top`` flat, 1.125 GHz
+     - FAIL, own flat timing check
+     - +17.9 ps, -0.6 ps at FF
+     - release run 3 (commit e298bc2)
 
-Both modes were timed at SS, TT and FF. The top's worst setup at SS is on an input
-into lane 7 and its worst hold at FF on an input into lane 3, both in functional mode.
-Flat, the worst setup at SS is on an input into lane 0 and the worst hold at FF on an
-input into lane 5, also in functional mode. In shift mode flat timing gave +225.2 ps of
-setup at SS and +3.5 ps of hold at FF. The router's own timing on the routed top gave
-+3.1 ps of setup at SS and +10.0 ps of hold at FF. The ECO stage then swapped 13 cells
-to LVT and trimmed the spine at lanes 4 to 7 (see Clocks), after which the router gave
-+5.1 ps and +10.0 ps. On the lane it gave +3.7 ps and +14.0 ps after the ECO stage.
+Both modes were timed at SS, TT and FF. The top's worst setup at 1.2 GHz is on an input
+into a lane at SS and its worst hold on an input into a lane at FF. Flat, the worst
+setup at SS is on ``rx_symbols`` into lane 7 and the worst hold at FF on ``rx_tone``
+into lane 1, in functional mode; in shift mode flat timing gave +190.8 ps of setup at SS
+and +2.2 ps of hold at FF. The router's own timing on the routed top gave +8.1 ps of
+setup at SS and +6.7 ps of hold at FF after the ECO stage, which swapped 326 cells to
+LVT; on the lane +6.8 ps and +11.5 ps.
 
-The sign-off counts only the checks that apply. In release run 2 these were not
+The figures of release 1.0 (release run 2, commit 108e986) were +4.5 ps and +13.8 ps
+at the lane and +3.3 ps and +8.3 ps at the top, at 1.125 GHz, with flat timing met at
++4.6 ps and +2.3 ps.
+
+The sign-off counts only the checks that apply. In release run 3 these were not
 applicable:
 
 .. list-table::
@@ -758,10 +812,6 @@ applicable:
    * - check
      - levels
      - reason
-   * - lock
-     - both
-     - the reference that the locked limits files are compared with is not part of a
-       fresh checkout, so nothing was compared
    * - antenna
      - both
      - the kit has no antenna rules
@@ -781,20 +831,20 @@ applicable:
      - ``cpe_lane``
      - the lane holds no hardened block
 
-Release run 1 passed the lock check, so it counted 28 checks at the lane and 29 at the
-top.
+The locked files stood beside the clone, so the lock check ran and passed at every
+level and grade. Release run 2 had no such reference and counted one check fewer.
 
 What the release run did not meet
 ---------------------------------
 
-Nothing is listed as not met. In release run 2 the sign-off passed at both levels and
-every own check passed on the same databases, flat timing of the top and the
-pin-arrival budget at every lane included (run record release-2). Release run 1 had
-missed both at lane 3, because detailed placement had moved the lane's clock tap 25 um
-from its pin. Its flat hold at FF was -4.9 ps, and its pin arrivals were 56.9 ps at SS
-and 40.9 ps at FF. The placement region that moved the tap now starts east of the
-spine column, and the ECO stage trims the spine at the lanes' pins (Concertina-CPE
-design review, C-7 and C-8).
+Flat timing of the whole design misses hold at FF by 0.6 ps on 11 inputs into lane 1
+(``rx_tone`` and ``rx_symbols``), at both grades. Flat timing takes the port delays'
+reference register among the lanes' registers and credits no common path to it, so the
+derates on the spine that the lanes share with it are charged whole, and the router
+could keep only 6.7 ps of its 10 ps hold band on the inputs into lanes 0 and 1 because
+setup bound it (Concertina-CPE design review, C-13). A chip team that times the block
+flat with the same reference will see these 11 misses; the sign-offs, which time the
+lanes by their views, pass. Release run 2 had met flat timing at 1.125 GHz by 2.3 ps.
 
 Some figures still rest on estimates:
 
@@ -807,10 +857,9 @@ Some figures still rest on estimates:
 
 Some margins are thin:
 
-* Flat hold at FF is met by 2.3 ps, on the inputs into the lanes (the worst into
-  lane 5).
-* The top's sign-off setup at SS is +3.3 ps, on an input into lane 7.
-* The pin-arrival budget keeps 9.9 ps at SS and 7.2 ps at FF at the worst lane.
+* The sign-offs' hold is +2.2 ps at the top and +2.3 ps at the lane at both grades, and
+  the top's setup at 1.2 GHz is +4.5 ps, on an input into a lane.
+* The pin-arrival budget keeps 3.4 ps at SS and 1.9 ps at FF, at lane 2.
 
 At the top each chain ends on one of the top's flops, so ``scan_out`` changes after the
 rising edge of the shift clock. A lane's own ``scan_out``, at the lane's boundary, changes
