@@ -58,7 +58,7 @@ Verdicts
      - PASS, the same figures (the budget is absolute)
    * - crossings reports
      - PASS: lane worst skew 11.9 ps from ``clk_root`` to ``clk_half``, top 51.1 ps from ``clk_quarter`` to ``clk_root`` (runs/cpe_lane-crossings-1200.rst, runs/cpe_top-crossings-1200.rst)
-     - lane PASS, worst skew 11.9 ps; top not finished when this record was written
+     - PASS: lane worst skew 11.9 ps, top 51.1 ps (runs/cpe_lane-crossings-1125.rst, runs/cpe_top-crossings-1125.rst)
    * - reset simulation, latency, scan shift
      - PASS: no unknown after root edge 8; 23 cycles, state update 4 cycles after
        capture; 4 of 4 lane chains, 9 of 9 top chains
