@@ -70,8 +70,8 @@ Verdicts
 
 The flat hold miss is the one of cpe_top-route-17 and -18 (run record
 grade-1200-closure): hold does not depend on the period, so it stands at both grades,
-and it is listed in signoff/pending. ``make signoff`` therefore ended with exit code 1
-after its checks step.
+and it is listed in signoff/pending. The call's checks step fails on it, so the call
+cannot end with exit code 0; it had not ended when this record was written.
 
 Release bars and hand-off
 -------------------------

@@ -112,8 +112,8 @@ the runs behind them in runs/ (grade-1200-trial, grade-1200-closure, release-3).
 Release 1.1 is the design of release run 3, the `make signoff` of commit e298bc2 with
 `SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder (run record
 runs/release-3.rst): SIGNOFF PASS at both levels at 1.2 GHz and at 1.125 GHz, every
-own check passing but flat hold at FF (above), which made the call end with exit code
-1. On its databases `signoff run --release` gives SIGNOFF PASS at `cpe_lane-1200`
+own check passing but flat hold at FF (above), on which the call's checks step
+fails. On its databases `signoff run --release` gives SIGNOFF PASS at `cpe_lane-1200`
 (29 checks, lock and record included) and SIGNOFF PASS (30 checks, lock, levels and record included) at `cpe_top-1200`. The hand-off
 views, with the constraints of both grades, were built from the same databases with
 `make handoff`; their manifest is runs/release-3-handoff.txt. No RTL changed from
