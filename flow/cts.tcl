@@ -150,7 +150,9 @@ if {[info exists hold_takes_setup] && $hold_takes_setup} {
   lappend hold_options -allow_setup_violations
 }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_options
+with_hold_buffers {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_options
+}
 
 # DETAILED PLACEMENT
 detailed_placement

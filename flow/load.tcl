@@ -37,3 +37,30 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+
+# HOLD BUFFERS
+# A level that sets hold_buffer_vt has its hold repaired with buffers of that threshold voltage
+# alone: the other buffers are barred for the call and allowed again after it. Cells that the
+# level bars anyway stay barred.
+proc with_hold_buffers {script} {
+  global hold_buffer_vt cell_vts dont_use_cells
+  if {![info exists hold_buffer_vt]} {
+    return [uplevel 1 $script]
+  }
+  set barred {}
+  foreach vt $cell_vts {
+    if {$vt eq $hold_buffer_vt} continue
+    foreach cell [get_lib_cells -quiet */BUF*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      if {[lsearch -exact [lmap pattern $dont_use_cells {string match $pattern $name}] 1] >= 0} continue
+      lappend barred $cell
+    }
+  }
+  if {![llength $barred]} {
+    error "with_hold_buffers: no buffer to bar besides $hold_buffer_vt"
+  }
+  set_dont_use $barred
+  set code [catch {uplevel 1 $script} result options]
+  unset_dont_use $barred
+  return -options $options $result
+}

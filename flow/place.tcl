@@ -23,6 +23,39 @@ if {[info exists clock_spine_m7_reserve]} {
   set_global_routing_region_adjustment $spine -layer M7 -adjustment $clock_spine_m7_reserve
 }
 
+# WEST WINDOW
+# A level that names window_ports and window_vt has the registers those ports feed swapped to
+# the cells of that threshold voltage with the same stem, which keep their pins and function.
+proc window_swap {pins} {
+  global window_vt
+  set swapped 0
+  foreach pin $pins {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $master -> stem vt] || $vt eq $window_vt} continue
+    set twin [get_lib_cells -quiet */${stem}_$window_vt]
+    if {![llength $twin]} {
+      error "place: no cell ${stem}_$window_vt for [get_full_name $inst]"
+    }
+    replace_cell $inst [lindex $twin 0]
+    incr swapped
+  }
+  return $swapped
+}
+if {[info exists window_ports]} {
+  set loads {}
+  foreach port [get_ports $window_ports] {
+    lappend loads {*}[get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  }
+  set registers [lmap pin $loads {
+    if {![get_property [get_cells -of_objects $pin] is_sequential]} continue
+    set pin
+  }]
+  puts "place: [window_swap $registers] registers behind $window_ports swapped to $window_vt"
+  # The repair steps would take them back to the voltage that costs least where slack allows.
+  set_dont_touch [get_cells -of_objects $registers]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -52,7 +52,9 @@ if {[info exists hold_takes_setup] && $hold_takes_setup} {
   lappend hold_options -allow_setup_violations
 }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_options
+with_hold_buffers {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_options
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -80,8 +82,11 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_lay
 extract_for_timer $platform/rcx_patterns.rules
 read_sdc $::env(SDC)
 set route_seconds [expr {[info exists repair_route_seconds] ? $repair_route_seconds : ""}]
-repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules \
-  $min_route_layer [lindex $signal_layers 1] $route_seconds
+# The same buffers serve its hold repair, and so its setup repair as well.
+with_hold_buffers {
+  repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules \
+    $min_route_layer [lindex $signal_layers 1] $route_seconds
+}
 set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
 
 # FILL

@@ -69,6 +69,16 @@ set sram_clock_pins {wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_buffer_offset 3.0   ;# from the clock pins into the core, in um
 set hold_margin 10
+# WEST WINDOW
+# At 1.2 GHz the rx_ inputs' window between setup at SS and hold at FF is the design's
+# narrowest, in flat timing most of all. Each input crossed a port buffer and two RVT hold
+# buffers, which cost 2.45 ps at SS for each ps of hold at FF (cpe_lane-route-9, rx_tone[2]:
+# 112 ps against 45 ps); SLVT buffers cost about 2.05. The SLVT scan flop gave that input
+# 6.4 ps more setup and 0.4 ps more hold than the RVT one. Both together took flat timing of
+# the top from -0.6 to +4.4 ps of hold at FF (cpe_lane-route-14, cpe_top-route-21).
+set window_ports {rx_*}
+set window_vt SL
+set hold_buffer_vt SL
 set balance_clocks {clk_root clk_half}   ;# clk_half waits at its pin for clk_root's depth
 set balance_buffer BUFx4_ASAP7_75t_R
 
