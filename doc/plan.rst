@@ -544,13 +544,26 @@ spread between SS and FF. On release 1.0's layout timed at 833.333 ps the ``rx_`
 had a median window of 6.8 ps, and 36 of 1,200 a negative one (run record
 grade-1200-trial). Each hold buffer on an input path costs about 38 ps at SS for 16 ps
 at FF, so 22 ps of window.
-On the grade's layout the lane's input paths carry two hold buffers on 141 of 148
-``rx_`` inputs, which its own hold and guard band ask for, and flat timing charges the
-derates on the spine shared with the port delays' reference register in full, so the
-windows stay narrow: setup at SS is met with 0.1 ps into lane 7 and hold at FF misses by
-0.6 ps into lane 1 (run record grade-1200-closure, with the three attempts at it).
-The lane's minimum ``rx_`` delay stays 0: derived from the flat path at FF as DR-21
-asks, it would be negative and add hold buffers that the setup side cannot pay for.
+With RVT hold buffers the lane's input paths carried two of them on 141 of 148 ``rx_``
+inputs, which its own hold and guard band ask for, and flat timing charges the derates on
+the spine shared with the port delays' reference register in full, so the windows stayed
+narrow: in release run 3 setup at SS was met with 0.1 ps into lane 7 and hold at FF
+missed by 0.6 ps into lane 1 (run record grade-1200-closure, with the attempts at it).
+The window is widened where the corners differ most, in the lane:
+
+* The lane's hold repair uses SLVT buffers only. An RVT buffer in a hold chain costs
+  2.45 ps at SS for each ps of hold at FF, an SLVT one about 2.05.
+* The flops behind the ``rx_`` ports are SLVT scan flops, kept so by ``dont_touch``,
+  since the repair steps otherwise take them back to RVT where slack allows. On the same
+  input the SLVT flop gives 6.4 ps more setup and 0.4 ps more hold.
+
+On cpe_lane-route-14 the lane's ``rx_`` inputs have at least 24.1 ps of setup at SS and
+14.1 ps of hold at FF, the top's router keeps its full hold band into every lane, and
+flat timing of the whole design passes with +2.9 ps of setup and +4.4 ps of hold
+(cpe_top-route-21). The SLVT share is 18.2% in the lane and 18.4% in the whole design,
+against 28%. The lane's minimum ``rx_`` delay stays 0: derived from the flat path at FF
+as DR-21 asks, it would be negative and add hold buffers that the setup side cannot pay
+for.
 
 Margins
 ~~~~~~~

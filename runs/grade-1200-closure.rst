@@ -111,7 +111,63 @@ only:
 * The ECO margin above raised flat setup from -3.0 to +0.1 ps but did not touch the hold
   side.
 
-Flat hold at FF therefore stays 0.6 ps short on 11 inputs into lane 1, at both grades,
-since hold does not depend on the period. It is listed in signoff/pending with this
-cause. Not tried: a reference register for the flat run's port delays that shares the
-spine with the lanes, and hold buffers chosen per lane at the top's ports.
+Flat hold at FF therefore stayed 0.6 ps short on 11 inputs into lane 1 in release run 3,
+at both grades, since hold does not depend on the period.
+
+Widening the window
+-------------------
+
+The three attempts above moved delay from one side of the window to the other. The
+window itself is set by what differs between SS and FF, and on cpe_lane-route-9 the
+lane's input paths were most of that: ``rx_tone[2]`` crossed a port buffer and two RVT
+hold buffers (``BUFx4``), 112 ps at SS against 45 ps at FF, and its RVT scan flop. Timed
+on that database with one cell swapped at a time (the router's timer, both scenes):
+
+* an RVT ``BUFx4`` in the hold chain gives 16.7 ps at FF for 41 ps at SS (2.45 ps at SS
+  for each ps of hold); an SLVT ``BUFx4`` 12.8 ps for 26 ps, an SLVT ``BUFx2`` 9.3 ps
+  for 19.3 ps (about 2.05);
+* the SLVT ``SDFHx1`` in place of the RVT one gives the same input 6.4 ps more setup and
+  0.4 ps more hold; the LVT one 2.9 ps and -0.2 ps.
+
+The lane's hold repair therefore uses SLVT buffers alone (``hold_buffer_vt``, with the
+other buffers barred for each call of the repair), and the flops behind the ``rx_`` ports
+are swapped to SLVT at placement (``window_ports``, ``window_vt``). In
+cpe_lane-route-13 the repair steps took 145 of the 148 flops back to RVT or LVT, where
+their slack allowed it, and the SLVT hold chains overshot: the lane's router ended at
++2.5 ps of setup, and the top (cpe_top-route-20) passed flat timing (+5.7 ps setup,
++3.7 ps hold) but its domain skew read 107.7 ps, since that lane's tree put lane 7's SRAM
+read clock 20 ps earlier. With the flops kept by ``dont_touch`` (cpe_lane-route-14), the
+lane's router ended at +12.1 ps of setup and +12.5 ps of hold, its ``rx_`` inputs at
+24.1 ps of setup at SS at least (7.2 ps before) and 14.1 ps of hold at FF; its SLVT
+share rose from 13% to 18.2%. On it the top's router (cpe_top-route-21) kept its full
+hold band at every lane (14.7 ps into lane 1 by the views, 6.7 ps before), with 4,057
+fewer cells, and flat timing of the whole design passed in both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flat setup SS / hold FF
+     - domain skew
+     - pin arrival SS / FF
+     - crossing skew
+   * - cpe_top-route-18 (rebuilt)
+     - +0.1 / -0.6 ps
+     - 83.2 ps
+     - 51.6 / 38.1 ps
+     - 51.1 ps
+   * - cpe_top-route-20
+     - +5.7 / +3.7 ps
+     - 107.7 ps
+     - 54.3 / 39.9 ps
+     - 41.3 ps
+   * - cpe_top-route-21
+     - +2.9 / +4.4 ps
+     - 87.2 ps
+     - 51.9 / 37.5 ps
+     - 37.2 ps
+
+These figures come from the own clock checks at 1.2 GHz run on copies of the databases
+(``scripts/clock_figures.py``, the timing check and the others judged on its logs); the
+rebuild of cpe_top-route-18 from commit 0ba921b gave release run 3's flat figures
+again. cpe_lane-route-14 and cpe_top-route-21 are the layout of commit d9fa611.

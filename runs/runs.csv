@@ -67,3 +67,7 @@ cpe_lane-route-10,cpe_lane,eco,8.2,0.0,10.9,0,0,3252.7,20401,west input register
 cpe_lane-route-11,cpe_lane,eco,10.6,0.0,12.7,0,0,3246.6,20433,the same two levels above the leaves (11 BUFx8); 87 of 148 rx inputs still carried two hold buffers, the new buffers as slow as the two levels they skip; not kept
 cpe_lane-route-12,cpe_lane,eco,5.2,0.0,5.8,0,0,3263.3,20617,the same with 20 BUFx12f for clusters of 8; rx setup fell to -7.2 ps by the router, 55 inputs kept two or three hold buffers and clk_half ended 18 ps after clk_root; not kept
 cpe_top-route-19,cpe_top,eco,8.1,0.0,6.7,0,0,56450.3,54475,the router's repair on extracted wires once more after the ECO swaps; it added no cell, so hold into lanes 0 and 1 stayed at 6.7 ps; not kept
+cpe_lane-route-13,cpe_lane,eco,2.5,0.0,12.5,0,0,3279.1,20727,hold repaired with SLVT buffers only and the 148 flops behind rx_ swapped to SLVT at placement (repair took most back to RVT); rx hold at FF 18.0 ps at least; not kept
+cpe_top-route-20,cpe_top,eco,10.0,0.0,11.7,0,0,56287.1,52661,on cpe_lane-route-13; hold into every lane kept at 10 ps or more; flat +5.7 ps setup SS and +3.7 ps hold FF; domain skew 107.7 ps (lane 7's SRAM read clock 442.5 ps); pin arrival 54.3 ps SS 39.9 ps FF at lane 3; not kept
+cpe_lane-route-14,cpe_lane,eco,12.1,0.0,12.5,0,0,3281.5,20787,the same with the SLVT flops behind rx_ kept by dont_touch (d9fa611); rx setup at SS 24.1 ps at least and hold at FF 14.1 ps; SLVT 18.2%
+cpe_top-route-21,cpe_top,eco,10.0,0.0,11.1,0,0,56091.9,50418,on cpe_lane-route-14 (d9fa611); hold into lanes 0 and 1 15.1 and 14.7 ps by the views; flat +2.9 ps setup SS and +4.4 ps hold FF; domain skew 87.2 ps; pin arrival 51.9 ps SS 37.5 ps FF at lane 3; crossing skew 37.2 ps; insertion 554.3 and 570.1 ps
