@@ -7,7 +7,7 @@ R-6). Writing the specification, the model and the own checks raised four of our
 (S-1 to S-4). The fixes of all these are in the specification. DR-13 to DR-20 were
 raised after both levels had signed off, by flat timing of the top and by the sizes of
 the layout against the plan, and C-1 to C-8 while closing them. DR-21 to DR-26 were raised
-on the plan of the 1.2 GHz grade, and C-9 to C-13 while closing it. The last column names the testbench run (Concertina-CPE
+on the plan of the 1.2 GHz grade, and C-9 to C-16 while closing it. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -319,12 +319,13 @@ verification plan, section Runs) or the check that covers the case.
      - The window of every west bit was measured on release 1.0's flat database first:
        at 833.333 ps the ``rx_`` bits had -13.2 ps of setup at SS at worst, +2.3 ps of
        hold at FF, and 36 of 1,200 a negative window. On the grade's layout the ECO
-       stage's wider LVT swaps close setup at SS flat by 0.1 ps, while hold at FF misses
-       by 0.6 ps into lane 1 (C-13, listed in ``signoff/pending``). The lane's minimum
+       stage's wider LVT swaps closed setup at SS flat by 0.1 ps, while hold at FF missed
+       by 0.6 ps into lane 1 (C-13), until SLVT hold buffers and input flops in the lane
+       widened the window (+2.9 ps setup, +4.4 ps hold flat). The lane's minimum
        ``rx_`` delay stays 0: derived from the flat path at FF it would be negative and
        add hold buffers that the setup side cannot pay for (design plan, Speed grades).
-     - run records grade-1200-trial, grade-1200-closure and release-3; flat timing at
-       SS and FF
+     - run records grade-1200-trial, grade-1200-closure, release-3 and release-4; flat
+       timing at SS and FF
    * - DR-22
      - Cycle-identical behaviour cannot hold across the fabric crossing, so the locked
        vectors written at 4.5 root cycles to a fabric cycle would fail at 4.8.
@@ -403,10 +404,15 @@ verification plan, section Runs) or the check that covers the case.
        reference register in full, and the lanes' input paths carry two hold buffers,
        so hold at FF into lane 1 misses by 0.6 ps on 11 inputs while the views pass.
      - medium
-     - Not fixed: early clocking of the lanes' input registers and a second routed hold
-       repair after the ECO swaps did not close it (run record grade-1200-closure). It
-       is listed in ``signoff/pending``.
-     - flat timing at FF; run record release-3
+     - Early clocking of the lanes' input registers and a second routed hold repair
+       after the ECO swaps did not close it (release run 3). The window was then
+       widened in the lane: its hold repair uses SLVT buffers only, which cost about
+       2.05 ps at SS for each ps of hold at FF against 2.45 for RVT ones, and the flops
+       behind the ``rx_`` ports are SLVT scan flops (6.4 ps more setup, 0.4 ps more
+       hold), kept by ``dont_touch``. Flat timing then passed with +2.9 ps of setup and
+       +4.4 ps of hold (design plan, The west window).
+     - flat timing at SS and FF; run records grade-1200-closure (cpe_top-route-21) and
+       release-4
    * - C-14
      - A partition's timing views written with several corners loaded give the fast
        view the slow clock-to-output, which hides hold misses at the top.
@@ -414,4 +420,25 @@ verification plan, section Runs) or the check that covers the case.
      - The lane's views are written one corner to a session (``make lane-views``), as
        they were for release 1.0.
      - the lane's view logs in ``build/cpe_lane/abstract``; the top's sign-off at FF
+   * - C-15
+     - The domain skew of ``clk_root`` is the top's latest register against the lanes'
+       SRAM read clocks, which the lane's tree puts ahead of its registers. On
+       cpe_lane-route-13 that lead came out 20 ps larger than on cpe_lane-route-14,
+       with the same settings but for the input flops, and the skew read 107.7 ps.
+     - medium
+     - Not fixed: the layout kept (cpe_lane-route-14) reads 87.2 ps. The SRAM clock's
+       lead inside the lane is set by its tree, not by a target, so a rebuilt lane can
+       move it by tens of ps.
+     - the domain skew check; run record grade-1200-closure
+   * - C-16
+     - The lane's functional constraints give ``cfg_lane_enable`` and ``rst_n`` a 30 ps
+       minimum input delay (C-10), its shift-mode constraints 0, and its router repairs
+       hold only through the functional ones. With SLVT flops and hold buffers the path
+       from ``cfg_lane_enable`` to ``enable_seen`` kept 0.3 ps of hold at FF in shift
+       mode (release run 3: 2.3 ps in shift mode at FF).
+     - low
+     - Not fixed: the lane's sign-off passes, and flat timing, which times the top's
+       own driver of the input, keeps more (design plan, Margins). Giving shift mode the
+       same 30 ps, or repairing hold in shift mode as well, was not tried.
+     - the lane's sign-off in shift mode at FF; run record release-4
 

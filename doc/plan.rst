@@ -555,7 +555,9 @@ The window is widened where the corners differ most, in the lane:
   2.45 ps at SS for each ps of hold at FF, an SLVT one about 2.05.
 * The flops behind the ``rx_`` ports are SLVT scan flops, kept so by ``dont_touch``,
   since the repair steps otherwise take them back to RVT where slack allows. On the same
-  input the SLVT flop gives 6.4 ps more setup and 0.4 ps more hold.
+  input the SLVT flop gives 6.4 ps more setup and 0.4 ps more hold. The port
+  buffering then leaves those 148 ports out, since their loads may not change, so each
+  ``rx_`` input's chain of hold buffers starts at its port.
 
 On cpe_lane-route-14 the lane's ``rx_`` inputs have at least 24.1 ps of setup at SS and
 14.1 ps of hold at FF, the top's router keeps its full hold band into every lane, and
@@ -572,21 +574,23 @@ The repair guard bands are release 1.0's or wider. The lane's router repairs hol
 10 ps and setup to 0, the top's router setup to 5 ps and hold to 10 ps where setup
 allows, and the ECO stage's threshold-voltage swaps take every path within 5 ps at SS
 in the lane and within 10 ps at the top (5 ps in release 1.0). How much of each kind's
-slack rests on them, at 1.2 GHz in release run 3:
+slack rests on them, at 1.2 GHz in release run 4:
 
 * Root logic inside the lanes and the top closes with the router's own margin: the
-  lane's sign-off setup is +6.9 ps against the router's +6.8 ps, and the top's +4.5 ps
-  against the router's +8.1 ps, the difference being the sign-off's slower extraction
-  on the inputs into the lanes.
-* The top's hold of +2.2 ps at FF, on an input into a lane, and the lane's of +2.3 ps,
-  in shift mode at FF, are what remains of the 10 ps bands. The lane's repair sees shift
-  mode only through the functional constraints.
-* The west inputs rest wholly on the bands: flat timing reads them 7 ps below the
-  views' hold at FF, against a band of 10 ps that the router could reach only to 6.7 ps
-  into lanes 0 and 1.
+  lane's sign-off setup is +15.6 ps against the router's +12.1 ps, and the top's
+  +6.5 ps against the router's +10.0 ps, the difference being the sign-off's slower
+  extraction on the inputs into the lanes.
+* The top's hold of +10.6 ps at FF, on an input into lane 3, is its whole band. The
+  lane's functional hold is +12.0 ps; its worst, +0.3 ps in shift mode at FF from
+  ``cfg_lane_enable``, lies outside the band, since the lane's repair sees shift mode
+  only through the functional constraints, where that input has a 30 ps minimum delay
+  (design review, C-16).
+* The west inputs rest on the bands and on the lane's SLVT hold buffers and input
+  flops: flat timing reads them at +2.9 ps of setup at SS and +4.4 ps of hold at FF, where the views keep the band of 10 ps into
+  every lane.
 * The crossings between the related clocks rest on the pin-arrival budget X, which the
-  top meets with 3.4 ps to spare at SS and 1.9 ps at FF in release run 3, at lane 2,
-  whose early ``clk_root`` branch the trim now leaves alone.
+  top meets with 3.1 ps to spare at SS and 2.5 ps at FF in release run 4, at lane 3, whose early ``clk_root`` branch the
+  trim leaves alone.
 
 Test
 ----

@@ -513,6 +513,72 @@ lookback SRAMs high, 64 pins each, which synthesis tied to one cell. The lane's 
 the masks and the read and write enables of its two SRAMs. The clock tree, the spine with
 its gate copies and trims, and scan add 807 cells at the top, 1.6% of its placed count.
 
+Release 1.1's final layouts, from release run 4 (commit 953dfca), counted the same way
+(``scripts/cell_kinds.py`` on each level's synthesized netlist and final DEF), as a share
+of the synthesized count less macros (29,950 at the top, 18,500 in the lane):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - top's own, cells
+     - top's own, share
+     - lane, cells
+     - lane, share
+   * - rebuffering
+     - 8,101
+     - 27.0%
+     - 556
+     - 3.0%
+   * - hold repair
+     - 5,606
+     - 18.7%
+     - 1,242
+     - 6.7%
+   * - port buffers
+     - 2,432
+     - 8.1%
+     - 192
+     - 1.0%
+   * - rebuilt logic, less the synthesized cells that it replaced
+     - 1,072
+     - 3.6%
+     - -45
+     - -0.2%
+   * - design-rule repair
+     - 1,418
+     - 4.7%
+     - 1
+     - 0.01%
+   * - tie cells
+     - 1,023
+     - 3.4%
+     - 131
+     - 0.7%
+   * - clock tree, spine, the spine's gate copies and ECO
+     - 553
+     - 1.8%
+     - 118
+     - 0.6%
+   * - scan stitch buffers and lockup latches
+     - 239
+     - 0.8%
+     - 90
+     - 0.5%
+   * - all
+     - 20,444
+     - 68.3%
+     - 2,285
+     - 12.4%
+
+Against release run 2 the lane's hold repair grew from 4.4% to 6.7%: its hold buffers are
+SLVT now, which give less delay each at FF (design plan, The west window). The lane has
+192 port buffers where release run 2 had 340: the port buffering leaves out the 148
+``rx_`` inputs, since each feeds a flop that ``dont_touch`` keeps (its log warns once for
+each), so their chains of SLVT hold buffers start at the port. At the top, hold repair grew from 12.1% to 18.7%, at the 1.2 GHz
+grade's constraints, and rebuffering fell from 31.6% to 27.0%; the kinds were not broken
+down by net or stage for this run.
+
 The script reads the DEF as a stream and stops at the end of its COMPONENTS section.
 Cell areas come from each master's SIZE in the LEFs of ``$FLOW_HOME/platforms/asap7/lef``
 (or ``--lef-dir``), with the lane's abstract added at the top:
