@@ -71,3 +71,5 @@ cpe_lane-route-13,cpe_lane,eco,2.5,0.0,12.5,0,0,3279.1,20727,hold repaired with 
 cpe_top-route-20,cpe_top,eco,10.0,0.0,11.7,0,0,56287.1,52661,on cpe_lane-route-13; hold into every lane kept at 10 ps or more; flat +5.7 ps setup SS and +3.7 ps hold FF; domain skew 107.7 ps (lane 7's SRAM read clock 442.5 ps); pin arrival 54.3 ps SS 39.9 ps FF at lane 3; not kept
 cpe_lane-route-14,cpe_lane,eco,12.1,0.0,12.5,0,0,3281.5,20787,the same with the SLVT flops behind rx_ kept by dont_touch (d9fa611); rx setup at SS 24.1 ps at least and hold at FF 14.1 ps; SLVT 18.2%
 cpe_top-route-21,cpe_top,eco,10.0,0.0,11.1,0,0,56091.9,50418,on cpe_lane-route-14 (d9fa611); hold into lanes 0 and 1 15.1 and 14.7 ps by the views; flat +2.9 ps setup SS and +4.4 ps hold FF; domain skew 87.2 ps; pin arrival 51.9 ps SS 37.5 ps FF at lane 3; crossing skew 37.2 ps; insertion 554.3 and 570.1 ps
+release-3,both,signoff,4.5,0.0,2.2,0,0,,,make signoff from a clean checkout of e298bc2 at both grades; SIGNOFF PASS at all four configurations; flat +0.1 ps setup SS and -0.6 ps hold FF into lane 1 at 1.2 GHz
+release-4,both,signoff,6.5,0.0,10.6,0,0,,,make signoff from a clean checkout of 953dfca at both grades; SIGNOFF PASS at all four configurations (top at 1.2 GHz given); every own check passes; flat +2.9 ps setup SS and +4.4 ps hold FF; pin arrival 51.9/37.5 ps at lane 3
