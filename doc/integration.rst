@@ -11,7 +11,7 @@ symbols leave for the FEC on the east edge 50 cycles after their symbols came in
 test pins enter on the north edge.
 
 These notes are for the chip team that integrates the block from this repository
-alone. Release 1.1 is the design of release run 3 (commit e298bc2), which ran ``make
+alone. Release 1.1 is the design of release run 4 (commit 953dfca), which ran ``make
 signoff`` in a fresh clone with an empty build folder: one layout, closed with the
 1.2 GHz constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades).
 Release 1.0 was the design of release run 2 (commit 108e986), at 1.125 GHz alone. Each
@@ -33,24 +33,24 @@ root period set at its head, and the Liberty and SPEF views serve both grades.
 .. list-table::
    :header-rows: 1
 
-   * - figure, release run 3 (commit e298bc2)
+   * - figure, release run 4 (commit 953dfca)
      - 1.2 GHz
      - 1.125 GHz
    * - ``cpe_lane`` sign-off, setup at SS and hold
-     - SIGNOFF PASS, +6.9 ps, +2.3 ps
-     - SIGNOFF PASS, +24.6 ps, +2.3 ps
+     - SIGNOFF PASS, +15.6 ps, +0.3 ps
+     - SIGNOFF PASS, +39.2 ps, +0.3 ps
    * - ``cpe_top`` sign-off, lanes by their views
-     - SIGNOFF PASS, +4.5 ps, +2.2 ps
-     - SIGNOFF PASS, +22.3 ps, +2.2 ps
+     - SIGNOFF PASS, +6.5 ps, +10.6 ps
+     - SIGNOFF PASS, +24.2 ps, +10.6 ps
    * - flat timing of the whole design, setup at SS and hold at FF
-     - +0.1 ps, -0.6 ps (not met)
-     - +17.9 ps, -0.6 ps (not met)
+     - +2.9 ps, +4.4 ps
+     - +20.7 ps, +4.4 ps
    * - static IR drop, lane and top
-     - 0.406%, 1.48%
-     - 0.386%, 1.39%
+     - 0.406%, 1.55%
+     - 0.386%, 1.47%
    * - power at the workload, top with the lanes (estimate)
-     - 357.8 mW
-     - 338.7 mW
+     - 359.8 mW
+     - 340.6 mW
 
 The design's behaviour at its ports is release 1.0's, cycle for cycle, on the three
 related clocks. Where a commit or snapshot crosses between ``clk_fabric`` and the root
@@ -749,12 +749,14 @@ delays' clock and, once the Tcl variable ``::clock_tree_built`` is 1, the regist
 nearest the clock's mean arrival as reference. Where the helper is missing, a proc of
 the same name must be supplied.
 
-The hand-off views of release run 2 were written by ``make handoff`` from its
-databases after the run had ended. The manifest, with each file's size and SHA-256, is
-in the run records (release-2-handoff). It names commit 108e986 and a work tree that
-was not clean, because the run had rewritten three of its own records (the sign-off
-figures and the two crossings reports). The lane's files have the same checksums as in
-release run 1, since the lane's build came out identical.
+The hand-off views of release 1.1 were written by ``make handoff`` from the databases
+of release run 4, with the constraints of both grades. The manifest, with each file's
+size and SHA-256, is in the run records (release-4-handoff). It names commit 953dfca
+and a work tree that was not clean, because the run's ``--record`` had rewritten the
+sign-off figures. Against release run 3 the constraint files and both LEF abstracts
+keep their checksums; every other view changed with the lane's hold buffers and input
+flops. Release 1.0's views are those of release run 2 (release-2-handoff, commit
+108e986).
 
 Sign-off status
 ---------------
@@ -768,42 +770,43 @@ Sign-off status
      - run
    * - ``cpe_lane-1200``
      - SIGNOFF PASS, 28 checks
-     - +6.9 ps, +2.3 ps (shift mode at FF)
-     - release run 3 (commit e298bc2)
+     - +15.6 ps, +0.3 ps (shift mode at FF)
+     - release run 4 (commit 953dfca)
    * - ``cpe_top-1200``, lanes by their views, merged GDS
      - SIGNOFF PASS, 29 checks
-     - +4.5 ps, +2.2 ps at FF
-     - release run 3 (commit e298bc2)
+     - +6.5 ps, +10.6 ps at FF
+     - release run 4 (commit 953dfca)
    * - ``cpe_lane`` at 1.125 GHz
      - SIGNOFF PASS, 28 checks
-     - +24.6 ps, +2.3 ps
-     - release run 3 (commit e298bc2)
+     - +39.2 ps, +0.3 ps
+     - release run 4 (commit 953dfca)
    * - ``cpe_top`` at 1.125 GHz
      - SIGNOFF PASS, 29 checks
-     - +22.3 ps, +2.2 ps
-     - release run 3 (commit e298bc2)
+     - +24.2 ps, +10.6 ps
+     - release run 4 (commit 953dfca)
    * - ``cpe_top`` flat, lanes by their netlists and parasitics, 1.2 GHz
-     - FAIL, own flat timing check
-     - +0.1 ps, -0.6 ps at FF
-     - release run 3 (commit e298bc2)
+     - PASS, own flat timing check
+     - +2.9 ps, +4.4 ps at FF
+     - release run 4 (commit 953dfca)
    * - ``cpe_top`` flat, 1.125 GHz
-     - FAIL, own flat timing check
-     - +17.9 ps, -0.6 ps at FF
-     - release run 3 (commit e298bc2)
+     - PASS, own flat timing check
+     - +20.7 ps, +4.4 ps at FF
+     - release run 4 (commit 953dfca)
 
-Both modes were timed at SS, TT and FF. The top's worst setup at 1.2 GHz is on an input
-into a lane at SS and its worst hold on an input into a lane at FF. Flat, the worst
-setup at SS is on ``rx_symbols`` into lane 7 and the worst hold at FF on ``rx_tone``
-into lane 1, in functional mode; in shift mode flat timing gave +190.8 ps of setup at SS
-and +2.2 ps of hold at FF. The router's own timing on the routed top gave +8.1 ps of
-setup at SS and +6.7 ps of hold at FF after the ECO stage, which swapped 326 cells to
-LVT; on the lane +6.8 ps and +11.5 ps.
+Both modes were timed at SS, TT and FF. The top's worst setup at 1.2 GHz is on
+``rx_symbols[106]`` into lane 0 at SS and its worst hold on ``rx_pilot[3]`` into lane 3
+at FF; the lane's worst hold is in shift mode at FF, from ``cfg_lane_enable`` to
+``enable_seen`` (+12.0 ps in functional mode). Flat, with each lane's netlist and parasitics, the worst hold at FF is +4.4 ps in functional mode, and in shift mode flat timing gave +266.0 ps of setup at SS and +7.2 ps of hold at FF. The router's own timing on
+the routed top gave +10.0 ps of setup at SS and +11.1 ps of hold at FF after the ECO
+stage, which swapped 197 cells to LVT; on the lane +12.1 ps and +12.5 ps.
 
-The figures of release 1.0 (release run 2, commit 108e986) were +4.5 ps and +13.8 ps
-at the lane and +3.3 ps and +8.3 ps at the top, at 1.125 GHz, with flat timing met at
-+4.6 ps and +2.3 ps.
+Release run 3 (commit e298bc2), the first release of the grade, read +6.9 ps and
++2.3 ps at the lane and +4.5 ps and +2.2 ps at the top at 1.2 GHz, with flat hold at FF
+missed by 0.6 ps. The figures of release 1.0 (release run 2, commit 108e986) were
++4.5 ps and +13.8 ps at the lane and +3.3 ps and +8.3 ps at the top, at 1.125 GHz, with
+flat timing met at +4.6 ps and +2.3 ps.
 
-The sign-off counts only the checks that apply. In release run 3 these were not
+The sign-off counts only the checks that apply. In release run 4 these were not
 applicable:
 
 .. list-table::
@@ -837,14 +840,14 @@ level and grade. Release run 2 had no such reference and counted one check fewer
 What the release run did not meet
 ---------------------------------
 
-Flat timing of the whole design misses hold at FF by 0.6 ps on 11 inputs into lane 1
-(``rx_tone`` and ``rx_symbols``), at both grades. Flat timing takes the port delays'
-reference register among the lanes' registers and credits no common path to it, so the
-derates on the spine that the lanes share with it are charged whole, and the router
-could keep only 6.7 ps of its 10 ps hold band on the inputs into lanes 0 and 1 because
-setup bound it (Concertina-CPE design review, C-13). A chip team that times the block
-flat with the same reference will see these 11 misses; the sign-offs, which time the
-lanes by their views, pass. Release run 2 had met flat timing at 1.125 GHz by 2.3 ps.
+Release run 4 met every target of the grade, at both grades. Flat timing of the whole
+design, which had missed hold at FF by 0.6 ps on 11 inputs into lane 1 in release run 3,
+passes: the lanes' ``rx_`` inputs now cross SLVT hold buffers into SLVT flops, which
+widen their window between setup at SS and hold at FF, and the top's router keeps its
+whole hold band into every lane (Concertina-CPE design review, C-13). Flat timing takes
+the port delays' reference register among the lanes' registers and credits no common
+path to it, so its worst hold at FF, on an input into a lane, is still 6.2 ps below
+the sign-off's.
 
 Some figures still rest on estimates:
 
@@ -857,9 +860,12 @@ Some figures still rest on estimates:
 
 Some margins are thin:
 
-* The sign-offs' hold is +2.2 ps at the top and +2.3 ps at the lane at both grades, and
-  the top's setup at 1.2 GHz is +4.5 ps, on an input into a lane.
-* The pin-arrival budget keeps 3.4 ps at SS and 1.9 ps at FF, at lane 2.
+* The lane's hold is +0.3 ps at FF in shift mode at both grades, from ``cfg_lane_enable``
+  to ``enable_seen``. The lane's shift-mode constraints give that input a minimum delay
+  of 0, where the functional ones credit 30 ps of the top's own driver (Concertina-CPE
+  design review, C-10 and C-16); flat timing, which times that driver, reads no hold below +7.2 ps at FF in shift mode.
+* The top's setup at 1.2 GHz is +6.5 ps, on an input into a lane.
+* The pin-arrival budget keeps 3.1 ps at SS and 2.5 ps at FF, at lane 3.
 
 At the top each chain ends on one of the top's flops, so ``scan_out`` changes after the
 rising edge of the shift clock. A lane's own ``scan_out``, at the lane's boundary, changes
@@ -868,13 +874,14 @@ only after the falling edge.
 What is open or rests on estimates
 ----------------------------------
 
-* The sign-off times the lanes by their views, and its worst hold at FF is 6 ps above
-  that of flat timing. Flat timing picks its reference register among the lanes'
-  registers too and has differed from the views by several ps on the inputs into the
-  lanes (Concertina-CPE design plan, Budgets), so a chip team that times the block flat
-  may see misses that the sign-off does not.
+* The sign-off times the lanes by their views, and its worst hold at FF is 6.2 ps above that of flat timing (+10.6 ps against +4.4 ps in release run 4).
+  Flat timing picks its reference register among the lanes' registers too and has
+  differed from the views by several ps on the inputs into the lanes (Concertina-CPE
+  design plan, Budgets), so a chip team that times the block flat with another
+  reference may see figures that the sign-off does not.
 * The inputs into the lanes keep only a few ps at both corners, set by the budgets, the
-  derates on the common spine and the lanes' own input windows.
+  derates on the common spine and the lanes' own input windows, which SLVT hold buffers
+  and input flops widen (Concertina-CPE design plan, The west window).
 * The SRAM (``fakeregfile_64x64``) has no layout. The GDS holds it as an empty cell,
   and DRC and LVS took it as a black box. Its timing and power are estimates (see What
   the release run did not meet).

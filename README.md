@@ -12,9 +12,9 @@ corrects cycle slips from known pilots in a lookback buffer before the soft symb
 leave for the FEC. An AHB-Lite register file holds the group map, gains, pilot and slip
 counters. Throughput is 64 symbols per root cycle with no stall at both grades.
 
-<img src="runs/release-3.png" alt="routed top" width="120" align="right">
+<img src="runs/release-4.png" alt="routed top" width="120" align="right">
 
-*The routed top of release run 3 (143.4 um by 579.1 um): the eight lanes in the
+*The routed top of release run 4 (143.4 um by 579.1 um): the eight lanes in the
 west column, lane 0 at the north, the clock spine's M7 trunks beside them, the logic
 column, the lookback SRAMs and the `fec_` strip in the east.*
 
@@ -24,8 +24,8 @@ at 1.2 GHz and at 1.125 GHz, each with the locked limits of the specification in
 
 ## Targets and results
 
-Every figure below is from release run 3, one `make signoff` from a clean checkout of
-commit e298bc2 with an empty build folder (run record runs/release-3.rst), on the RTL
+Every figure below is from release run 4, one `make signoff` from a clean checkout of
+commit 953dfca with an empty build folder (run record runs/release-4.rst), on the RTL
 frozen at 253e0e2 (`ANGLE_BITS` 7), which release 1.1 leaves unchanged. The call
 rebuilt both levels to GDS, ran the sign-off command on each level at each grade, and
 then our own checks (the scripts in `scripts/`) at each grade.
@@ -37,66 +37,74 @@ then our own checks (the scripts in `scripts/`) at each grade.
 | throughput | 64 symbols per root cycle | 64 | sign-off bench check on the grade's vectors (`tests/cases-1200`) |
 | latency, last block symbol to group phase at the derotator | 32 root cycles | 23, and 21 for the second block of a pair | own check `latency` |
 | tracker state update | one quarter cycle | one quarter edge after capture | own check `latency` |
-| lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup +6.9 ps at SS, hold +2.3 ps (shift mode at FF); SIGNOFF PASS, 28 checks | sign-off, `cpe_lane-1200` |
-| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +4.5 ps at SS, hold +2.2 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top-1200` |
-| whole design flat, each lane's netlist and parasitics | met | not met: setup +0.1 ps at SS, hold -0.6 ps at FF on 11 inputs into lane 1 (listed, `own_flat_timing`); shift mode +190.8 ps and +2.2 ps | own check `flat_timing` |
-| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 51.6 ps at SS, 38.1 ps at FF, both at lane 2 | own check `pin_arrival` |
-| crossing skew, root to divided clocks | 100 ps | 51.1 ps, `clk_quarter` to `clk_root` at SS | own check `crossing_skew`, runs/cpe_top-crossings-1200.rst |
-| skew within a domain | 100 ps | 83.2 ps on `clk_root` at SS, the SRAMs clocked ahead included; lane alone 69.9 ps | own check `domain_skew` |
-| insertion delay, root / divided | 600 / 715 ps | 545.4 ps root, 569.7 ps divided at SS | own check `insertion_delay` |
+| lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup +15.6 ps at SS, hold +0.3 ps (shift mode at FF; +12.0 ps in functional mode); SIGNOFF PASS, 28 checks | sign-off, `cpe_lane-1200` |
+| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +6.5 ps at SS, hold +10.6 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top-1200` |
+| whole design flat, each lane's netlist and parasitics | met | setup +2.9 ps at SS, hold +4.4 ps at FF; shift mode +266.0 ps and +7.2 ps | own check `flat_timing` |
+| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 51.9 ps at SS, 37.5 ps at FF, both at lane 3 | own check `pin_arrival` |
+| crossing skew, root to divided clocks | 100 ps | 37.2 ps, `clk_root` to `clk_quarter` at SS | own check `crossing_skew`, runs/cpe_top-crossings-1200.rst |
+| skew within a domain | 100 ps | 87.2 ps on `clk_root` at SS, the SRAMs clocked ahead included; lane alone 69.4 ps | own check `domain_skew` |
+| insertion delay, root / divided | 600 / 715 ps | 554.3 ps root, 570.1 ps divided at SS | own check `insertion_delay` |
 | lane, static IR drop | 1% | 0.406% | sign-off, `cpe_lane-1200` |
-| top, static IR drop | 2% | 1.48% | sign-off, `cpe_top-1200` |
-| power at the workload | estimate | 27.0 mW lane, 357.8 mW top with the lanes | sign-off power check |
+| top, static IR drop | 2% | 1.55% | sign-off, `cpe_top-1200` |
+| power at the workload | estimate | 27.2 mW lane, 359.8 mW top with the lanes | sign-off power check |
 
 ### 1.125 GHz
 
 | target (specification) | limit | result | source |
 |---|---|---|---|
 | throughput | 64 symbols per root cycle | 64 | sign-off bench check on the locked vectors (`tests/cases`) |
-| lane, setup and hold in both modes at SS and FF | met | setup +24.6 ps at SS, hold +2.3 ps (shift mode at FF); SIGNOFF PASS, 28 checks | sign-off, `cpe_lane` |
-| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +22.3 ps at SS, hold +2.2 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top` |
-| whole design flat | met | not met: setup +17.9 ps at SS, hold -0.6 ps at FF on the same 11 inputs into lane 1 (listed, `own_flat_timing`) | own check `flat_timing` |
-| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 51.6 ps at SS, 38.1 ps at FF, at lane 2 (the budget is absolute) | own check `pin_arrival` |
-| crossing skew / skew within a domain | 100 ps / 100 ps | 51.1 ps / 83.2 ps | own checks `crossing_skew`, `domain_skew` |
-| insertion delay, root / divided | 600 / 715 ps | 545.4 ps root, 569.7 ps divided | own check `insertion_delay` |
-| static IR drop, lane / top | 1% / 2% | 0.386% / 1.39% | sign-off |
-| power at the workload | estimate | 25.5 mW lane, 338.7 mW top with the lanes | sign-off power check |
+| lane, setup and hold in both modes at SS and FF | met | setup +39.2 ps at SS, hold +0.3 ps (shift mode at FF); SIGNOFF PASS, 28 checks | sign-off, `cpe_lane` |
+| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +24.2 ps at SS, hold +10.6 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top` |
+| whole design flat | met | setup +20.7 ps at SS, hold +4.4 ps at FF; shift mode +321.6 ps and +7.2 ps | own check `flat_timing` |
+| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 51.9 ps at SS, 37.5 ps at FF, at lane 3 (the budget is absolute) | own check `pin_arrival` |
+| crossing skew / skew within a domain | 100 ps / 100 ps | 37.2 ps / 87.2 ps | own checks `crossing_skew`, `domain_skew` |
+| insertion delay, root / divided | 600 / 715 ps | 554.3 ps root, 570.1 ps divided | own check `insertion_delay` |
+| static IR drop, lane / top | 1% / 2% | 0.386% / 1.47% | sign-off |
+| power at the workload | estimate | 25.8 mW lane, 340.6 mW top with the lanes | sign-off power check |
 
 ### Both grades
 
 | target (specification) | limit | result | source |
 |---|---|---|---|
-| lane outline | 5,600 to 6,000 um2, near 54% | 5,748 um2 (95.04 by 60.48 um), 57.0% placed, 1.57:1 | sign-off goal, own check `floorplan_figures` |
+| lane outline | 5,600 to 6,000 um2, near 54% | 5,748 um2 (95.04 by 60.48 um), 55.5% placed, 1.57:1 | sign-off goal, own check `floorplan_figures` |
 | top outline | at most 85,000 um2 | 83,053 um2 (143.4 by 579.1 um) | sign-off goal |
 | channels between lanes | 12 um | 10.176 um | own check `floorplan_figures` |
-| SLVT share | 28% of cells | 13.0% lane, 13.9% whole design, final layouts | own check `slvt_share` |
+| SLVT share | 28% of cells | 18.2% lane, 18.4% whole design, final layouts | own check `slvt_share` |
 | scan | every chain shifts its length | 4 of 4 lane chains, 9 of 9 top chains, lockup latches at every change of clock | own check `scan_shift`, floorplan check |
-| size | lane about 17,400 synthesized | lane 18,500 synthesized, 20,388 placed; top's own 29,950 and 54,451 | sign-off size check, runs/size.rst |
+| size | lane about 17,400 synthesized | lane 18,500 synthesized, 20,785 placed; top's own 29,950 and 50,394 | sign-off size check, runs/size.rst |
 | surviving mutants | the sign-off's bars | 3 of 30 at the top, 1 of 30 in the lane, each equal to the RTL at every port | sign-off, own check `mutant_compare` |
 
 ## Status
 
-Both levels are signed off at both grades from one layout: in release run 3
+Both levels are signed off at both grades from one layout: in release run 4
 `signoff run` ends in SIGNOFF PASS for `cpe_lane-1200` (28 checks), `cpe_top-1200`
 (29), `cpe_lane` (28) and `cpe_top` (29), in both modes at SS, TT and FF, with the
 locked limits and the locked testbench, and the run's figures are recorded in
-runs/signoff.csv. Every own check passes at both grades but one:
+runs/signoff.csv. Every own check passes at both grades on the run's databases: flat
+timing of the whole design (setup at SS +2.9 ps at 1.2 GHz and +20.7 ps at 1.125 GHz,
+hold at FF +4.4 ps), pin arrival, crossing and domain skew, insertion delay, the
+crossings reports, reset simulation, latency, scan shift, SLVT share, floorplan figures
+and the mutant comparison. The pending list (`signoff/pending`) is empty.
 
-* Flat timing of the whole design misses hold at FF by 0.6 ps on 11 inputs into
-  lane 1, at both grades, since hold does not depend on the period (setup at SS is met
-  by 0.1 ps at 1.2 GHz). Flat timing charges the derates on the spine that the lanes
-  share with the port delays' reference register in full, and the router kept only
-  6.7 ps of its 10 ps hold band on the inputs into lanes 0 and 1 because setup bound it.
-  Two attempts did not close it (run record runs/grade-1200-closure.rst). It stands in
-  `signoff/pending` as `own_flat_timing`. The sign-offs, which time the lanes by their
-  views, pass at both grades.
+Release run 3 had missed flat hold at FF by 0.6 ps on 11 inputs into lane 1. The
+lane's `rx_` inputs now cross SLVT hold buffers into SLVT flops, which widen their
+window between setup at SS and hold at FF, and the top's router keeps its whole hold
+band into every lane (design plan, The west window; run record
+runs/grade-1200-closure.rst).
 
 Thin or resting on estimates:
 
-* Hold at FF is +2.2 ps at the top's sign-off and +2.3 ps at the lane's (shift mode),
-  and the pin-arrival budget keeps 3.4 ps at SS and 1.9 ps at FF, at lane 2, whose
-  routed `clk_root` branch comes 10.3 ps before `clk_half` and is left untrimmed because
-  the lane's ports are timed on it.
+* The lane's hold is +0.3 ps at FF in shift mode, from `cfg_lane_enable` to
+  `enable_seen`, at both grades: its shift-mode constraints give that input a minimum
+  delay of 0 where the functional ones give 30 ps, and the router repairs hold through
+  the functional ones only (design review, C-16). Release run 3 read +2.3 ps in shift
+  mode at FF.
+* The pin-arrival budget keeps 3.1 ps at SS and 2.5 ps at FF, at lane 3, whose routed
+  `clk_root` branch comes 10.2 ps before `clk_half` and is left untrimmed because the
+  lane's ports are timed on it.
+* The domain skew of `clk_root` rests on where the lane's tree puts its SRAM read
+  clocks: a lane built with the same settings but for its input flops read 107.7 ps
+  (design review, C-15).
 * The SRAMs have a typical timing view only, derated 10% at SS and FF, so every timing
   figure of a path through an SRAM, and the power figures that count the SRAMs' own
   power (1.2 mW each on top of their Liberty power), are estimates at both grades.
@@ -104,20 +112,22 @@ Thin or resting on estimates:
   at 4.8 root cycles to a fabric cycle; the locked vectors, written at 4.5, also pass at
   833.333 ps, because the bench chooses among eight landing edges of a commit.
 
-The grade's findings are in doc/design_review.rst (DR-21 to DR-26, C-9 to C-14), and
-the runs behind them in runs/ (grade-1200-trial, grade-1200-closure, release-3).
+The grade's findings are in doc/design_review.rst (DR-21 to DR-26, C-9 to C-16), and
+the runs behind them in runs/ (grade-1200-trial, grade-1200-closure, release-3,
+release-4).
 
 ## Release 1.1
 
-Release 1.1 is the design of release run 3, the `make signoff` of commit e298bc2 with
+Release 1.1 is the design of release run 4, the `make signoff` of commit 953dfca with
 `SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder (run record
-runs/release-3.rst): SIGNOFF PASS at both levels at 1.2 GHz and at 1.125 GHz, every
-own check passing but flat hold at FF (above), on which the call's checks step
-fails. On its databases `signoff run --release` gives SIGNOFF PASS at `cpe_lane-1200`
-(29 checks, lock and record included) and SIGNOFF PASS (30 checks, lock, levels and record included) at `cpe_top-1200`. The hand-off
+runs/release-4.rst): SIGNOFF PASS at both levels at 1.2 GHz and at 1.125 GHz, every
+own check passing at both grades. On its databases `signoff run --release` gives
+SIGNOFF PASS at `cpe_lane-1200` (29 checks, lock and record included) and at
+`cpe_top-1200` (30 checks, lock, levels and record included); at 1.125 GHz `cpe_lane` gives SIGNOFF PASS (29 checks), and the run of `cpe_top` had not ended when this was written. The hand-off
 views, with the constraints of both grades, were built from the same databases with
-`make handoff`; their manifest is runs/release-3-handoff.txt. No RTL changed from
-release 1.0.
+`make handoff`; their manifest is runs/release-4-handoff.txt. No RTL changed from
+release 1.0. Release run 3 (commit e298bc2, run record
+runs/release-3.rst) was the first release of the grade and missed flat hold at FF.
 
 ## Release 1.0
 
