@@ -140,6 +140,12 @@ $(filter signoff-cpe_top%,$(addprefix signoff-,$(SIGNOFF_CONFIGS))): cpe_top-gds
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 
+# The trial of a metal-only change is judged by the frozen check alone, against the routed top
+# with its base layers kept.
+.PHONY: signoff-trial
+signoff-trial: trial
+	$(SIGNOFF) run signoff/cpe_top-trial.toml --only frozen --out build/signoff/trial -j $(SIGNOFF_RUN_JOBS)
+
 signoff: signoff-build
 	@failed=""; \
 	for step in $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks; do \

@@ -68,8 +68,7 @@ set_input_delay {*}$root -min 0 [get_ports sync_phase*]
 # than a clock-to-output and a port buffer after the edge. The lane takes 30 ps of that at FF,
 # derived from the top's hold slack on these pins of at least 95 ps (design plan, Budgets). With
 # 0 the repair could not hold their paths into clk_half registers without breaking the setup of
-# the same registers (cpe_lane-route-7). In shift mode both clocks are the root and the paths
-# hold with 0.
+# the same registers (cpe_lane-route-7). The shift-mode constraints take the same figure.
 set_input_delay {*}$root -min 30 [get_ports {rst_n cfg_lane_enable}]
 
 set group_inputs [get_ports {grp_phase* grp_tag*}]

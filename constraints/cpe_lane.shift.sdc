@@ -45,6 +45,11 @@ set root_inputs [get_ports {scan_in* rst_n sync_phase* cfg_lane_enable rx_* grp_
 set_input_delay {*}$root -max $port_budget $root_inputs
 set_input_delay {*}$root -min 0 $root_inputs
 
+# The same top registers drive rst_n and cfg_lane_enable in both modes, so they take the
+# functional 30 ps here too. With 0 the lane kept 0.3 ps of hold at FF (release run 4), and
+# repairing to the 10 ps band from 0 would cost the clk_half registers' setup (cpe_lane-route-7).
+set_input_delay {*}$root -min 30 [get_ports {rst_n cfg_lane_enable}]
+
 set root_outputs [get_ports {scan_out* dec_bits* soft_*}]
 set_output_delay {*}$root -max $port_budget $root_outputs
 set_output_delay {*}$root -min 0 $root_outputs

@@ -8,7 +8,9 @@ create_clock -name clk_root -period $root_period [get_ports clk_root]
 
 # CLK_HALF AND CLK_QUARTER
 # The divider gates in cpe_clocks open on every second and fourth root edge, so both
-# clocks rise with the root and are timed against it as single-cycle paths.
+# clocks rise with the root and are timed against it as single-cycle paths. The layout adds a
+# copy of the half gate at each lane's root tap, named after it, and clk_half is created on
+# every copy as well.
 set half_gate [get_pins -hierarchical u_clocks*u_half_gate*/GCLK]
 create_generated_clock -name clk_half -source [get_ports clk_root] -master_clock clk_root \
   -edges {1 2 5} $half_gate

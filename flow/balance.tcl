@@ -59,3 +59,58 @@ proc balance_clocks {clocks buffer} {
       [format %.1f $arrival] ps after $count delay buffers, latest [format %.1f $latest] ps"
   }
 }
+
+# SRAM LEAD
+# Each SRAM's clock buffer hangs on the gated net at the root of the register tree, so its lead
+# on the registers would be whatever the tree's depth gives (20 ps apart on two builds, design
+# review C-15). Delay cells go in ahead of the buffer until the lead at the slow scene is within
+# the tolerance of the target. Each one is tried as every cell of the list, and the one that
+# leaves the lead nearest the target is kept.
+proc sram_lead_arrival {buffer} {
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc sram_leads {clock buffers target tolerance cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  unset_timing_derate
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach buffer $buffers {
+    set mean [balance_mean $clock]
+    set lead [expr {$mean - [sram_lead_arrival $buffer]}]
+    set first $lead
+    set count 0
+    while {$lead - $target > $tolerance && $count < 8} {
+      set input [sta::sta_to_db_pin [get_pins $buffer/A]]
+      lassign [$input getAvgXY] found x y
+      set name ${buffer}_delay_$count
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $buffer/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name $name
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/A]] \
+        -filter "direction == output"]
+      set inserted [get_cells -of_objects $driver]
+      set best ""
+      foreach cell $cells {
+        replace_cell $inserted [lindex [get_lib_cells */$cell] 0]
+        estimate_parasitics -placement
+        set trial [expr {[balance_mean $clock] - [sram_lead_arrival $buffer]}]
+        if {$best eq "" || abs($trial - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $cell $trial]
+        }
+      }
+      replace_cell $inserted [lindex [get_lib_cells */[lindex $best 0]] 0]
+      estimate_parasitics -placement
+      set lead [expr {[balance_mean $clock] - [sram_lead_arrival $buffer]}]
+      incr count
+    }
+    puts "balance: $buffer leads the $clock registers by [format %.1f $first] ps, by\
+      [format %.1f $lead] ps after $count delay cells, target $target ps"
+  }
+}

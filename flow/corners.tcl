@@ -38,7 +38,24 @@ if {[info exists ::env(FAST_MACRO_LIBS)] && $::env(FAST_MACRO_LIBS) ne ""} {
     set lib
   }] $fast_views]
 }
+# MODES
+# A level that names repair_modes is repaired in those modes' constraints too, each at SS and
+# FF in scenes of their own. The functional mode is named before them, since the first mode
+# named takes the place of the default one and drops its constraints.
+if {[info exists repair_modes]} {
+  set_mode func
+  read_sdc $::env(SDC)
+}
 define_scene ss -liberty $slow_libs
 define_scene ff -liberty $fast_libs
+if {[info exists repair_modes]} {
+  set ::scene_modes $repair_modes
+  foreach mode $repair_modes {
+    read_sdc -mode $mode [string map [list .func.sdc .$mode.sdc] $::env(SDC)]
+    define_scene ss_$mode -mode $mode -liberty $slow_libs
+    define_scene ff_$mode -mode $mode -liberty $fast_libs
+  }
+  set_mode func
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

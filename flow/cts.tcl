@@ -39,6 +39,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # SRAM CLOCK BUFFERS
 set sram_buffer [$db findMaster $sram_clock_buffer]
 set count 0
+set sram_buffers {}
 foreach {inst net_name} $srams {
   set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
@@ -54,14 +55,21 @@ foreach {inst net_name} $srams {
     [$inst findITerm $pin] connect $net
   }
   puts "cts: [$inst getName] clocked from $net_name through [$buffer getName]"
+  lappend sram_buffers [$buffer getName]
   incr count
 }
 global_connect
 
 # CLOCK BALANCE
+source $::env(FLOW_DIR)/balance.tcl
 if {[info exists balance_clocks]} {
-  source $::env(FLOW_DIR)/balance.tcl
   balance_clocks $balance_clocks $balance_buffer
+}
+
+# SRAM LEAD
+if {[info exists sram_lead]} {
+  sram_leads [lindex $sram_lead 0] $sram_buffers [lindex $sram_lead 1] [lindex $sram_lead 2] \
+    $sram_lead_cells
 }
 detailed_placement
 
@@ -79,7 +87,7 @@ if {[info exists spine_clocks]} {
 # CONSTRAINTS AGAIN
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 estimate_parasitics -placement
 stage_reports cts_tree $::env(BUILD_DIR)/cts/tree
 
@@ -138,7 +146,7 @@ if {[info exists test_control_repair] && $test_control_repair} {
   foreach net $held {
     $net setDoNotTouch 0
   }
-  read_sdc $::env(SDC)
+  read_constraints
   puts "cts: [llength $open] test control nets repaired with [llength $held] other nets held"
 }
 

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(BUILD_DIR)/eco
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1]
 if {[info exists spine_clock_layers]} {
   set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1] -clock $spine_clock_layers
@@ -30,7 +30,7 @@ foreach line [split $limit_report "\n"] {
     lappend over $pin
   }
 }
-read_sdc $::env(SDC)
+read_constraints
 
 # SETUP BY THRESHOLD VOLTAGE
 # An endpoint short of the margin at SS gets the RVT cells of its worst path swapped for the LVT

@@ -202,7 +202,7 @@ cpe_top-whole-picture: build/cpe_top/whole.png
 # $(1) level, $(2) stage
 stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl $(wildcard $(PNR_HOOKS)/*.tcl) \
   $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc $(wildcard constraints/$(1).pins.tcl) $(GRADE_SOURCES)) \
-  $(if $(filter cts route eco,$(2)),$(SCENE_DEPS)) \
+  $(if $(filter cts route eco,$(2)),$(SCENE_DEPS) $(wildcard constraints/$(1).shift.sdc)) \
   $(if $(filter cts,$(2)),flow/balance.tcl) \
   $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl)
 
@@ -249,3 +249,23 @@ check-global-%: build/%/global_place.def
 	  $(addprefix --listed ,$(GLOBAL_LISTED_$*))
 
 .PRECIOUS: build/%/global_place.odb build/%/global_place.def build/%/gate/summary.txt
+
+# TRIAL OF A METAL-ONLY CHANGE
+# Release 1.3's saturating slip counts made on a copy of the routed top with its spares only.
+# The copy stays in build/trial and is never handed off.
+build/trial/cpe_top.odb: private THREADS = $(PNR_THREADS)
+build/trial/cpe_top.odb: build/cpe_top/final/cpe_top.def flow/trial.tcl
+	@mkdir -p build/trial
+	$(call layout_env,cpe_top) BUILD_DIR=build/trial STAGE_IN=build/cpe_top/final/cpe_top.odb \
+	  $(PNR_RUN) flow/trial.tcl >build/trial/trial.log 2>&1 || (tail -n 20 build/trial/trial.log; exit 1)
+
+build/trial/cpe_top.gds: build/trial/cpe_top.odb build/cpe_lane/final/cpe_lane.gds flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_cpe_top),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --empty 'fakeregfile_*' \
+	  --block cpe_lane=build/cpe_lane/final/cpe_lane.gds --out $@ build/trial/cpe_top.def \
+	  >build/trial/gds.log 2>&1 || (tail -n 20 build/trial/gds.log; exit 1)
+
+.PHONY: trial
+trial: build/trial/cpe_top.gds

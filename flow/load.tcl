@@ -64,3 +64,14 @@ proc with_hold_buffers {script} {
   unset_dont_use $barred
   return -options $options $result
 }
+
+# CONSTRAINTS
+# The functional constraints, and those of every further mode that the scenes time.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  if {[info exists ::scene_modes]} {
+    foreach mode $::scene_modes {
+      read_sdc -mode $mode [string map [list .func.sdc .$mode.sdc] $::env(SDC)]
+    }
+  }
+}

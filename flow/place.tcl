@@ -71,6 +71,11 @@ if {[info exists ::env(PLACE_STOP)]} {
   exit
 }
 
+# SPARES
+if {[info exists spare_cells]} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
@@ -80,6 +85,11 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 set placement_faults [catch {check_placement -verbose} placement_report]
 
 # REPORTS

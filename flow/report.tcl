@@ -1,8 +1,14 @@
 # STAGE REPORTS
-# Both scenes, into the folder given, with the figures in its summary.txt.
+# Every scene, into the folder given, with the figures in its summary.txt.
 proc stage_reports {stage reports} {
   file mkdir $reports
-  foreach scene {ss ff} {
+  set scenes {ss ff}
+  if {[info exists ::scene_modes]} {
+    foreach mode $::scene_modes {
+      lappend scenes ss_$mode ff_$mode
+    }
+  }
+  foreach scene $scenes {
     report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} \
       -digits 1 > $reports/setup_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 \
@@ -14,7 +20,7 @@ proc stage_reports {stage reports} {
   report_clock_skew -hold -digits 1 >> $reports/clock.rpt
 
   set summary [open $reports/summary.txt w]
-  foreach scene {ss ff} {
+  foreach scene $scenes {
     foreach side {max min} {
       set name [dict get {max setup min hold} $side]
       set worst ""

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/report.tcl
 set reports $::env(BUILD_DIR)/route
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 set_routing_layers -signal $min_route_layer-[lindex $signal_layers 1]
 
 # CLOCK LAYERS
@@ -27,7 +27,7 @@ if {[catch {global_route -verbose -congestion_report_file $reports/congestion.rp
 # them on its own: kept from placement, that choice made the repair aim 15 ps of hold at FF wide
 # of the sign-off's on the inputs into the lanes (cpe_top-route-4).
 estimate_parasitics -global_routing
-read_sdc $::env(SDC)
+read_constraints
 stage_reports global_route $reports/global
 write_db $::env(BUILD_DIR)/global_route.odb
 
@@ -59,7 +59,7 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
-read_sdc $::env(SDC)
+read_constraints
 stage_reports global_route_repaired $reports/repaired
 
 # Detailed routing starts only once the repair on global routes has come near closure. A few
@@ -80,7 +80,7 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_route_lay
 # repaired once more on the routed wires. A level may bound the time that the rounds' routing
 # takes together. The repair is the router's own and comes from its hook.
 extract_for_timer $platform/rcx_patterns.rules
-read_sdc $::env(SDC)
+read_constraints
 set route_seconds [expr {[info exists repair_route_seconds] ? $repair_route_seconds : ""}]
 # The same buffers serve its hold repair, and so its setup repair as well.
 with_hold_buffers {
@@ -108,7 +108,7 @@ write_def $::env(BUILD_DIR)/route.def
 
 # REPORTS
 extract_for_timer $platform/rcx_patterns.rules
-read_sdc $::env(SDC)
+read_constraints
 stage_reports route $reports
 set summary [open $reports/summary.txt a]
 puts $summary "overflow $overflow"

@@ -349,6 +349,54 @@ foreach clock $spine_clocks {
   }
 }
 
+# LANE TAP GATES
+# A clock of spine_tap_gates reaches each lane's pin through a copy of its divider gate beside
+# the lane's tap of the entry clock, in place of a tap of its own trunk. Both pins then share
+# the trunk down to that tap, and differ by one gate. Each copy keeps the gate's name with the
+# lane's index added, so that the constraints' generated clock takes in every copy.
+if {[info exists spine_tap_gates]} {
+  foreach clock $spine_tap_gates {
+    set gate ""
+    dict for {inst gated} $gates {
+      if {$gated eq $clock} {
+        set gate $inst
+      }
+    }
+    if {$gate eq "" || ![dict exists $spine_lane_pins $clock]} {
+      error "spine: $clock has no divider gate or no lane pin for its tap gates"
+    }
+    dict for {index pin} [dict get $spine_lane_pins $clock] {
+      set lane [lindex $lanes $index]
+      set lane_iterm [$lane findITerm $pin]
+      $lane_iterm disconnect
+      set root_tap [dict get $spine_taps $entry_clock $index]
+      lassign [[lindex [spine_iterms $root_tap OUTPUT] 0] getAvgXY] found tap_x tap_y
+      set name [$gate getName]_lane_$index
+      set copy [odb::dbInst_create $spine_block [$gate getMaster] $name]
+      set output [odb::dbNet_create $spine_block ${name}_out]
+      $output setSigType CLOCK
+      foreach iterm [$gate getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+          continue
+        }
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          [$copy findITerm $mterm] connect $output
+        } elseif {[$iterm getNet] eq $entry} {
+          [$copy findITerm $mterm] connect $root_tap
+        } else {
+          [$copy findITerm $mterm] connect [$iterm getNet]
+        }
+      }
+      $copy setLocation [expr {$tap_x + [spine_um 1.0]}] $tap_y
+      $copy setPlacementStatus PLACED
+      $lane_iterm connect $output
+      puts "spine: $name gates $clock for [$lane getName] at its $entry_clock tap"
+    }
+    dict unset spine_lane_pins $clock
+  }
+}
+
 # Branches that end in lanes with no sinks on a clock are taken off again, from the tap up.
 set pruned 1
 while {$pruned} {
@@ -409,6 +457,10 @@ foreach clock $spine_clocks {
 set delays [spine_delay_line [get_pins spine_${entry_clock}_head/A] $latest \
   spine_${entry_clock}_head_delay [spine_lane_clock_pins $entry_clock] $spine_head_delay_buffer]
 foreach clock $spine_clocks {
+  if {[$spine_block findInst spine_${clock}_head] eq "NULL"} {
+    puts "spine: $clock trunk taken off, since its lanes take tap gates and it has no other sinks"
+    continue
+  }
   set arrival [spine_arrival [dict get $trunk_inputs $clock]]
   set pins [expr {[dict exists $spine_lane_pins $clock] ?
     [format "%.1f" [spine_mean [spine_lane_clock_pins $clock]]] : "-"}]

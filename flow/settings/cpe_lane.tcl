@@ -18,10 +18,11 @@ set floorplan_style pair
 # of the core. Centred on both, 54% / (1 + 0.81 x 0.13) = 48.9%. The width is then rounded up
 # to a whole site step, which takes 0 to 1 point off every figure, so half a step is added back.
 set core_utilization 0.494
-# The lane keeps release 1.0's outline at both grades. Synthesis at 1.2 GHz maps 6% more cell
-# area (2,464 against 2,323 um2), which the utilization would have taken to 100.2 x 60.5 um,
-# over the 6,000 um2 goal (cpe_lane-route-6).
-set die_outline {95.04 60.48}
+# The lane keeps a fixed outline at both grades. Synthesis at 1.2 GHz maps 6% more cell area
+# (2,464 against 2,323 um2), which the utilization would have taken to 100.2 x 60.5 um, over the
+# 6,000 um2 goal (cpe_lane-route-6). Release 1.0's 95.04 um width grew by one step for the
+# spares, which would have placed the lane above 56%.
+set die_outline {96.768 60.48}
 set aspect_max 2.0          ;# width over height
 set step_x 1.728            ;# sites, M5 and M7 tracks
 set step_y 8.64             ;# rows, M4 and M6 tracks
@@ -60,6 +61,21 @@ set setup_margin 0
 set max_utilization 80
 set max_wire_length 60
 
+# SPARES
+# About 1.5% of the final cells: the level grows by about 8% from global placement to routing.
+# Sixteen cells with the tie. The flops give only QN, so an AND of register bits is a NOR of
+# their outputs, and each cluster has two four-input NORs, which the kit has only in xp sizes.
+set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR3x1_ASAP7_75t_R NAND4xp75_ASAP7_75t_R
+  NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R XOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+  OAI22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_cluster_width 4.32   ;# um, rows of a cluster
+set spare_grid 1.08            ;# um between candidate points
+set spare_share 0.016
+set spare_reach 20.0           ;# um from any register to its nearest cluster
+set spare_rounds 3
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
@@ -68,7 +84,16 @@ set clock_cluster_size 24
 set sram_clock_pins {wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_buffer_offset 3.0   ;# from the clock pins into the core, in um
+# The SRAM read path needs about 50 ps of lead at SS. It is set after the tree with placement
+# estimates, within 2 ps, and the routed wires take about 10 ps of it: 50.1 ps at the tree came
+# out 40.1 ps routed (cpe_lane-route-17).
+set sram_lead {clk_root 60.0 2.0}   ;# clock, target and tolerance in ps
+set sram_lead_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set hold_margin 10
+# Shift-mode hold at FF kept only 0.3 ps on cfg_lane_enable when repaired in functional mode alone
+# (release run 4), so the repair sees the shift-mode constraints as well.
+set repair_modes {shift}
 # WEST WINDOW
 # At 1.2 GHz the rx_ inputs' window between setup at SS and hold at FF is the design's
 # narrowest, in flat timing most of all. Each input crossed a port buffer and two RVT hold

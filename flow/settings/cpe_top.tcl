@@ -72,6 +72,26 @@ set max_utilization 80
 set max_wire_length 60
 set clock_spine_m7_reserve 0.8
 
+# SPARES
+# About 1.5% of the final cells: the level grows by about 8% from global placement to routing.
+# Sixteen cells with the tie. The flops give only QN, so an AND of register bits is a NOR of
+# their outputs, and each cluster has two four-input NORs, which the kit has only in xp sizes.
+set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR3x1_ASAP7_75t_R NAND4xp75_ASAP7_75t_R
+  NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R XOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+  OAI22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_cluster_width 4.32   ;# um, rows of a cluster
+set spare_grid 1.08            ;# um between candidate points
+set spare_share 0.016
+set spare_reach 20.0           ;# um from any register to its nearest cluster
+set spare_rounds 3
+# Release 1.3 saturates each lane's slip count: a 16-bit all-ones detect and a gate on the
+# increment, seven gates a counter with four of the four-input NORs, so two clusters a counter.
+set spare_anchor {{^u_slip_detect\.slip_count\\?\[(\d+)\\?\]} 16}
+set spare_anchor_groups 8
+set spare_anchor_clusters 2
+
 # CLOCK TREE
 # The top's trees hang below a spine whose wires make it only 1.3 times slower at SS than at FF,
 # while the lanes' own RVT trees are 1.8 times slower. SLVT trees below the taps (about 1.4)
@@ -107,6 +127,10 @@ set spine_head_delay_buffer BUFx6f_ASAP7_75t_SL
 set spine_gate_master ICGx5_ASAP7_75t_L
 set spine_gate_reach 60.0         ;# registers farther from their gate's others get a copy of it
 set spine_clock_layers M6-M7
+# Each lane's clk_half comes from a copy of the divider gate at the lane's clk_root tap, so that
+# both pins share the root trunk down to the tap. On separate trunks the 5% derates took about
+# 42 ps of the 55 ps pin-arrival budget at SS before any mismatch (release run 4: 51.9 ps).
+set spine_tap_gates {clk_half}
 # The routed branches differ by up to 15 ps where the placement estimate saw one (cpe_top-route-12):
 # the ECO stage delays each lane's clk_half pin where it comes more than the threshold, in ps,
 # before clk_root, with the buffer of the list that leaves the smallest difference. An early
