@@ -24,6 +24,7 @@ KINDS = (
     "scan stitch buffers",
     "scan lockup latches",
     "ECO",
+    "spares",
     "macros",
     "taps and end caps",
     "fillers and decaps",
@@ -49,6 +50,7 @@ NAME_RULES = tuple((kind, re.compile(name), re.compile(master)) for kind, name, 
     ("ECO", r"eco_buffer_\d+", BUFFER),
     ("ECO", r"spine_trim_\d+\S*", BUFFER),
     ("clock gates", r"spine_gate_copy_\d+", r"ICG"),
+    ("clock gates", r"\S+_lane_\d+", r"ICG"),
     ("clock spine", r"spine_\S+", BUFFER),
     ("scan stitch buffers", r"scan_(enable_buffer_\d+_\d+|out_buffer_\d+)", BUFFER),
     ("scan lockup latches", r"scan_lockup_\d+", r"(DLL|DHL)"),
@@ -195,6 +197,8 @@ def kind_of(name, master, lef_class, netlist):
         return "fillers and decaps"
     if lef_class in ("CORE ANTENNACELL", "CORE FEEDTHRU", "RING") or lef_class.startswith("COVER"):
         return "physical-only, other"
+    if re.fullmatch(r"spare_\d+_(\d+|tie)", name):
+        return "spares"
     if name in netlist:
         if LATCH.match(master):
             return "latches"

@@ -34,6 +34,7 @@ TARGETS = {
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270",
               "FW": "MXR90", "FE": "MYR90"}
 FLUSH_UM = 0.05
+SPARE_PREFIX = "spare_"
 SIDE_UM = 0.001
 
 
@@ -603,8 +604,11 @@ def main():
         in_port, out_port = settings.get("scan_chain_ports", ["scan_in", "scan_out"])
         count = target["scan_chains"]
         chains = trace_chains(layout, masters, in_port, out_port, count)
-        scan_flops = [n for n, c in components.items()
-                      if {"SI", "SE", "QN"} <= masters.get(c["master"], {}).get("pins", set())]
+        # Spare flops have every input tied, so they stand on no chain and are counted apart.
+        all_scan = [n for n, c in components.items()
+                    if {"SI", "SE", "QN"} <= masters.get(c["master"], {}).get("pins", set())]
+        scan_flops = [n for n in all_scan if not n.startswith(SPARE_PREFIX)]
+        spare_flops = [n for n in all_scan if n.startswith(SPARE_PREFIX)]
         first_stage = settings.get("sync_first_stage", "first_stage")
         lengths = [len(chain["flops"]) for chain in chains]
         for number, chain in enumerate(chains):
@@ -624,7 +628,12 @@ def main():
             check.expect(len(chain["blocks"]) == want and len(owners) <= 1,
                          f"scan: chain {number} passes {len(chain['blocks'])} block chains "
                          f"({', '.join(chain['blocks'][:4])}), target {want} of one block")
-        print(f"check_floorplan: scan chains of {', '.join(str(n) for n in lengths)} flops")
+        chained_spares = [name for chain in chains for name in chain["flops"]
+                          if name.startswith(SPARE_PREFIX)]
+        check.expect(not chained_spares,
+                     f"scan: spare flops on a chain, such as {', '.join(chained_spares[:3])}")
+        print(f"check_floorplan: scan chains of {', '.join(str(n) for n in lengths)} flops, "
+              f"{len(spare_flops)} spare flops ({SPARE_PREFIX}*) counted apart")
 
         # LOCKUP LATCHES
         pairs = target.get("clock_dividers", [])

@@ -10,11 +10,12 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 .PHONY: checks checks-test check-reset_sim check-latency check-slvt_share check-slvt_share-cpe_lane \
         check-slvt_share-cpe_top check-floorplan_figures check-floorplan_figures-cpe_lane \
         check-floorplan_figures-cpe_top check-floorplan_figures-cpe_lane-floorplan \
-        check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case
+        check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case \
+        check-spare_census
 
 # The clock checks and the crossings reports time the layout, so they run once for each grade.
 checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures \
-        check-mutant_compare $(addprefix checks-grade-,$(GRADES))
+        check-spare_census check-mutant_compare $(addprefix checks-grade-,$(GRADES))
 
 .PHONY: checks-grade $(addprefix checks-grade-,$(GRADES))
 checks-grade: check-clocks crossings-report-cpe_lane crossings-report-cpe_top
@@ -25,7 +26,7 @@ $(addprefix checks-grade-,$(GRADES)): checks-grade-%:
 checks-test:
 	$(PYTHON) -m pytest -q tests/test_reset_sim.py tests/test_latency.py tests/test_scan_shift.py \
 	  tests/test_slvt_share.py tests/test_floorplan_figures.py tests/test_clock_figures.py \
-	  tests/test_crossings_report.py tests/test_mutant_compare.py
+	  tests/test_crossings_report.py tests/test_mutant_compare.py tests/test_spare_census.py
 
 # RESET
 check-reset_sim:
@@ -39,7 +40,8 @@ check-latency:
 
 # MUTANT COMPARISON
 # The mutants that survive the sign-off's mutant check, compared with the RTL at every port in
-# every cycle over the bench runs and random stimuli, with the block arctangent at x = 0.
+# every cycle over the bench runs and random stimuli, with test_mode at 0 and again at 1, with
+# the block arctangent at x = 0.
 .PHONY: check-mutant_compare
 check-mutant_compare:
 	$(PYTHON) scripts/mutant_compare.py --verilate "$(VERILATE)" --library $(SEQ_MODELS) \
@@ -90,6 +92,15 @@ check-slvt_share-cpe_top:
 	$(PYTHON) scripts/slvt_share.py build/cpe_top/final/cpe_top.def \
 	  build/cpe_lane/final/cpe_lane.def $(ARGS_slvt_share)
 
+# SPARE CELLS
+# Counted on each level's final layout, by kind and region, with the farthest register.
+check-spare_census: check-spare_census-cpe_lane check-spare_census-cpe_top
+
+check-spare_census-%:
+	$(PYTHON) scripts/spare_census.py --settings flow/settings/$*.tcl $(CHECK_LEFS) \
+	  $(if $(filter cpe_top,$*),--lef build/cpe_lane/abstract/cpe_lane.lef) \
+	  build/$*/final/$*.def $(ARGS_spare_census)
+
 # FLOORPLAN FIGURES
 # The lane is sized at the floorplan and checked again as placed, after repair has added cells.
 CHECK_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -134,7 +145,7 @@ LANE_PINS     = --pin-clocks 'clk_root clk_half'
 
 .PHONY: check-clocks check-clocks-cpe_lane check-clocks-cpe_top check-clocks-case
 check-clocks: check-clocks-cpe_lane check-clocks-cpe_top
-check-clocks-cpe_lane: check-clocks-cpe_lane-timing check-clocks-cpe_lane-skew
+check-clocks-cpe_lane: check-clocks-cpe_lane-timing check-clocks-cpe_lane-skew check-clocks-cpe_lane-lead
 check-clocks-cpe_top: $(addprefix check-clocks-cpe_top-,timing crossing skew insertion pins)
 
 check-clocks-cpe_lane-%:

@@ -9,7 +9,7 @@ from pathlib import Path
 from checklib import ROOT, CheckError, require, result, run_logged
 
 NAMES = {"timing": "flat_timing", "crossing": "crossing_skew", "skew": "domain_skew",
-         "insertion": "insertion_delay", "pins": "pin_arrival"}
+         "insertion": "insertion_delay", "pins": "pin_arrival", "lead": "sram_lead"}
 ROLES = {"ss": "slow", "ff": "fast"}
 CORNERS = ("ss", "ff")
 TIMING = re.compile(r"^TIMING side=(max|min) worst=(-?[\d.]+|INF|-INF) failing=(\d+)$")
@@ -21,6 +21,7 @@ OPENED = re.compile(r"^OPENED port=(\S+) gates=(\d+) others=(\d+) held=(\d+)$")
 ENDPOINTS = re.compile(r"^ENDPOINTS timed=(\d+)$")
 SHARED = re.compile(r"^SHARED pins=(\d+) pin=(\S+) clocks=(\S+)$")
 ROUTED = re.compile(r"^ROUTED (.*)$")
+LEAD = re.compile(r"^LEAD clock=(\S+) pin=(\S+) arrival=(-?[\d.]+) mean=(-?[\d.]+) lead=(-?[\d.]+)$")
 PINS = re.compile(r"^PINS block=(\S+) first=(\S+) second=(\S+) first_late=(-?[\d.]+) "
                   r"first_early=(-?[\d.]+) second_late=(-?[\d.]+) second_early=(-?[\d.]+) "
                   r"common=(\S+) credit=(-?[\d.]+)$")
@@ -129,10 +130,10 @@ def pin_figures(match):
 
 def parse(output, corner, mode):
     figures = {"timing": {}, "latency": {}, "crossing": [], "opened": {}, "endpoints": None,
-               "shared": None, "pins": []}
+               "shared": None, "pins": [], "leads": []}
     for line in output.splitlines():
         if not line.startswith(("TIMING", "LATENCY", "CROSSING", "OPENED", "ENDPOINTS",
-                                "SHARED", "PINS")):
+                                "SHARED", "PINS", "LEAD")):
             continue
         if match := TIMING.match(line):
             worst = match.group(2)
@@ -152,6 +153,9 @@ def parse(output, corner, mode):
             figures["endpoints"] = int(match.group(1))
         elif match := PINS.match(line):
             figures["pins"].append(pin_figures(match))
+        elif match := LEAD.match(line):
+            clock, pin, _, _, lead = match.groups()
+            figures["leads"].append((clock, pin, float(lead)))
         elif match := SHARED.match(line):
             pins, pin, clocks = match.groups()
             figures["shared"] = (int(pins), pin, clocks.replace(",", " and "))
@@ -240,6 +244,24 @@ def judge(check, runs, args):
         limits = ", ".join(f"{role} {value:g} ps" for role, value in sorted(budgets.items()))
         return passed, "; ".join(worst_text), limits
 
+    if check == "lead":
+        worst = None
+        found = 0
+        for (corner, _), figures in sorted(runs.items()):
+            for clock, pin, lead in figures["leads"]:
+                if clock != args.lead_clock or not re.search(args.lead_pins, pin):
+                    continue
+                print(f"{NAMES[check]}: {corner} {pin}: {lead:.1f} ps ahead of its {clock} registers")
+                if corner == "ss":
+                    found += 1
+                    if worst is None or abs(lead - args.lead_target) > abs(worst[0] - args.lead_target):
+                        worst = (lead, pin)
+        if worst is None:
+            raise CheckError(f"no macro clock pin matches {args.lead_pins} on {args.lead_clock}")
+        figure = f"{found} SRAM clock pins at ss, farthest {worst[0]:.1f} ps at {worst[1]}"
+        passed = abs(worst[0] - args.lead_target) <= args.lead_tolerance
+        return passed, figure, f"{args.lead_target:g} +- {args.lead_tolerance:g} ps at ss"
+
     if check == "skew":
         worst = None
         for (corner, _), figures in sorted(runs.items()):
@@ -315,13 +337,18 @@ def main():
     parser.add_argument("--root-max", type=float, default=600.0, help="ps")
     parser.add_argument("--divided-max", type=float, default=715.0, help="ps")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    parser.add_argument("--lead-clock", default="clk_root")
+    parser.add_argument("--lead-pins", default=r"u_delay_line\.u_sram", help="regular expression")
+    parser.add_argument("--lead-target", type=float, default=50.0, help="ps at ss")
+    parser.add_argument("--lead-tolerance", type=float, default=5.0, help="ps")
     parser.add_argument("--recorded", help="judge the runs recorded in this folder instead")
     args = parser.parse_args()
     name = NAMES[args.check]
     limits = {"timing": "0 ps", "skew": f"{args.skew_max:g} ps",
               "crossing": f"{args.crossing_max:g} ps",
               "insertion": f"root {args.root_max:g} ps, divided {args.divided_max:g} ps",
-              "pins": "the pin-arrival budgets"}
+              "pins": "the pin-arrival budgets",
+              "lead": f"{args.lead_target:g} +- {args.lead_tolerance:g} ps at ss"}
 
     modes = [mode for mode, _ in args.sdc] if args.check == "timing" else ["func"]
     try:

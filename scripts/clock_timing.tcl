@@ -145,6 +145,35 @@ if {$::env(FIGURES)} {
       max=[format %.1f [lindex $high 0]] min_pin=[lindex $low 1] max_pin=[lindex $high 1]"
   }
 
+  # SRAM LEAD
+  # Each macro clock pin against the mean arrival of the registers of its clock that share its
+  # instance path up to the first level below the top, so that a lane's SRAMs count against
+  # that lane's registers.
+  dict for {name pins} $domains {
+    set sums {}
+    set macros {}
+    foreach pin $pins {
+      set full [get_full_name $pin]
+      set owner [expr {[string first / $full] > 0 && [string first / $full] < [string last / $full] ?
+        [string range $full 0 [string first / $full]] : ""}]
+      if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend macros [list $pin $owner]
+      } else {
+        dict set sums $owner [expr {([dict exists $sums $owner] ? [dict get $sums $owner] : 0.0) + [arrival $pin]}]
+        dict incr counts_$name $owner
+      }
+    }
+    foreach macro $macros {
+      lassign $macro pin owner
+      if {![dict exists $sums $owner]} {
+        continue
+      }
+      set mean [expr {[dict get $sums $owner] / [dict get [set counts_$name] $owner]}]
+      puts "LEAD clock=$name pin=[get_full_name $pin] arrival=[format %.1f [arrival $pin]]\
+        mean=[format %.1f $mean] lead=[format %.1f [expr {$mean - [arrival $pin]}]]"
+    }
+  }
+
   # A crossing's skew is the capture register's clock arrival less the launch register's, over
   # the register pairs with a path between them.
   foreach {from to} [concat $::env(CROSSINGS)] {

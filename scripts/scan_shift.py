@@ -11,7 +11,14 @@ NAME = "scan_shift"
 CHAIN_LINE = re.compile(r"^scan: chain (\d+) has (\d+) flops$")
 OUTPUT = re.compile(r"^SCAN chain=(\d+) in=([01xz]+) out=([01xz]+)$")
 DONE = re.compile(r"^SCAN done chains=(\d+) cycles=(\d+)$")
-SCAN_CELL = re.compile(r"^\s*SDFH\w*_ASAP7_75t_\w+\s", re.MULTILINE)
+# Spare flops have every input tied and stand on no chain, so they are counted apart.
+SCAN_CELL = re.compile(r"^\s*SDFH\w*_ASAP7_75t_\w+\s+\\?(\S+)", re.MULTILINE)
+
+
+def scan_flops(text):
+    names = SCAN_CELL.findall(text)
+    spares = [name for name in names if name.startswith("spare_")]
+    return len(names) - len(spares), len(spares)
 KIT_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
@@ -98,7 +105,9 @@ def main():
         if not level:
             raise CheckError(f"{netlists[0]}: no module")
         level = level.group(1)
-        flops = len(SCAN_CELL.findall(text))
+        flops, spares = scan_flops(text)
+        print(f"{NAME}: {flops} scan flops, {spares} spare flops (spare_*) counted apart in "
+              f"{netlists[0].name}")
         if flops != sum(own):
             raise CheckError(f"{netlists[0]} has {flops} scan flops, and {args.chains} chains "
                              f"{sum(own)}")
@@ -106,7 +115,7 @@ def main():
             log, _, chains = block.rpartition(":")
             block_lengths = chain_lengths(log)
             if number + 1 < len(netlists):
-                block_flops = len(SCAN_CELL.findall(netlists[number + 1].read_text()))
+                block_flops, _ = scan_flops(netlists[number + 1].read_text())
                 if block_flops != sum(block_lengths):
                     raise CheckError(f"{netlists[number + 1]} has {block_flops} scan flops, and "
                                      f"{log} chains {sum(block_lengths)}")

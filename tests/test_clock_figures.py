@@ -6,7 +6,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "checks" / "clocks"
-CHECKS = ("timing", "crossing", "skew", "insertion", "pins")
+CHECKS = ("timing", "crossing", "skew", "insertion", "pins", "lead")
 
 
 def judge(check, recorded):
@@ -30,6 +30,8 @@ def test_recorded_runs_within_limits_pass(check):
     ("skew", "CHECK domain_skew FAIL cpe_top 270.0 ps on clk_root at ss (limit 100 ps)"),
     ("insertion", "CHECK insertion_delay FAIL cpe_top root 650.0 ps, divided 640.0 ps"),
     ("pins", "71.0 ps at u_lane[0] at ss (budget 55) (limit fast 40 ps, slow 55 ps)"),
+    ("lead", "CHECK sram_lead FAIL cpe_top 2 SRAM clock pins at ss, farthest 98.5 ps at "
+             "u_lane[3]/u_delay_line.u_sram_x.u_macro/rclk (limit 50 +- 5 ps at ss)"),
 ])
 def test_recorded_runs_over_limits_fail(check, figure):
     result = judge(check, "late")
