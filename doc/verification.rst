@@ -111,9 +111,10 @@ all on ``tb/cpe_tb.sv``. At the top level the mutants are drawn over ``cpe_top``
 lanes, and at the lane level in ``cpe_lane`` (instance ``u_lane[0]``). A mutant is
 caught when a run fails or hangs.
 
-Four mutants survived every run in release run 2. None of them changes a port of
-``cpe_top`` or ``cpe_lane`` in any cycle under the inputs that the interface
-specification allows, so no run can catch them and none was added for them.
+Four mutants survived every run in release run 2. With ``test_mode`` at 0 none of them
+changes a port of ``cpe_top`` or ``cpe_lane`` in any cycle under the inputs that the
+interface specification allows, so no bench run can catch them and none was added for
+them. With ``test_mode`` at 1 three of them do change a port (see Test mode below).
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ specification allows, so no run can catch them and none was added for them.
   first extra edge comes one edge before the lanes enter reset, and the value it
   samples is never used because ``valid_step`` is reset at the next edge. In test
   mode both clocks run at the root rate, which the interface specification does not
-  define for function.
+  define for function, and there the mutant differs (see Test mode below).
 
 ``make check-mutant_compare`` (``scripts/mutant_compare.py``) repeats the comparison.
 It builds each mutant from the RTL by the exact edits listed in
@@ -190,9 +191,13 @@ output of ``cpe_top`` and every lane port is compared once in each root cycle an
 in each fabric cycle, from all-zero and from all-one flops, over the twelve runs and 40
 random stimuli of 5,000 root cycles (``tests/mutants/random_cases.py``: root resets of 4
 to 40 cycles, fabric resets, commits that assign and unassign lanes, reads of slip
-counts, ERROR transfers, gaps in ``rx_valid`` and near-zero words). A probe counts the
-cycles in which each mutation acts, and a mutant that never acts fails the check. The
-arctangent bench (``tests/mutants/arctan_tb.sv``) runs every y at x = 0 with both signs.
+counts, ERROR transfers, gaps in ``rx_valid`` and near-zero words). Every run is made
+once with ``test_mode`` at 0 and once with it at 1. A probe counts the cycles in which
+each mutation acts, and a mutant that never acts fails the check. With ``test_mode`` at
+0 every mutant must be equal. With ``test_mode`` at 1 each must give the result that
+``tests/mutants/mutants.toml`` records for it, equal or differs, and any other result
+fails the check. The arctangent bench (``tests/mutants/arctan_tb.sv``) runs every y at
+x = 0 with both signs.
 
 On the RTL of commit c72bbe1 all four were equal in 454,050 compared cycles over 52
 stimuli, while the mutations acted in 203,758 (top 10), 440 (top 13), 3,830 (top 25)
@@ -202,10 +207,91 @@ check offers as ``--mutant visible``, differs from cycle 353 on, and
 ``tests/test_mutant_compare.py`` holds that failure, an edit that matches twice or not
 at all, a mutation that never acts and a missing simulator. The harness samples once
 per cycle and clock, the bench's AHB master drives only NONSEQ and IDLE transfers with
-``hsel`` high, and the comparison is a simulation, not a proof. Top mutant 10 in test
-mode is not covered, since the bench holds ``test_mode`` low and the RTL's scan outputs
-are tied. No run was changed, so the sign-off's mutant check counts the four as
-survivors again.
+``hsel`` high, and the comparison is a simulation, not a proof. No run was changed, so
+the sign-off's mutant check counts the four as survivors again.
+
+Test mode
+^^^^^^^^^
+
+The bench holds ``test_mode`` and ``scan_en`` at 0. Given ``+test_mode=1``, the harness
+raises ``test_mode`` for both copies from the first edge and prints the value it used,
+and the check fails when a run reports another value. At 1 every clock gate is forced
+open, the divider gates included, so the half and quarter clocks carry every root edge
+(Concertina-CPE integration notes, Clocks). The interface specification defines no
+function in test mode (Concertina-CPE interface, cpe_top ports), so the model's
+expected outputs do not hold there. The bench fails every test-mode run, and only the
+two copies are compared.
+
+``scan_en`` stays at 0, as in capture. We did not run it toggling. In the RTL,
+``scan_en`` and ``scan_in`` reach only an unused reduction in each lane and
+``scan_out`` is tied to 0, because the chains are stitched after placement. A toggling
+``scan_en`` therefore drives no flop and no port in either copy.
+
+With ``test_mode`` at 1, over the same twelve runs and 40 random stimuli from both
+starts (453,598 root cycles for each mutant), we got these results. A first
+difference is the first one in the order in which the check runs the stimuli.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+     - first difference
+     - stimuli that show it
+   * - ``cpe_top`` 10
+     - differs
+     - cycle 350 of ``seeding``, ``fec_valid[3]`` and ``fec_symbols[511:384]``
+     - 41 of 52, ``seeding`` and all 40 random
+   * - ``cpe_top`` 13
+     - differs
+     - cycle 804 of ``config_resets``, ``dec_bits[15:0]``
+     - 41 of 52, ``config_resets`` and all 40 random
+   * - ``cpe_top`` 25
+     - equal
+     - none, with the mutation acting in 7,124 cycles
+     - 0 of 52
+   * - ``cpe_lane`` 26
+     - differs
+     - cycle 350 of ``workload``, ``fec_symbols[127:0]``
+     - 52 of 52
+
+``cpe_top`` 10
+  In functional mode the argument rests on the stopped lane. In test mode lane 3's own
+  gates are open as well, so the unassigned lane keeps taking ``rx_valid``, because
+  ``lane_reset`` comes only from ``rst_n`` and the clear. Its slicer raises
+  ``soft_valid`` once words arrive. The RTL's corrector, forced open, carries these
+  words to ``fec_valid[3]`` and ``fec_symbols``. The mutant's gate follows
+  ``lane_enable || clear``, which is low, so its corrector holds zeros. In ``seeding``
+  lane 3 is still unassigned when its ``soft_valid`` rises in cycle 328, and from cycle
+  350 ``fec_valid[3]`` is 1 in the RTL and 0 in the mutant.
+
+``cpe_top`` 13
+  The half clock runs at the root rate, so the phase extraction gives ``est_valid``
+  sooner and ``pair_valid`` can rise before the stray valid leaves the delay line. In
+  ``config_resets`` the committed map returns after the root reset and clears lane 0
+  at edge 774.
+  ``pair_valid`` rises in cycle 799 (C+25, where functional mode gives C+30) and the
+  stray valid leaves in cycle 800 (C+26). The mutant's lane 0 then passes one extra
+  word, with ``soft_valid`` and ``dec_bits[15:0]`` wrong in cycle 804 and
+  ``fec_valid[0]`` in cycle 826. The other eleven bench runs stayed equal.
+
+``cpe_top`` 25
+  With x = 0 the arctangent gives the same angle for either sign of x, whichever
+  clock drives it, so the mutant stays equal in test mode.
+
+``cpe_lane`` 26
+  With the half clock at the root rate, the phase extraction takes the block sum at
+  every root edge, including the cycle after a load, where bit 11 is wrong. Lane 0's
+  ``est_phase`` first differs in cycle 311 of ``workload``, and ``fec_symbols[127:0]``
+  in cycle 350.
+
+In the same check run, with ``test_mode`` at 0, all four were equal in 454,050 cycles
+with the same probe counts as above. The test-mode comparison is part of ``make
+check-mutant_compare``. ``tests/test_mutant_compare.py`` runs top mutants 10 and 25 in
+test mode, a recorded result that does not match, the visible mutant in test mode, and
+a harness whose ``test_mode`` does not reach the copies. No bench run holds
+``test_mode`` high, since the model gives no expected outputs for test mode, so the
+sign-off's mutant check still cannot catch top mutants 10 and 13 or lane mutant 26.
 
 Vector files
 ------------
@@ -292,3 +378,48 @@ back, with the next address phase in the current data phase:
 The bench ends with ``BENCH PASS`` when every compared cycle and every command
 matched, and with ``BENCH FAIL`` and the first mismatches otherwise. A watchdog ends a
 run that passes N + 2000 root cycles.
+
+Slip-count reads in the generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/gen_cases.py`` keeps a running bound on the root cycle that its AHB commands
+reach, and each ``Commands.wait`` resets the bound to the cycle it waits for.
+``Commands.slip_read`` charges a slip-count read ``fabric_cycles(4, 3 * QUARTER)``,
+which is 30 root cycles at the 4.5:1 root-to-fabric ratio of ``tests/cases`` and 31.2
+at the 4.8:1 ratio of ``tests/cases-1200``. ``simulate_case`` puts the model's snapshot
+for the first read after a wait at the first quarter edge from 20 cycles after the
+wait, and each later one 4 root cycles after the one before.
+
+In the register file a read waits for the snapshot handshake to the quarter clock and
+back. Alone it takes up to 7 fabric cycles (31.5 and 33.6 root cycles). A read that
+follows another also waits for the first handshake to return to zero, and takes 9 or 10
+fabric cycles (up to 45 and 48 root cycles). We found the same figures by tracing the
+handshake in the twelve runs of each set and by counting its edges over a sweep of
+clock alignments. The bench's wait therefore often comes due while reads are still
+running, and the commands after it run late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vectors
+     - snapshots after the window the generator checks
+     - commits after their candidate edges
+   * - ``tests/cases``, 4.5:1
+     - 45 of 113, by up to 89 cycles
+     - ``ahb`` at 1225 (candidates to 1149)
+   * - ``tests/cases-1200``, 4.8:1
+     - 56 of 113, by up to 153 cycles
+     - ``acquire`` at 1225 and 1301 (to 1205 and 1289), ``tracker`` at 1609 (to 1605),
+       ``ahb`` at 1301 (to 1149)
+
+The bench passed all 24 runs of the trace all the same. The late commits of
+``acquire`` and ``tracker`` land while every lane is idle, with no ``rx_valid`` until
+cycles 1323 and 1639. The late commit of ``ahb`` carries the map that is already
+active. Every slip-count read compares all 32 bits, so no count moved between the
+model's snapshot and the RTL's.
+
+The locked vectors stay as they are. A later release changes the slip count, which then
+saturates at 65,535 where it now wraps, and regenerates its vectors. Its generator must
+charge a slip-count read that follows another at least 10 fabric cycles and a single
+read 7, and must put the model's snapshot and clear edges where the register file takes
+them.

@@ -13,7 +13,7 @@ from pathlib import Path
 from checklib import ROOT, CheckError, cannot_run, require, result, run_logged
 
 NAME = "mutant_compare"
-LIMIT = "no port differs"
+LIMIT = "no port differs in functional mode, test mode as recorded"
 
 SURVIVORS = ("cpe_top_10", "cpe_top_13", "cpe_top_25", "cpe_lane_26")
 LANES = 8
@@ -21,11 +21,16 @@ LANES = 8
 # Both copies sit in one simulation, so they power up alike only from a fixed value.
 STARTS = {"zeros": "+verilator+rand+reset+0", "ones": "+verilator+rand+reset+1"}
 
+# Test mode holds every clock gate open in both copies, with scan_en low as in capture.
+MODES = {"functional": 0, "test": 1}
+OUTCOMES = ("equal", "differs")
+
 SUMMARY = re.compile(r"^COMPARE summary root=(\d+) fabric=(\d+) top=(\d+) lane=(\d+) probe=(\d+) "
                      r"probe_first=(-?\d+) valid=(\d+)$")
 FIRST = re.compile(r"^COMPARE first group=(top|lane) cycle=(-?\d+) port=(\S+)$")
 DIFF = re.compile(r"^COMPARE diff domain=(root|fabric) cycle=-?\d+ port=\S+ ref=\S+ mutant=\S+$")
 PROBE = re.compile(r"^COMPARE probe cycle=\d+$")
+MODE = re.compile(r"^COMPARE mode test_mode=(\d+)$")
 SWITCH = re.compile(r"^COMPARE lane=(\d) mutant_on=([01])$")
 BENCH = re.compile(r"^\S+: \d+ root cycles, \d+ compared, \d+ mismatches, \d+ AHB commands, "
                    r"variant \d+$")
@@ -41,6 +46,10 @@ def load_mutants(path):
         for key in ("level", "lane", "change", "probe", "probe_note", "edit"):
             if key not in mutant:
                 raise CheckError(f"{path}: mutant {name} has no {key}")
+        mutant.setdefault("test_mode", "equal")
+        if mutant["test_mode"] not in OUTCOMES:
+            raise CheckError(f"{path}: mutant {name} has test_mode {mutant['test_mode']!r}, "
+                             f"not {' or '.join(OUTCOMES)}")
     return mutants
 
 
@@ -102,19 +111,23 @@ def build(command, work, timeout):
         raise CheckError(f"the bench did not build, see {work / 'build.log'}")
 
 
-def run_one(binary, work, stimulus, cases, start, timeout):
-    log = work / "runs" / f"{stimulus}.{start}.log"
-    command = [binary, f"+test={stimulus}", f"+cases={cases}", STARTS[start]]
+def run_one(binary, work, stimulus, cases, start, mode, timeout):
+    log = work / "runs" / mode / f"{stimulus}.{start}.log"
+    command = [binary, f"+test={stimulus}", f"+cases={cases}", STARTS[start],
+               f"+test_mode={MODES[mode]}"]
     status, output = run_logged(command, log, timeout, cwd=ROOT)
     return status, output, log
 
 
-def parse_run(stimulus, start, status, output, log, bench_must_pass):
-    outcome = {"stimulus": stimulus, "start": start, "first": {}, "switch": {}}
+def parse_run(stimulus, start, mode, status, output, log, bench_must_pass):
+    outcome = {"stimulus": stimulus, "start": start, "mode": mode, "first": {}, "switch": {}}
     bench = passed = False
+    modes = []
     for line in output.splitlines():
         if line.startswith("COMPARE"):
-            if match := SUMMARY.match(line):
+            if match := MODE.match(line):
+                modes.append(int(match.group(1)))
+            elif match := SUMMARY.match(line):
                 keys = ("root", "fabric", "top", "lane", "probe", "probe_first", "valid")
                 outcome.update(zip(keys, (int(value) for value in match.groups())))
             elif match := FIRST.match(line):
@@ -129,6 +142,9 @@ def parse_run(stimulus, start, status, output, log, bench_must_pass):
         raise CheckError(f"{stimulus} ended with {status}, see {log}")
     if not bench or "root" not in outcome or len(outcome["first"]) != 2:
         raise CheckError(f"{stimulus} ended without its summary lines, see {log}")
+    if modes != [MODES[mode]]:
+        raise CheckError(f"{stimulus} ran with test_mode {modes or 'unreported'}, not {MODES[mode]}, "
+                         f"see {log}")
     if bench_must_pass and not passed:
         raise CheckError(f"the bench failed {stimulus} with the RTL at the ports, see {log}")
     return outcome
@@ -151,13 +167,14 @@ def compare(name, mutant, args, packages, modules, reference, stimuli, pool):
         command += ["-v", library]
     build(command, work, args.timeout)
 
+    # The bench's expected outputs are functional, so only functional runs must pass it.
     binary = work / "obj" / "Vcpe_tb"
-    runs = [(stimulus, cases, start, must_pass) for stimulus, cases, must_pass in stimuli
-            for start in args.start]
-    jobs = [pool.submit(run_one, binary, work, stimulus, cases, start, args.timeout)
-            for stimulus, cases, start, _ in runs]
-    results = [parse_run(stimulus, start, *job.result(), must_pass)
-               for job, (stimulus, _, start, must_pass) in zip(jobs, runs)]
+    runs = [(stimulus, cases, start, mode, must_pass and mode == "functional")
+            for mode in args.mode for stimulus, cases, must_pass in stimuli for start in args.start]
+    jobs = [pool.submit(run_one, binary, work, stimulus, cases, start, mode, args.timeout)
+            for stimulus, cases, start, mode, _ in runs]
+    results = [parse_run(stimulus, start, mode, *job.result(), must_pass)
+               for job, (stimulus, _, start, mode, must_pass) in zip(jobs, runs)]
 
     if lane_port:
         for outcome in results:
@@ -167,38 +184,39 @@ def compare(name, mutant, args, packages, modules, reference, stimuli, pool):
     return results
 
 
-def verdict(name, mutant, results):
-    """Prints the mutant's line; returns True when a port differs or the mutation never acted."""
+def verdict(name, mutant, results, mode):
+    """Prints the mutant's lines in one mode; returns equal, differs or never acted."""
+    label = name if mode == "functional" else f"{name} in {mode} mode"
     groups = ("top", "lane") if mutant["level"] == "cpe_lane" else ("top",)
     for outcome in results:
         for group in groups:
             cycle, port = outcome["first"][group]
             if cycle >= 0:
                 samples = sum(other[group] for other in results)
-                print(f"MUTANT {name} DIFFERS at cycle {cycle} port {port}")
-                print(f"mutant_compare: {name}: first in {outcome['stimulus']} from {outcome['start']}; "
-                      f"{samples} samples differ at {group} ports over all runs")
-                return True
+                print(f"MUTANT {label} DIFFERS at cycle {cycle} port {port}")
+                print(f"mutant_compare: {label}: first in {outcome['stimulus']} from "
+                      f"{outcome['start']}; {samples} samples differ at {group} ports over all runs")
+                return "differs"
 
     cycles = sum(outcome["root"] for outcome in results)
     stimuli = len({outcome["stimulus"] for outcome in results})
     acted = [outcome for outcome in results if outcome["probe"] > 0]
     if not acted:
-        print(f"MUTANT {name} NEVER ACTED cycles={cycles} stimuli={stimuli}")
-        return True
-    print(f"MUTANT {name} EQUAL cycles={cycles} stimuli={stimuli}")
+        print(f"MUTANT {label} NEVER ACTED cycles={cycles} stimuli={stimuli}")
+        return "never acted"
+    print(f"MUTANT {label} EQUAL cycles={cycles} stimuli={stimuli}")
     valid = sum(outcome["valid"] for outcome in results)
-    print(f"mutant_compare: {name}: fec_valid high on some lane in {valid} of the {cycles} cycles")
+    print(f"mutant_compare: {label}: fec_valid high on some lane in {valid} of the {cycles} cycles")
     probe = sum(outcome["probe"] for outcome in results)
-    print(f"mutant_compare: {name} ({mutant['change']}): {probe} {mutant['probe_note']}, first in cycle "
-          f"{acted[0]['probe_first']} of {acted[0]['stimulus']}")
+    print(f"mutant_compare: {label} ({mutant['change']}): {probe} {mutant['probe_note']}, "
+          f"first in cycle {acted[0]['probe_first']} of {acted[0]['stimulus']}")
     if "lane" not in groups:
         inside = [outcome for outcome in results if outcome["first"]["lane"][0] >= 0]
         if inside:
             cycle, port = inside[0]["first"]["lane"]
-            print(f"mutant_compare: {name}: {port} differs in cycle {cycle} of {inside[0]['stimulus']} "
+            print(f"mutant_compare: {label}: {port} differs in cycle {cycle} of {inside[0]['stimulus']} "
                   f"while every port of cpe_top is equal")
-    return False
+    return "equal"
 
 
 # ARCTANGENT
@@ -243,8 +261,8 @@ def random_cases_module():
 def main():
     parser = argparse.ArgumentParser(
         description="Compares the RTL and each mutant at every port of cpe_top and its lanes in "
-                    "every cycle, over the bench runs and random stimuli, and runs the block "
-                    "arctangent at x = 0 with either x sign.")
+                    "every cycle, over the bench runs and random stimuli in functional and test "
+                    "mode, and runs the block arctangent at x = 0 with either x sign.")
     parser.add_argument("--verilate", required=True, help="two-state simulator command")
     parser.add_argument("--library", action="append", default=[], help="cell models, read as a library")
     parser.add_argument("--mutant", action="append",
@@ -264,6 +282,8 @@ def main():
     parser.add_argument("--cycles", type=int, default=5000, help="root cycles of a random stimulus")
     parser.add_argument("--start", action="append", choices=sorted(STARTS),
                         help="power-up value of every flop and memory (default both)")
+    parser.add_argument("--mode", action="append", choices=sorted(MODES),
+                        help="test_mode of both copies (default both)")
     parser.add_argument("--arctan-bench", default="tests/mutants/arctan_tb.sv")
     parser.add_argument("--arctan-x", type=int,
                         help="run only the arctangent bench, at this x magnitude")
@@ -272,6 +292,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each build or run")
     args = parser.parse_args()
     args.start = args.start or ["zeros", "ones"]
+    args.mode = list(dict.fromkeys(args.mode or ["functional", "test"]))
 
     if args.arctan_x is not None:
         try:
@@ -283,7 +304,7 @@ def main():
 
     names = args.mutant or list(SURVIVORS)
     done = []
-    equal = []
+    matched = {mode: 0 for mode in args.mode}
     arctan_equal = True
     try:
         require([Path(library) for library in args.library])
@@ -318,24 +339,37 @@ def main():
             raise CheckError("no stimulus to run")
         print(f"mutant_compare: {len(runs)} bench runs and {args.random} random stimuli of "
               f"{args.cycles} root cycles, each from {' and '.join(args.start)}, "
-              f"{'every instance' if args.every_lane else 'one instance'} mutated")
+              f"{'every instance' if args.every_lane else 'one instance'} mutated, "
+              f"in {' and '.join(args.mode)} mode")
 
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for name in names:
                 results = compare(name, mutants[name], args, packages, modules, reference, stimuli, pool)
                 done.append(name)
-                if not verdict(name, mutants[name], results):
-                    equal.append(name)
+                for mode in args.mode:
+                    expected = "equal" if mode == "functional" else mutants[name]["test_mode"]
+                    found = verdict(name, mutants[name],
+                                    [outcome for outcome in results if outcome["mode"] == mode], mode)
+                    if found == expected:
+                        matched[mode] += 1
+                    elif mode != "functional":
+                        print(f"mutant_compare: {name} {found} in {mode} mode, {expected} is recorded")
     except CheckError as error:
         for name in names:
             if name not in done:
                 print(f"MUTANT {name} NOT RUN")
         return cannot_run(NAME, error, LIMIT)
 
-    figure = f"{len(equal)} of {len(names)} mutants equal over {len(stimuli)} stimuli"
+    parts = []
+    if "functional" in matched:
+        parts.append(f"{matched['functional']} of {len(names)} mutants equal")
+    if "test" in matched:
+        parts.append(f"{matched['test']} of {len(names)} as recorded in test mode")
+    figure = f"{' and '.join(parts)} over {len(stimuli)} stimuli"
     if not arctan_equal:
         figure += ", the arctangent differs at x = 0"
-    return result(NAME, len(equal) == len(names) and arctan_equal, figure, LIMIT)
+    passed = all(count == len(names) for count in matched.values()) and arctan_equal
+    return result(NAME, passed, figure, LIMIT)
 
 
 if __name__ == "__main__":

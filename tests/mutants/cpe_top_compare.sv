@@ -57,7 +57,22 @@ module cpe_top
   logic                       mutant_hresp;
   logic [LANES:0]             mutant_scan_out;
 
-  cpe_top_ref u_ref (.*);
+  // TEST PINS
+  // The bench holds test_mode low, so +test_mode=1 raises it here for both copies alike.
+  int   test_mode_forced;
+  logic copy_test_mode;
+
+  initial begin
+    if (!$value$plusargs("test_mode=%d", test_mode_forced)) test_mode_forced = 0;
+    $display("COMPARE mode test_mode=%0d", test_mode_forced);
+  end
+
+  assign copy_test_mode = test_mode || (test_mode_forced != 0);
+
+  cpe_top_ref u_ref (
+    .*,
+    .test_mode (copy_test_mode)
+  );
 
   cpe_top_mut u_mut (
     .clk_root      (clk_root),
@@ -83,7 +98,7 @@ module cpe_top
     .ahb_hrdata    (mutant_hrdata),
     .ahb_hreadyout (mutant_hreadyout),
     .ahb_hresp     (mutant_hresp),
-    .test_mode     (test_mode),
+    .test_mode     (copy_test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (mutant_scan_out)

@@ -72,7 +72,7 @@ then our own checks (the scripts in `scripts/`) at each grade.
 | SLVT share | 28% of cells | 18.2% lane, 18.4% whole design, final layouts | own check `slvt_share` |
 | scan | every chain shifts its length | 4 of 4 lane chains, 9 of 9 top chains, lockup latches at every change of clock | own check `scan_shift`, floorplan check |
 | size | lane about 17,400 synthesized | lane 18,500 synthesized, 20,785 placed; top's own 29,950 and 50,394 | sign-off size check, runs/size.rst |
-| surviving mutants | the sign-off's bars | 3 of 30 at the top, 1 of 30 in the lane, each equal to the RTL at every port | sign-off, own check `mutant_compare` |
+| surviving mutants | the sign-off's bars | 3 of 30 at the top, 1 of 30 in the lane, each equal to the RTL at every port in functional mode, three of them not in test mode | sign-off, own check `mutant_compare` |
 
 ## Status
 
@@ -147,7 +147,7 @@ repeat from a clean checkout of 73ee751 gave a byte-identical GDS.
 | `make checks`, `make checks-grade-1200` | our own checks, or only the timing ones at one grade |
 | `make handoff` | after `make signoff`, the hand-off views of both levels in `build/handoff/`: database, GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists with and without supplies, SDC for each mode and grade, and a manifest |
 | `make cases`, `make cases-1200` | regenerates the testbench vectors from the reference model, at 4.5 or at 4.8 root cycles to a fabric cycle |
-| `make check-mutant_compare` | compares the surviving mutants with the RTL at every port (verification plan, Mutants) |
+| `make check-mutant_compare` | compares the surviving mutants with the RTL at every port, with `test_mode` at 0 and at 1 (verification plan, Mutants) |
 | `make cpe_lane-gds`, `make lane-views`, `make cpe_top-gds` | the layout stages through the ECO stage and GDS, and the lane's LEF and Liberty views |
 | `make crossings-report-cpe_top GRADE=1200` | the crossings report of the related clocks at a grade (runs/cpe_top-crossings-1200.rst) |
 
