@@ -93,8 +93,18 @@ build/signoff-release/NAME``, one configuration at a time while the call's own c
 ran, gave SIGNOFF PASS at ``cpe_lane-1200`` (29 checks, lock and record included) and
 SIGNOFF PASS at ``cpe_top-1200`` (30 checks, lock, levels and record included).
 At 1.125 GHz, in the same way, ``cpe_lane`` gave SIGNOFF PASS (29 checks, lock and
-record included); the run of ``cpe_top`` with ``--release`` had started but not ended
-when this record was written, so its verdict is not given here.
+record included). The first run of ``cpe_top`` with ``--release`` had not ended when this
+record was first written and was cut off by the end of that session after ``equiv``. It
+was run again to its end on the same databases, which were still in the release run's
+build folder (``--out build/signoff-release/cpe_top-rerun``, 6 jobs, 62 minutes): SIGNOFF
+PASS, 30 checks (lock, levels and record included), with setup +24.2 ps and hold
++10.6 ps, the figures of the call's own run.
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make handoff`` wrote both levels' views from the same databases, with the constraints
 of both grades (``make handoff PNR_THREADS=2``, beside the call's checks); the manifest

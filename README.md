@@ -123,7 +123,7 @@ Release 1.1 is the design of release run 4, the `make signoff` of commit 953dfca
 runs/release-4.rst): SIGNOFF PASS at both levels at 1.2 GHz and at 1.125 GHz, every
 own check passing at both grades. On its databases `signoff run --release` gives
 SIGNOFF PASS at `cpe_lane-1200` (29 checks, lock and record included) and at
-`cpe_top-1200` (30 checks, lock, levels and record included); at 1.125 GHz `cpe_lane` gives SIGNOFF PASS (29 checks), and the run of `cpe_top` had not ended when this was written. The hand-off
+`cpe_top-1200` (30 checks, lock, levels and record included); at 1.125 GHz `cpe_lane` gives SIGNOFF PASS (29 checks) and `cpe_top`, run again to its end on the same databases, SIGNOFF PASS (30 checks). The hand-off
 views, with the constraints of both grades, were built from the same databases with
 `make handoff`; their manifest is runs/release-4-handoff.txt. No RTL changed from
 release 1.0. Release run 3 (commit e298bc2, run record
