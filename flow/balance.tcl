@@ -75,7 +75,7 @@ proc sram_lead_arrival {buffer} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc sram_leads {clock buffers target tolerance cells} {
+proc sram_leads {clock buffers target tolerance cells buffer_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   unset_timing_derate
@@ -105,12 +105,38 @@ proc sram_leads {clock buffers target tolerance cells} {
           set best [list $cell $trial]
         }
       }
+      # A cell that takes the lead further from the target than none comes out again.
+      if {abs([lindex $best 1] - $target) >= abs($lead - $target)} {
+        set cell [sta::sta_to_db_inst $inserted]
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm Y] getNet]
+        set load [sta::sta_to_db_pin [get_pins $buffer/A]]
+        $load disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        $load connect $input
+        estimate_parasitics -placement
+        break
+      }
       replace_cell $inserted [lindex [get_lib_cells */[lindex $best 0]] 0]
       estimate_parasitics -placement
       set lead [expr {[balance_mean $clock] - [sram_lead_arrival $buffer]}]
       incr count
     }
+    # The buffer's own size then gives the finer steps.
+    set best [list [get_property [get_cells $buffer] ref_name] $lead]
+    foreach cell $buffer_cells {
+      replace_cell [get_cells $buffer] [lindex [get_lib_cells */$cell] 0]
+      estimate_parasitics -placement
+      set trial [expr {[balance_mean $clock] - [sram_lead_arrival $buffer]}]
+      if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $cell $trial]
+      }
+    }
+    replace_cell [get_cells $buffer] [lindex [get_lib_cells */[lindex $best 0]] 0]
+    estimate_parasitics -placement
+    set lead [expr {[balance_mean $clock] - [sram_lead_arrival $buffer]}]
     puts "balance: $buffer leads the $clock registers by [format %.1f $first] ps, by\
-      [format %.1f $lead] ps after $count delay cells, target $target ps"
+      [format %.1f $lead] ps after $count delay cells and as [lindex $best 0], target $target ps"
   }
 }

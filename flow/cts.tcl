@@ -69,7 +69,7 @@ if {[info exists balance_clocks]} {
 # SRAM LEAD
 if {[info exists sram_lead]} {
   sram_leads [lindex $sram_lead 0] $sram_buffers [lindex $sram_lead 1] [lindex $sram_lead 2] \
-    $sram_lead_cells
+    $sram_lead_cells $sram_lead_buffers
 }
 detailed_placement
 

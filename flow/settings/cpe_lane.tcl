@@ -90,6 +90,10 @@ set sram_buffer_offset 3.0   ;# from the clock pins into the core, in um
 set sram_lead {clk_root 60.0 2.0}   ;# clock, target and tolerance in ps
 set sram_lead_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
   BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# The smallest delay cell steps the lead by about 9 ps, so the SRAM's own clock buffer is then
+# sized for the last few ps.
+set sram_lead_buffers {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set hold_margin 10
 # Shift-mode hold at FF kept only 0.3 ps on cfg_lane_enable when repaired in functional mode alone
 # (release run 4), so the repair sees the shift-mode constraints as well.
