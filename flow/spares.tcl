@@ -263,8 +263,10 @@ for {set round 0} {$round < $spare_rounds} {incr round} {
 }
 
 # REACH
+# A level may aim inside its reach, for the cells that legalization and repair move later.
+set aim [expr {[info exists spare_aim] ? $spare_aim : $spare_reach}]
 lassign [farthest_register [nearest_distances]] register reach
-while {$reach > $spare_reach} {
+while {$reach > $aim} {
   add_farthest
   lassign [farthest_register [nearest_distances]] register reach
 }

@@ -69,6 +69,17 @@ name = "scan_out*"
 modes = ["func"]
 output_pct = [0, 10]
 
+# The same top registers drive rst_n and cfg_lane_enable in shift mode, 30 ps after the edge.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.03, 2.0]
+
+[[timing.port]]
+name = "cfg_lane_enable"
+modes = ["shift"]
+input_ns = [0.03, 2.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

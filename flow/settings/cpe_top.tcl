@@ -85,6 +85,7 @@ set spare_cluster_width 4.32   ;# um, rows of a cluster
 set spare_grid 1.08            ;# um between candidate points
 set spare_share 0.016
 set spare_reach 20.0           ;# um from any register to its nearest cluster
+set spare_aim 18.5             ;# at global placement: one register ended 20.1 um away from 19.5
 set spare_rounds 3
 # Release 1.3 saturates each lane's slip count: a 16-bit all-ones detect and a gate on the
 # increment, seven gates a counter with four of the four-input NORs, so two clusters a counter.
