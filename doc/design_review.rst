@@ -7,7 +7,9 @@ R-6). Writing the specification, the model and the own checks raised four of our
 (S-1 to S-4). The fixes of all these are in the specification. DR-13 to DR-20 were
 raised after both levels had signed off, by flat timing of the top and by the sizes of
 the layout against the plan, and C-1 to C-8 while closing them. DR-21 to DR-26 were raised
-on the plan of the 1.2 GHz grade, and C-9 to C-16 while closing it. The last column names the testbench run (Concertina-CPE
+on the plan of the 1.2 GHz grade, and C-9 to C-16 while closing it. DR-27 to DR-31 were
+raised on the plan of release 1.2, the base with spare cells, and C-17 to C-21 while
+laying it out. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -441,4 +443,54 @@ verification plan, section Runs) or the check that covers the case.
        own driver of the input, keeps more (design plan, Margins). Giving shift mode the
        same 30 ps, or repairing hold in shift mode as well, was not tried.
      - the lane's sign-off in shift mode at FF; run record release-4
+   * - DR-27
+     - Repairing hold in shift mode at a 0 ps input delay on ``cfg_lane_enable`` and
+       ``rst_n`` would ask 30 ps more hold of ``clk_half`` registers whose setup was
+       within 1 ps, as in C-10.
+     - high
+     - The lane's shift-mode constraints give both inputs the functional 30 ps, since the
+       same top registers drive them in both modes with at least 95 ps to spare. The
+       lane's repair sees a shift mode of its own at SS and FF beside the functional
+       scenes, so hold in shift mode is repaired to the same 10 ps band (design plan,
+       Margins).
+     - the lane's sign-off in shift mode at FF; flat timing of the top in shift mode;
+       run record release-1.2-base
+   * - DR-28
+     - Matching the last spine branches cannot give the pin-arrival budget its margin,
+       since the 5% derates on two separate trunks take about 42 ps of X at SS and
+       30 ps at FF.
+     - high
+     - Each lane's ``clk_half`` comes from a copy of the divider gate beside the lane's
+       ``clk_root`` tap, so both pins share the root trunk down to the tap and differ by
+       one gate. The worst lane reads 22.5 ps at SS and 12.9 ps at FF against 55 and
+       40 ps (design plan, Pin-arrival budget). The trim stays in the ECO stage and
+       moves nothing, since ``clk_half`` now comes about 22 ps after ``clk_root`` at
+       every lane.
+     - the top's pin-arrival check at SS and FF; flat timing; run record
+       release-1.2-base
+   * - DR-29
+     - The slip counters sit with the tracker in the top's middle region, where a grid
+       of clusters spaced for every register would put only a few, and spares outside
+       the region's group are pushed out of it.
+     - high
+     - The spare stage anchors two clusters at each lane's slip counter, in the middle
+       region's group, before it spreads the rest. A trial of release 1.3's saturating
+       counts on a copy of the routed top used 56 spare gates within 6.5 um of their
+       counters and passed the sign-off's frozen check with the base kept.
+     - the spare census (anchor groups); run record release-1.2-base, Trial
+   * - DR-30
+     - About 45 um2 of spares and the added hold buffers take the lane past 56% placed.
+     - medium
+     - The lane widens by one site step of 1.728 um to 96.768 by 60.48 um (5,852 um2)
+       and places at 55.3%; the top widens by the same step.
+     - the floorplan figures check; the sign-off's die-area goals
+   * - DR-31
+     - Spare flops have scan pins and would fail the own scan check, which requires every
+       scan flop on a chain and on the ``scan_en`` tree.
+     - medium
+     - Every input of a spare flop is tied low by its cluster's tie cell, and the
+       floorplan check, the scan shift check and the cell census count ``spare_*`` flops
+       apart and say so.
+     - the floorplan check on the placed layouts, the scan shift check on the final
+       netlists and the spare census on the final layouts
 

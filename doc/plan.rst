@@ -221,29 +221,37 @@ there is no multicycle path.
 Pin-arrival budget
 ~~~~~~~~~~~~~~~~~~
 
-A lane takes ``clk_root`` and ``clk_half`` on pins of its own, and the top brings them
-there on separate trunks of the spine. The two clocks share only the entry buffer
-ahead of the divider gates, so about 300 ps of spine to each lane is not common to
-them, and the timer credits nothing below the entry buffer. The lane's constraints
-once defined both clocks at its pins with no skew between them, so every root-to-half
-and half-to-root path inside a lane closed against a skew that the top never delivers
-(DR-13, DR-16).
+A lane takes ``clk_root`` and ``clk_half`` on pins of its own, next to each other on its
+east edge. The top guarantees a pin-arrival budget X at every lane: the late arrival
+of either clock at the lane's pins against the early arrival of the other, with the 5%
+derates, less the common path's spread. X is 55 ps at SS and 40 ps at FF, set from the
+routed spine of cpe_top-route-10 (DR-13, DR-16, DR-17). The lane's constraints carry it
+as inter-clock uncertainty between its two clocks in both directions. Because an
+inter-clock uncertainty replaces the clocks' own values rather than adding to them
+(DR-17), each is written as a sum: root to half 53.3 ps + X and half to root 26.7 ps + X
+for setup, 8 ps + X for hold, and 150 ps + X for setup in shift mode. The sign-off
+loads one corner at a time and the constraints take that corner's X; the layout
+flow, which loads both, takes the larger. Inside the lane ``clk_half`` waits at its
+pin behind delay buffers until its registers' mean arrival matches ``clk_root``'s, so
+that these paths carry no systematic skew of their own.
 
-The top therefore guarantees a pin-arrival budget X at every lane: the late arrival of
-either clock at the lane's pins against the early arrival of the other, with the 5%
-derates, less the common path's spread up to the entry buffer. The derates alone give
-about 42 ps at SS and 30 ps at FF, and the rest is the offset between the two trunks.
-The spine balances their means on placement estimates with delay buffers at the root
-trunk's head, in steps of about 13 ps at SS. The routed branches then differ where the
-estimate saw none: on cpe_top-route-12 ``clk_half`` reached lanes 4 to 7 12 to 15 ps
-before ``clk_root`` at SS, and lanes 0 to 3 within 3.4 ps. The ECO stage therefore
-measures both pins of every lane on the routed wires and puts a delay buffer ahead of
-the earlier pin wherever they differ by more than 5 ps, choosing among nine buffers the
-one that leaves the smallest difference; on that database one BUFx3 ahead of
-``clk_half`` at each of lanes 4 to 7 left every lane within 3.1 ps. Only the lane's pin
-waits, so the top's registers on that tap keep their arrival. X was set from the routed
-spine of cpe_top-route-10, before the trim. The worst lane of each run reads, with the
-common path's credit taken off:
+Up to release 1.1 the two clocks came down separate trunks of the spine, which shared
+only the entry buffer ahead of the divider gates. The derates on about 300 ps of
+unshared trunk took about 42 ps of X at SS and 30 ps at FF before any mismatch, and a
+trim in the ECO stage delayed ``clk_half`` wherever its routed branch came early.
+Release run 4 kept 3.1 ps at SS and 2.5 ps at FF at lane 3, whose early ``clk_root``
+branch the trim could not delay without costing the lane's ports (DR-28).
+
+From release 1.2 each lane's ``clk_half`` comes from a copy of the divider gate
+(``u_clocks.u_half_gate.u_icg_lane_N``) placed beside the lane's ``clk_root`` tap, with
+its clock from that tap and its enable from the divider's enable register, a root-domain
+path. Both pins then share the root trunk down to the tap, which the timer credits, and
+differ only by the gate and a short branch. The half trunk has no other sinks at the top
+and is taken off. The functional constraints create ``clk_half`` on the original gate and
+on every copy, which keep its name. ``clk_quarter`` and the top's own divided registers
+keep their gates. With the gate, ``clk_half`` reaches every lane about 22 ps after
+``clk_root`` at SS, so the trim, which only delays an early ``clk_half``, stays in the ECO
+stage and moves nothing. The worst lanes read:
 
 .. list-table::
    :header-rows: 1
@@ -252,38 +260,49 @@ common path's credit taken off:
      - root late against half early
      - half late against root early
      - X
-   * - cpe_top-route-10, SS
-     - 49.7 ps (lane 0)
-     - 32.6 ps
+   * - release run 4, SS
+     - 44.3 ps (lane 5)
+     - 51.9 ps (lane 3)
      - 55 ps
-   * - cpe_top-route-10, FF
-     - 35.7 ps (lane 0)
-     - 23.3 ps
+   * - release run 4, FF
+     - 32.0 ps (lane 5)
+     - 37.5 ps (lane 3)
      - 40 ps
-   * - release run 2, SS
-     - 45.1 ps (lane 1)
-     - 44.5 ps (lane 7)
+   * - cpe_top-route-24, SS
+     - -18.6 ps
+     - 22.5 ps (lane 3)
      - 55 ps
-   * - release run 2, FF
-     - 32.8 ps (lane 4)
-     - 31.6 ps (lanes 2 and 3)
+   * - cpe_top-route-24, FF
+     - -10.5 ps
+     - 12.9 ps (lane 5)
      - 40 ps
 
-X left about 5 ps of margin at both corners on cpe_top-route-10. With the trim, release
-run 2 leaves 9.9 ps at SS and 7.2 ps at FF, and the two directions are nearly equal. The lane's constraints carry it as
-inter-clock uncertainty between its two clocks in both directions. Because an
-inter-clock uncertainty replaces the clocks' own values rather than adding to them
-(DR-17), each is written as a sum: root to half 53.3 ps + X and half to root 26.7 ps + X
-for setup, 8 ps + X for hold, and 150 ps + X for setup in shift mode. The sign-off
-loads one corner at a time and the constraints take that corner's X; the layout
-flow, which loads both, takes the larger. Inside the lane ``clk_half`` waits at its
-pin behind delay buffers until its registers' mean arrival matches ``clk_root``'s, so
-that these paths carry no systematic skew of their own. The top's own clock check
-measures the same difference at every lane at SS and FF and fails above X. Moving
-the divider gates down to the taps would shrink X to the last gate's delay, but the
-lanes close with the figures above, so the gates stay at the north. ``clk_fabric`` is asynchronous to the rest, and all of
-its crossings are two-flop synchronizers or data held stable under a synchronized
-handshake.
+The top's own clock check measures the same difference at every lane at SS and FF and
+fails above X. ``clk_fabric`` is asynchronous to the rest, and all of its crossings are
+two-flop synchronizers or data held stable under a synchronized handshake.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM's clock pins leave their net for the tree build, and the SRAM then gets a
+buffer of its own on the gated net at the root of the lane's register tree, so that it
+is clocked ahead of its registers and pays most of its 50 ps input hold out of the read
+path's setup slack. Up to release 1.1 that lead was whatever the tree's depth gave: 91.6
+and 92.6 ps at the tree on one lane build and 64.2 and 70.4 ps on a second that differed
+only in its placement seed, and builds that differed by the rx_ flops moved the domain
+skew of ``clk_root`` from 87.2 to 107.7 ps (C-15).
+
+The lead is now a designed figure of 50 ps at SS. After the tree, without derates, each
+SRAM buffer waits behind delay cells until its pins' arrival is nearest the target
+below the lane's mean root register arrival. Each cell is tried as each of nine buffers
+and kept only where it takes the lead nearer the target, and the SRAM's own buffer is
+then sized among eight for the last few ps. Routing takes about 10 ps of the lead that
+the placement estimate gives (50.1 ps at the tree came out 40.1 ps routed on
+cpe_lane-route-17), so the target at the tree is 60 ps. The lane's own clock check
+measures each SRAM's lead on the routed wires at SS and FF and fails outside 50 +- 5 ps
+at SS. All eight lanes are copies of one layout, so the lane's two SRAMs stand for all
+sixteen. The top's lookback SRAMs keep their own lead of 50 ps behind their groups, as
+before.
 
 Latency
 -------
@@ -364,10 +383,10 @@ the run records in runs/ give the figures in use.
   A rectangle of at most 2:1 at 54% utilization once placed (cells, taps and SRAMs
   over the core). The SRAM pair and the 4 um gap between them set the height
   (2 x 28.0 + 4.0 um, rounded up to 60.48 um), and the width follows from the area.
-  As built the lane is 95.0 by 60.5 um with the core equal to the die, 5,748 um2 at
-  1.57:1 (cpe_lane-route-4, and the same in release run 2). Its die-area goal spans 5,600 to 6,000 um2, which at this
-  height is 54 to 57 site steps of width against the 55 in use, so the lane can take
-  the lockup latches and hold buffers that closure adds and still be placed near 54%.
+  Release 1.0 and 1.1 built the lane at 95.0 by 60.5 um with the core equal to the die,
+  5,748 um2 at 1.57:1. Its die-area goal spans 5,600 to 6,000 um2, which at this height
+  is 54 to 57 site steps of width. Release 1.2 takes one more step for the spare cells,
+  96.8 by 60.5 um (5,852 um2, 1.60:1), and places at 55.3% (DR-30).
   The 150 ``rx_`` pins and 16 ``dec_bits`` pins are on the west edge, every
   other pin on the east edge. The two SRAMs stand in the middle, flush with the north
   and south edges, pins facing east toward the derotators. Signals route on M1 to
@@ -386,19 +405,20 @@ the run records in runs/ give the figures in use.
 
   The lane column sets the height. The top's own cells need less room than the
   columns leave, so the width is the sum of the columns with the logic column at its
-  least width of 12 um. As built the top is 143.4 by 579.1 um, 83,053 um2
-  (cpe_top-route-8, and the same in release run 2):
+  least width of 12 um. Up to release 1.1 the top was 143.4 by 579.1 um, 83,053 um2.
+  With the wider lane of release 1.2 it is 145.2 by 579.1 um, 84,053 um2:
 
-  * width: 5.0 + 95.04 (lane) + 12.0 (spine) + 12.0 (logic) + 12.36 (an 8.36 um
-    SRAM and its two 2 um halos) + 6.0 = 142.4 um, rounded up to 83 site steps of
-    1.728 um, 143.424 um
+  * width: 5.0 + 96.768 (lane) + 12.0 (spine) + 12.0 (logic) + 12.36 (an 8.36 um
+    SRAM and its two 2 um halos) + 6.0 = 144.1 um, rounded up to 84 site steps of
+    1.728 um, 145.152 um
   * height: 24.0 + 8 x 60.48 (lanes) + 7 x 10.176 (channels) = 579.072 um, each
     channel being 10 um widened so that the lane pitch falls on the 0.192 um track
     step
 
-  The area cap of 85,000 um2 is this outline with the channels at their 12 um limit:
-  24.0 + 8 x 60.48 + 7 x 12.0 = 591.84 um, and 143.424 x 591.84 = 84,884 um2
-  (84,980 um2 with the lane pitch on the track step).
+  The area cap of 85,000 um2 was derived from release 1.1's outline with the channels at
+  their 12 um limit: 24.0 + 8 x 60.48 + 7 x 12.0 = 591.84 um, and 143.424 x 591.84 =
+  84,884 um2. At release 1.2's width the channels must stay below 11.1 um to keep under
+  it, and they are 10.176 um.
 
 Budgets
 -------
@@ -629,6 +649,61 @@ The chains are therefore built as follows:
 The floorplan check counts changes of clock (and lane chain ends) against latches and
 checks each latch's clock against its launching flop's, and the scan shift simulation
 shifts through every latch at both levels.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change of function
+or timing can be made in metal only. A cluster is a fixed set of sixteen RVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, NAND3x1, NOR3x1
+     - one each
+   * - NAND4xp75, XOR2x1, AOI22x1, OAI22x1
+     - one each
+   * - NOR4xp75
+     - two
+   * - SDFHx1 (the design's scan flop)
+     - two
+   * - TIELOx1, the cluster's tie cell
+     - one
+
+The flops give only QN, so an AND of register bits is a NOR of their outputs, and each
+cluster has two four-input NORs. The kit has four-input NAND and NOR gates only in the
+xp sizes, which synthesis and repair do not use. Gate inputs and every flop input (clock,
+data, scan input and scan enable) are tied to the tie cell's output, and outputs are
+left open. Gates are ``dont_touch``; flops are not, since that stops the tree builder,
+but with every input tied they are neither clock sinks nor on a chain. Every spare's
+name starts with ``spare_N_``, N being its cluster.
+
+The spare stage runs inside the place stage, after global placement and before repair
+and detailed placement. Candidate points lie on a 1.08 um grid wherever a cluster's
+footprint (4.32 um wide, four rows) keeps clear of macros, their halos and blockages.
+At the top, two clusters go first beside each lane's slip counter, whose 16 registers
+sit with the tracker in the middle region (DR-29). The rest start at farthest-point
+picks over the registers, move three times to the centroid of the registers nearest
+them, and are added to until the level has about 1.6% of its cells at global placement
+(about 1.5% of its final cells) and every register lies within the level's aim, 20 um in
+the lane and 18.5 um at the top, where legalization moved one register's nearest cluster
+0.6 um further. Each cluster joins the group of the region it stands in and is fixed
+after detailed placement.
+
+The spare census (``make check-spare_census``) counts each level's final layout by kind
+and region, and fails outside 1.25 to 1.75% of the placed cells, beyond 20 um from any
+register to its nearest cluster, on an input that is not tied by a spare tie cell, on an
+output with a load, on a spare that is not fixed, and at the top on a slip counter
+without two clusters of its own in a region within 20 um. It failed on release run 4's
+layouts, which have no spares. The floorplan check, the scan shift check and the cell
+census count the spare flops apart.
+
+The spares are used by release 1.3, in which each lane's slip count saturates at
+65,535: a 16-bit all-ones detect from four NOR4 and a NAND4, and the increment's
+``slip_seen`` gated by an inverter and a NAND2, seven gates a counter. A trial of that
+change on a copy of the routed top is in the run record release-1.2-base.
 
 RTL freeze
 ----------

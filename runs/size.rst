@@ -647,3 +647,153 @@ and the tracker about 11,800 (eight group multipliers in the one-quarter-cycle u
 Neither level was padded or cut to reach a figure. The lane's synthesized count grew
 from 15,777 to 17,387 between the two synthesis runs, because the derotator's multiply
 was spread over two cycles for timing.
+
+Release 1.2
+-----------
+
+Release 1.2's layouts of the routed top cpe_top-route-26 and lane cpe_lane-route-18
+(commit b8d9703), against release run 4's, counted the same way. The spares are a kind
+of their own: 864 cells at the top and 320 in the lane, each 1.5% of the level's placed
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - top, release 1.1
+     - top, release 1.2
+     - lane, release 1.1
+     - lane, release 1.2
+   * - logic under synthesized names
+     - 28,906
+     - 25,459
+     - 18,042
+     - 18,275
+   * - rebuilt logic
+     - 2,106
+     - 11,258
+     - 411
+     - 88
+   * - rebuffering
+     - 8,101
+     - 8,665
+     - 556
+     - 632
+   * - hold repair
+     - 5,606
+     - 6,092
+     - 1,242
+     - 1,264
+   * - port buffers
+     - 2,432
+     - 2,379
+     - 192
+     - 192
+   * - design-rule repair
+     - 1,418
+     - 1,146
+     - 1
+     - 6
+   * - clock gates
+     - 13
+     - 21
+     - 2
+     - 2
+   * - clock tree and spine
+     - 550
+     - 633
+     - 118
+     - 120
+   * - spares
+     - 0
+     - 864
+     - 0
+     - 320
+
+The top's rebuilt logic grew by 9,152 cells. Right after the tree the enable net of the
+eight new ``clk_half`` tap gates spans the spine unbuffered and misses setup at SS by
+666 ps (3,349 ps in all), where release 1.1's worst was 110 ps, and the repair that
+follows rebuilds logic far beyond that net. This was read from the tree-stage reports and
+not traced further; buffering that net before the repair is the next change to try.
+
+Hold buffers by endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_groups.py`` follows each hold buffer down its chain of buffers to the first
+other pin and counts it there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - top, release 1.1
+     - top, release 1.2
+     - lane, release 1.1
+     - lane, release 1.2
+   * - ``fec_`` outputs
+     - 1,672
+     - 2,139
+     - 
+     - 
+   * - other outputs (``dec_bits``)
+     - 38
+     - 183
+     - 0
+     - 0
+   * - lane inputs
+     - 387
+     - 420
+     - 
+     - 
+   * - scan inputs
+     - 894
+     - 683
+     - 150
+     - 212
+   * - register data pins
+     - 2,396
+     - 2,435
+     - 1,002
+     - 880
+   * - SRAM inputs
+     - 88
+     - 172
+     - 37
+     - 95
+   * - other pins
+     - 131
+     - 60
+     - 53
+     - 77
+   * - all
+     - 5,606
+     - 6,092
+     - 1,242
+     - 1,264
+
+The causes, read on the routed top of the same build with the router's extraction:
+
+* ``fec_`` outputs. The output delays count from the register nearest the mean clock
+  arrival, a corrector register (``u_slip_correct[1].held_symbols[37]`` on
+  cpe_top-route-24). The timer credits a reference pin only the clock path it shares with
+  the launching register, which between two lanes' correctors ends near the spine's head.
+  On cpe_top-route-24 at FF that reference's clock came 17 ps after that of lane 7's
+  ``fec_`` registers, and the 5% derates on about 270 ps of unshared tree added about
+  27 ps, so ``fec_symbols[900]`` took three hold buffers; the lanes nearest the
+  reference take none. The top's 10 ps hold band is applied to these ports as to every
+  endpoint, although the views and flat timing do not differ on them. Part of the cause
+  is a clock (the correctors' arrivals differ by up to 17 ps at FF) and most of it the
+  reference's unshared path. Neither was changed in this release.
+* Register data pins, 1,991 of them the correctors' ``in_symbols`` registers behind the
+  lanes' ``soft_symbols`` outputs, 1 to 4 buffers a bit in every lane. At FF the
+  correctors' SLVT trees below the taps are later than the lanes' RVT trees by design, so
+  that the inputs into the lanes hold (design plan, Clocks); the groups are balanced at
+  SS. That is a clock cause, but moving the correctors earlier at FF moves their
+  ``fec_`` outputs and their paths from the tracker with them, and it was not tried in
+  this release.
+* The top's scan inputs fell by 211 and its other pins by 71; these were not traced.
+* SRAM inputs doubled in both levels: the lane's SRAMs are now clocked 50 ps ahead of
+  their registers where the tree gave about 90 ps, so their 50 ps input hold is paid
+  by data path, 58 more buffers in the lane (95 in all).
+* The lane's scan inputs rose by 62 with the repair in shift mode, and its register
+  data pins fell by 122.
