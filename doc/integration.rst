@@ -290,6 +290,11 @@ clocks are single-cycle (Concertina-CPE design plan, Clocks). The block has one
 ``clk_root`` pin for both rates. Any mux between the functional clock and the shift
 clock belongs to the chip.
 
+From release 1.2 each lane's ``clk_half`` pin is driven by its own copy of the
+divider gate, beside that lane's ``clk_root`` tap on the spine, so that both of a lane's
+clock pins share the root trunk down to the tap. ``clk_half`` is created on the
+original gate and on the eight copies, which keep its name with ``_lane_N`` added.
+
 ``test_mode`` is static. The chip holds it at 0 in functional mode. At 1 it forces
 every clock gate open, the divider gates included, so that all three related clocks
 carry ``clk_root``. It stays at 1 through shift and capture.
@@ -696,6 +701,68 @@ constant in both constraint modes, so its change between shift and capture is no
 timed, and neither is a change of ``test_mode``. The tester must let ``scan_en`` settle
 through the tree before the next clock edge. No constraint mode times capture
 (``test_mode`` at 1, ``scan_en`` at 0), and we have not timed it.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, for changes made
+later in metal only. They are grouped in clusters of sixteen RVT cells, each with its own
+tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell in a cluster
+     - count
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1``, ``NOR3x1``,
+       ``NAND4xp75``, ``XOR2x1``, ``AOI22x1``, ``OAI22x1``
+     - one each
+   * - ``NOR4xp75``
+     - two
+   * - ``SDFHx1`` (scan flop, QN only)
+     - two
+   * - ``TIELOx1``
+     - one
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - share of placed cells
+     - farthest register from a cluster
+     - run
+   * - ``cpe_lane`` (each copy)
+     - 20
+     - 320
+     - 1.52%
+     - 14.0 um
+     - cpe_lane-route-18 (commit b8d9703)
+   * - ``cpe_top``, own cells
+     - 54, of which 18 in the middle region
+     - 864
+     - 1.50%
+     - 18.1 um
+     - cpe_top-route-26 (commit b8d9703)
+
+Two of the top's clusters stand beside each lane's slip counter in the middle region,
+with the tracker. Every spare is named ``spare_N_K``, N being its cluster and K its place
+in it (``spare_N_tie`` for the tie cell), is fixed in place, and has every input,
+clock, data, scan input and scan enable of the flops included, tied to its cluster's
+``spare_N_low`` net and its output open. The gates are ``dont_touch``. The flops are on
+no scan chain and no clock tree, and the block's scan lengths above leave them out.
+The hand-off netlists and SPEF carry the spares as ordinary cells with tied inputs, so
+equivalence and crossing tools see nothing of them.
+
+A metal-only change takes a spare's inputs off its tie net and onto the nets it needs,
+and its output onto the loads it drives, reroutes those nets, and leaves every cell and
+filler where it is. In this kit the cells' pins are on M1, so the change redoes the V1
+vias onto the pins it touches as well as the routing layers. The project's own trial of
+such a change, on a copy of the routed top, made each lane's slip count saturate with
+56 spare gates within 6.9 um of their counters and passed the sign-off's frozen check
+with the cells and fill unchanged (run record release-1.2-base, Trial). After such a
+change the hand-off views must be written again.
 
 Hand-off views
 --------------

@@ -116,6 +116,36 @@ The grade's findings are in doc/design_review.rst (DR-21 to DR-26, C-9 to C-16),
 the runs behind them in runs/ (grade-1200-trial, grade-1200-closure, release-3,
 release-4).
 
+## Release 1.2
+
+Release 1.2 is release 1.1's design with spare cells in both levels, for changes in
+metal only, and with four of release 1.1's findings fixed at their cause (run record
+runs/release-1.2-base.rst; design review DR-27 to DR-31). The RTL is release 1.0's. On
+its layouts at commit b8d9703 (cpe_lane-route-18, cpe_top-route-26):
+
+* Spares: clusters of sixteen RVT cells, 320 cells (1.52%) in the lane and 864 (1.50%)
+  at the top, every register within 14.0 and 18.1 um of a cluster, two clusters at each
+  lane's slip counter; own check `spare_census` (design plan, Spare cells; integration
+  notes, Spare cells). The lane is one site step wider, 96.8 by 60.5 um (55.3% placed),
+  and the top 145.2 by 579.1 um, 84,053 um2.
+* Hold in both modes: the lane's hold at FF is +11.6 ps in shift mode as in functional
+  mode by its sign-off at 1.2 GHz, where release 1.1 kept +0.3 ps.
+* Pin-arrival budget: each lane's `clk_half` comes from a copy of the divider gate at its
+  `clk_root` tap, and the worst lane reads 22.5 ps at SS and 12.9 ps at FF against 55 and
+  40 ps (cpe_top-route-24).
+* SRAM lead: 47.3 ps at SS at both of the lane's SRAMs against 50 +- 5 ps, and 52.1 and
+  48.7 ps on a second lane build with another placement seed, whose top reads a domain
+  skew of 73.5 ps.
+* A trial of release 1.3's saturating slip counts, made with 56 spares on a copy of the
+  routed top, passes the sign-off's frozen check with the base kept.
+
+The release call of release 1.2 (`make signoff` from a clean checkout) had started but
+not ended when this was written, so release 1.2 is not yet signed off and nothing above
+replaces release 1.1's tables. Open: the top's hold buffers rose to 6,092 and their
+causes were named but not fixed (runs/size.rst), the top's repair rebuilt 11,258 cells
+of logic after the tap gates' enable net reached it unbuffered, and the lane's setup at
+SS fell from +15.6 to +9.3 ps on a path with one more hold buffer.
+
 ## Release 1.1
 
 Release 1.1 is the design of release run 4, the `make signoff` of commit 953dfca with
@@ -128,6 +158,8 @@ views, with the constraints of both grades, were built from the same databases w
 `make handoff`; their manifest is runs/release-4-handoff.txt. No RTL changed from
 release 1.0. Release run 3 (commit e298bc2, run record
 runs/release-3.rst) was the first release of the grade and missed flat hold at FF.
+Release 1.1 stays buildable from commit 953dfca with the same locked files: check it
+out in a fresh clone, link `build/` to an empty folder, and run `make signoff`.
 
 ## Release 1.0
 
@@ -150,6 +182,8 @@ repeat from a clean checkout of 73ee751 gave a byte-identical GDS.
 | `make check-mutant_compare` | compares the surviving mutants with the RTL at every port, with `test_mode` at 0 and at 1 (verification plan, Mutants) |
 | `make cpe_lane-gds`, `make lane-views`, `make cpe_top-gds` | the layout stages through the ECO stage and GDS, and the lane's LEF and Liberty views |
 | `make crossings-report-cpe_top GRADE=1200` | the crossings report of the related clocks at a grade (runs/cpe_top-crossings-1200.rst) |
+| `make check-spare_census` | counts each level's spare cells on its final layout by kind and region, with the farthest register from a cluster |
+| `make trial`, `make signoff-trial` | on a copy of the routed top, release 1.3's saturating slip counts made with spares only, and the sign-off's frozen check of it against the routed top (never handed off) |
 
 The project needs the installed sign-off command `signoff`, which judges every level at
 every grade (`signoff/cpe_lane.toml` and `signoff/cpe_top.toml` at 1.125 GHz,
