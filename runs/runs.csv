@@ -79,7 +79,7 @@ cpe_top-route-22,cpe_top,eco,10.0,0.0,10.0,0,0,57215.2,52943,on cpe_lane-route-1
 cpe_top-route-23,cpe_top,cts,,,,,,,,tap gates; failed at the tree stage: the half trunk was taken off and its report asked for a deleted pin (STA-0104)
 cpe_lane-route-17,cpe_lane,route,15.2,0.0,11.7,0,0,,,16-cell clusters (e80708b); SRAM lead 50.1/50.8 ps at the tree and 40.1/40.2 ps routed; lane flat +15.6/+11.7 ps; domain skew 44.7 ps
 cpe_top-route-24,cpe_top,eco,10.0,0.0,10.4,0,0,,,on cpe_lane-route-17; tap gates; 53 clusters (848 cells) two at each slip counter; flat +8.7 ps setup SS and +6.4 ps hold FF; pin arrival 22.5 ps SS and 12.9 ps FF; trial frozen PASS with 369 nets rerouted
-seed-2,cpe_lane,route,11.3,0.0,12.7,0,0,,,place_seed 2 in the lane (28315db); SRAM leads 64.2/70.4 ps before and 52.1/48.7 ps routed; lane domain skew 61.1 ps and the top's with it 73.5 ps
+seed-2,cpe_lane,route,2.9,0.0,10.0,0,0,,,place_seed 2 in the lane (28315db); SRAM leads 64.2/70.4 ps before and 52.1/48.7 ps routed; lane domain skew 61.1 ps and the top's with it 73.5 ps
 cpe_lane-route-18,cpe_lane,route,6.8,0.0,11.8,0,0,3339.5,21122,SRAM lead target 60 ps at the tree with the buffer sized last (28315db); 59.4/59.6 ps at the tree and 47.3/47.3 ps routed; lane flat +7.4/+11.8 ps; domain skew 52.6 ps; lane sign-off at 1.2 GHz setup +9.3 ps hold +11.6 ps in both modes
 cpe_top-route-25,cpe_top,eco,10.0,0.0,10.2,0,0,,,on cpe_lane-route-18; spare census fails with one register 20.1 um from its nearest cluster
 cpe_top-route-26,cpe_top,eco,10.1,0.0,10.8,0,0,57691.7,57795,spares aimed at 18.5 um (b8d9703); 54 clusters and 864 spares 1.50% farthest register 18.1 um; 6092 hold buffers; 11258 rebuilt cells; trial frozen PASS with 342 nets rerouted
