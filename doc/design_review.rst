@@ -8,7 +8,7 @@ R-6). Writing the specification, the model and the own checks raised four of our
 raised after both levels had signed off, by flat timing of the top and by the sizes of
 the layout against the plan, and C-1 to C-8 while closing them. DR-21 to DR-26 were raised
 on the plan of the 1.2 GHz grade, and C-9 to C-16 while closing it. DR-27 to DR-31 were
-raised on the plan of release 1.2, the base with spare cells, and C-17 to C-21 while
+raised on the plan of release 1.2, the base with spare cells, and C-17 to C-23 while
 laying it out. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
@@ -493,4 +493,61 @@ verification plan, section Runs) or the check that covers the case.
        apart and say so.
      - the floorplan check on the placed layouts, the scan shift check on the final
        netlists and the spare census on the final layouts
+   * - C-17
+     - The SRAM lead that the tree gives moves from one lane build to the next (91.6 and
+       92.6 ps at the tree on one, 64.2 and 70.4 ps with another placement seed), and
+       routing takes 10 to 12 ps of the lead that the placement estimate shows.
+     - medium
+     - Fixed with DR-29's base: delay cells and the SRAM buffer's size set the lead at the
+       tree to 60 ps, which routes to 47.3 ps on cpe_lane-route-18 and 52.1 and 48.7 ps on
+       the second build (design plan, SRAM clock lead).
+     - the lane's lead check; run record release-1.2-base
+   * - C-18
+     - Right after the tree the tap gates' shared enable net spans the spine unbuffered
+       and misses setup by 666 ps at SS, and the repair that follows rebuilds 11,258
+       cells of the top's logic where release 1.1 rebuilt 2,106.
+     - low
+     - Not fixed in this layout. Buffering the enable net before the repair is the
+       next change to try.
+     - runs/size.rst, Release 1.2
+   * - C-19
+     - The sign-off's frozen check counts V1 vias with M1, and in this kit every cell pin
+       is on M1, so any new connection to a spare changes "M1".
+     - low
+     - The trial holds the base as cells and fill in place with pins and outline, and
+       not M1; held with M1 it failed on 196 V1 vias.
+     - run record release-1.2-base, Trial
+   * - C-20
+     - The top's hold buffers rose from 5,606 to 6,092, most at the ``fec_`` outputs and
+       at the correctors' ``in_symbols`` registers behind the lanes' ``soft_symbols``.
+     - medium
+     - Not fixed. The causes are named by group in runs/size.rst: the output reference's
+       unshared clock path and the correctors' trees, later than the lanes' at FF by
+       design.
+     - ``scripts/hold_groups.py`` on the final layouts; runs/size.rst
+   * - C-21
+     - The lane's typical-corner view and sign-off take the slow corner's pin-arrival
+       budget (55 ps), since no check measures the budget at TT.
+     - low
+     - Not changed. The effect is 55 ps of inter-clock uncertainty at TT where the top
+       delivers less than at SS (22.5 ps at SS and 12.9 ps at FF on cpe_top-route-24), so
+       the lane's root-to-half paths at TT are judged more strictly than the top needs.
+     - the lane's sign-off at TT
+   * - C-22
+     - With ``test_mode`` at 1 three of the four surviving mutants change a port: top 10
+       (lane 3's corrector passes words while the lane is unassigned), top 13 and lane 26.
+     - low
+     - The own mutant comparison runs every stimulus in test mode too and holds each
+       mutant to its recorded result. No bench run holds ``test_mode`` high, since the
+       model defines no test-mode output, so the sign-off's mutant check still counts
+       them as survivors (verification plan, Mutants).
+     - own check ``mutant_compare``
+   * - C-23
+     - The lane's setup at SS fell from +15.6 to +9.3 ps at 1.2 GHz: its worst path,
+       ``cfg_lane_enable`` into ``pair_valid_wait``, crosses six SLVT hold buffers where
+       release run 4 had five.
+     - low
+     - Not traced to the scene that asked for the sixth buffer; the lane's sign-off and
+       flat timing pass.
+     - the lane's sign-off at SS; run record release-1.2-base
 
