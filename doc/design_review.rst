@@ -498,7 +498,7 @@ verification plan, section Runs) or the check that covers the case.
        92.6 ps at the tree on one, 64.2 and 70.4 ps with another placement seed), and
        routing takes 10 to 12 ps of the lead that the placement estimate shows.
      - medium
-     - Fixed with DR-29's base: delay cells and the SRAM buffer's size set the lead at the
+     - Fixed: delay cells and the SRAM buffer's size set the lead at the
        tree to 60 ps, which routes to 47.3 ps on cpe_lane-route-18 and 52.1 and 48.7 ps on
        the second build (design plan, SRAM clock lead).
      - the lane's lead check; run record release-1.2-base
