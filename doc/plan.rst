@@ -268,13 +268,13 @@ stage and moves nothing. The worst lanes read:
      - 32.0 ps (lane 5)
      - 37.5 ps (lane 3)
      - 40 ps
-   * - cpe_top-route-24, SS
-     - -18.6 ps
-     - 22.5 ps (lane 3)
+   * - release run 5, SS
+     - -18.7 ps
+     - 22.7 ps (lane 3)
      - 55 ps
-   * - cpe_top-route-24, FF
+   * - release run 5, FF
      - -10.5 ps
-     - 12.9 ps (lane 5)
+     - 13.0 ps (lane 3)
      - 40 ps
 
 The top's own clock check measures the same difference at every lane at SS and FF and
@@ -591,26 +591,25 @@ Margins
 ~~~~~~~
 
 The repair guard bands are release 1.0's or wider. The lane's router repairs hold to
-10 ps and setup to 0, the top's router setup to 5 ps and hold to 10 ps where setup
-allows, and the ECO stage's threshold-voltage swaps take every path within 5 ps at SS
-in the lane and within 10 ps at the top (5 ps in release 1.0). How much of each kind's
-slack rests on them, at 1.2 GHz in release run 4:
+10 ps in both modes and setup to 0, the top's router setup to 5 ps and hold to 10 ps
+where setup allows, and the ECO stage's threshold-voltage swaps take every path within
+5 ps at SS in the lane and within 10 ps at the top. How much of each kind's slack rests
+on them, at 1.2 GHz in release run 5:
 
 * Root logic inside the lanes and the top closes with the router's own margin: the
-  lane's sign-off setup is +15.6 ps against the router's +12.1 ps, and the top's
-  +6.5 ps against the router's +10.0 ps, the difference being the sign-off's slower
-  extraction on the inputs into the lanes.
-* The top's hold of +10.6 ps at FF, on an input into lane 3, is its whole band. The
-  lane's functional hold is +12.0 ps; its worst, +0.3 ps in shift mode at FF from
-  ``cfg_lane_enable``, lies outside the band, since the lane's repair sees shift mode
-  only through the functional constraints, where that input has a 30 ps minimum delay
-  (design review, C-16).
+  lane's sign-off setup is +9.3 ps against the router's +6.8 ps, and the top's +7.4 ps
+  against the router's +10.1 ps after the ECO stage.
+* Hold at FF is the band at both levels: +10.6 ps at the top and +11.6 ps in the lane, in
+  shift mode as in functional mode. The lane's shift-mode constraints give
+  ``cfg_lane_enable`` and ``rst_n`` the functional 30 ps minimum delay, and its repair sees
+  SS and FF in shift mode as scenes of their own (design review, DR-27). In release run
+  4 the repair saw shift mode only through the functional constraints, and that input
+  kept +0.3 ps.
 * The west inputs rest on the bands and on the lane's SLVT hold buffers and input
-  flops: flat timing reads them at +2.9 ps of setup at SS and +4.4 ps of hold at FF, where the views keep the band of 10 ps into
-  every lane.
+  flops: flat timing reads them at +7.9 ps of setup at SS and +6.1 ps of hold at FF.
 * The crossings between the related clocks rest on the pin-arrival budget X, which the
-  top meets with 3.1 ps to spare at SS and 2.5 ps at FF in release run 4, at lane 3, whose early ``clk_root`` branch the
-  trim leaves alone.
+  top meets with 32.3 ps to spare at SS and 27.0 ps at FF, at lane 3, since both clocks
+  share the root trunk down to each lane's tap.
 
 Test
 ----
