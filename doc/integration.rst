@@ -11,10 +11,12 @@ symbols leave for the FEC on the east edge 50 cycles after their symbols came in
 test pins enter on the north edge.
 
 These notes are for the chip team that integrates the block from this repository
-alone. Release 1.1 is the design of release run 4 (commit 953dfca), which ran ``make
-signoff`` in a fresh clone with an empty build folder: one layout, closed with the
-1.2 GHz constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades).
-Release 1.0 was the design of release run 2 (commit 108e986), at 1.125 GHz alone. Each
+alone. Release 1.2 is the design of release run 5 (commit 5a17bb6), which ran ``make
+signoff`` in a fresh clone with an empty build folder: one layout with spare cells,
+closed with the 1.2 GHz constraints and signed off at 1.2 GHz and at 1.125 GHz (see
+Speed grades). Its ``--release`` runs and hand-off views were not yet made when these
+notes were written. Release 1.1 was the design of release run 4 (commit 953dfca), and
+release 1.0 that of release run 2 (commit 108e986), at 1.125 GHz alone. Each
 figure below names the run that gave it; where a table still gives release run 2's
 figures, they are release 1.0's layout and are labelled so.
 
@@ -33,24 +35,24 @@ root period set at its head, and the Liberty and SPEF views serve both grades.
 .. list-table::
    :header-rows: 1
 
-   * - figure, release run 4 (commit 953dfca)
+   * - figure, release run 5 (commit 5a17bb6)
      - 1.2 GHz
      - 1.125 GHz
    * - ``cpe_lane`` sign-off, setup at SS and hold
-     - SIGNOFF PASS, +15.6 ps, +0.3 ps
-     - SIGNOFF PASS, +39.2 ps, +0.3 ps
+     - SIGNOFF PASS, +9.3 ps, +11.6 ps
+     - SIGNOFF PASS, +33.0 ps, +11.6 ps
    * - ``cpe_top`` sign-off, lanes by their views
-     - SIGNOFF PASS, +6.5 ps, +10.6 ps
-     - SIGNOFF PASS, +24.2 ps, +10.6 ps
+     - SIGNOFF PASS, +7.4 ps, +10.6 ps
+     - SIGNOFF PASS, +25.2 ps, +10.6 ps
    * - flat timing of the whole design, setup at SS and hold at FF
-     - +2.9 ps, +4.4 ps
-     - +20.7 ps, +4.4 ps
+     - +7.9 ps, +6.1 ps
+     - +25.7 ps, +6.1 ps
    * - static IR drop, lane and top
-     - 0.406%, 1.55%
-     - 0.386%, 1.47%
+     - 0.699%, 1.43%
+     - 0.657%, 1.34%
    * - power at the workload, top with the lanes (estimate)
-     - 359.8 mW
-     - 340.6 mW
+     - 361.8 mW
+     - 342.5 mW
 
 The design's behaviour at its ports is release 1.0's, cycle for cycle, on the three
 related clocks. Where a commit or snapshot crosses between ``clk_fabric`` and the root
@@ -68,20 +70,20 @@ Outline and pins
      - value
      - run
    * - die, width by height
-     - 143.424 um by 579.072 um
-     - release run 2 (commit 108e986)
+     - 145.152 um by 579.072 um
+     - release run 5 (commit 5a17bb6)
    * - die area
-     - 83,052.8 um2, against the specification's goal of at most 85,000 um2
-     - release run 2 (commit 108e986)
+     - 84,053.5 um2, against the specification's goal of at most 85,000 um2
+     - release run 5 (commit 5a17bb6)
    * - utilization, cells and macros over the core
-     - 68.0%
-     - release run 2 (commit 108e986)
-   * - placed cells, top level
-     - 50,379
-     - release run 2 (commit 108e986)
+     - 67.9%
+     - release run 5 (commit 5a17bb6), placed layout
+   * - placed cells, top level, spares included
+     - 55,952
+     - release run 5 (commit 5a17bb6)
    * - lane die, width by height
-     - 95.04 um by 60.48 um (5,748.0 um2)
-     - release run 2 (commit 108e986)
+     - 96.768 um by 60.48 um (5,852.5 um2)
+     - release run 5 (commit 5a17bb6)
    * - macros
      - 8 ``cpe_lane``, 16 ``fakeregfile_64x64`` SRAMs
      - design
@@ -837,43 +839,47 @@ Sign-off status
      - run
    * - ``cpe_lane-1200``
      - SIGNOFF PASS, 28 checks
-     - +15.6 ps, +0.3 ps (shift mode at FF)
-     - release run 4 (commit 953dfca)
+     - +9.3 ps, +11.6 ps at FF in both modes
+     - release run 5 (commit 5a17bb6)
    * - ``cpe_top-1200``, lanes by their views, merged GDS
      - SIGNOFF PASS, 29 checks
-     - +6.5 ps, +10.6 ps at FF
-     - release run 4 (commit 953dfca)
+     - +7.4 ps, +10.6 ps at FF
+     - release run 5 (commit 5a17bb6)
    * - ``cpe_lane`` at 1.125 GHz
      - SIGNOFF PASS, 28 checks
-     - +39.2 ps, +0.3 ps
-     - release run 4 (commit 953dfca)
+     - +33.0 ps, +11.6 ps
+     - release run 5 (commit 5a17bb6)
    * - ``cpe_top`` at 1.125 GHz
      - SIGNOFF PASS, 29 checks
-     - +24.2 ps, +10.6 ps
-     - release run 4 (commit 953dfca)
+     - +25.2 ps, +10.6 ps
+     - release run 5 (commit 5a17bb6)
    * - ``cpe_top`` flat, lanes by their netlists and parasitics, 1.2 GHz
      - PASS, own flat timing check
-     - +2.9 ps, +4.4 ps at FF
-     - release run 4 (commit 953dfca)
+     - +7.9 ps, +6.1 ps at FF
+     - release run 5 (commit 5a17bb6)
    * - ``cpe_top`` flat, 1.125 GHz
      - PASS, own flat timing check
-     - +20.7 ps, +4.4 ps at FF
-     - release run 4 (commit 953dfca)
+     - +25.7 ps, +6.1 ps at FF
+     - release run 5 (commit 5a17bb6)
 
-Both modes were timed at SS, TT and FF. The top's worst setup at 1.2 GHz is on
-``rx_symbols[106]`` into lane 0 at SS and its worst hold on ``rx_pilot[3]`` into lane 3
-at FF; the lane's worst hold is in shift mode at FF, from ``cfg_lane_enable`` to
-``enable_seen`` (+12.0 ps in functional mode). Flat, with each lane's netlist and parasitics, the worst hold at FF is +4.4 ps in functional mode, and in shift mode flat timing gave +266.0 ps of setup at SS and +7.2 ps of hold at FF. The router's own timing on
-the routed top gave +10.0 ps of setup at SS and +11.1 ps of hold at FF after the ECO
-stage, which swapped 197 cells to LVT; on the lane +12.1 ps and +12.5 ps.
+Both modes were timed at SS, TT and FF. The lane's worst setup at 1.2 GHz is on
+``cfg_lane_enable`` into ``pair_valid_wait`` at SS, and its hold at FF is +11.6 ps in
+shift mode as in functional mode. Flat, with each lane's netlist and parasitics, the
+worst hold at FF is +6.1 ps in functional mode, and in shift mode flat timing gave
++241.5 ps of setup at SS and +8.5 ps of hold at FF. The router's own timing on the
+routed top gave +10.1 ps of setup at SS and +10.8 ps of hold at FF after the ECO stage,
+which swapped 167 cells to LVT; on the lane +6.8 ps and +11.8 ps.
 
+Release run 4 (commit 953dfca, release 1.1) read +15.6 ps and +0.3 ps (shift mode) at
+the lane and +6.5 ps and +10.6 ps at the top at 1.2 GHz, with flat timing at +2.9 ps and
++4.4 ps.
 Release run 3 (commit e298bc2), the first release of the grade, read +6.9 ps and
 +2.3 ps at the lane and +4.5 ps and +2.2 ps at the top at 1.2 GHz, with flat hold at FF
 missed by 0.6 ps. The figures of release 1.0 (release run 2, commit 108e986) were
 +4.5 ps and +13.8 ps at the lane and +3.3 ps and +8.3 ps at the top, at 1.125 GHz, with
 flat timing met at +4.6 ps and +2.3 ps.
 
-The sign-off counts only the checks that apply. In release run 4 these were not
+The sign-off counts only the checks that apply. In release run 5 these were not
 applicable:
 
 .. list-table::
@@ -907,32 +913,26 @@ level and grade. Release run 2 had no such reference and counted one check fewer
 What the release run did not meet
 ---------------------------------
 
-Release run 4 met every target of the grade, at both grades. Flat timing of the whole
-design, which had missed hold at FF by 0.6 ps on 11 inputs into lane 1 in release run 3,
-passes: the lanes' ``rx_`` inputs now cross SLVT hold buffers into SLVT flops, which
-widen their window between setup at SS and hold at FF, and the top's router keeps its
-whole hold band into every lane (Concertina-CPE design review, C-13). Flat timing takes
+Release run 5 met every target of both grades that a check judges. Flat timing takes
 the port delays' reference register among the lanes' registers and credits no common
-path to it, so its worst hold at FF, on an input into a lane, is still 6.2 ps below
-the sign-off's.
+path to it, so its worst hold at FF, on an input into a lane, is 4.5 ps below the
+sign-off's. The top's hold buffers, 6,092 of them, were counted by endpoint and their
+causes named, but none was fixed at the clock (Concertina-CPE design review, C-20).
 
 Some figures still rest on estimates:
 
 * The SRAM (``fakeregfile_64x64``) has a typical timing view only, which the
   constraints derate by 10% early and late at SS and FF. Every timing figure of a path
-  through an SRAM is an estimate.
+  through an SRAM is an estimate, the SRAM clock lead of 50 ps included.
 * The sign-off counts each SRAM's power as its typical Liberty power on the workload
   plus 1.2 mW, so the power figures and the IR drop are estimates as well (see Supply
   and power).
 
 Some margins are thin:
 
-* The lane's hold is +0.3 ps at FF in shift mode at both grades, from ``cfg_lane_enable``
-  to ``enable_seen``. The lane's shift-mode constraints give that input a minimum delay
-  of 0, where the functional ones credit 30 ps of the top's own driver (Concertina-CPE
-  design review, C-10 and C-16); flat timing, which times that driver, reads no hold below +7.2 ps at FF in shift mode.
-* The top's setup at 1.2 GHz is +6.5 ps, on an input into a lane.
-* The pin-arrival budget keeps 3.1 ps at SS and 2.5 ps at FF, at lane 3.
+* The lane's setup at SS at 1.2 GHz is +9.3 ps, on ``cfg_lane_enable`` into
+  ``pair_valid_wait``.
+* The top's setup at 1.2 GHz is +7.4 ps.
 
 At the top each chain ends on one of the top's flops, so ``scan_out`` changes after the
 rising edge of the shift clock. A lane's own ``scan_out``, at the lane's boundary, changes
@@ -941,7 +941,7 @@ only after the falling edge.
 What is open or rests on estimates
 ----------------------------------
 
-* The sign-off times the lanes by their views, and its worst hold at FF is 6.2 ps above that of flat timing (+10.6 ps against +4.4 ps in release run 4).
+* The sign-off times the lanes by their views, and its worst hold at FF is 4.5 ps above that of flat timing (+10.6 ps against +6.1 ps in release run 5).
   Flat timing picks its reference register among the lanes' registers too and has
   differed from the views by several ps on the inputs into the lanes (Concertina-CPE
   design plan, Budgets), so a chip team that times the block flat with another
