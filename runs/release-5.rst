@@ -105,7 +105,13 @@ Release bars and hand-off
 On the same databases ``signoff run signoff/NAME.toml --release --out
 build/signoff-release/NAME``, one configuration at a time while the call's own checks
 ran, gave SIGNOFF PASS at ``cpe_lane-1200`` (29 checks, lock and record included, ended
-23:04 UTC). The run of ``cpe_top-1200`` with ``--release`` started at 23:04 UTC and had
-not ended when this record was written. The 1.125 GHz configurations were not run with
-``--release``, and ``make handoff`` was not run.
+23:04 UTC) and SIGNOFF PASS at ``cpe_top-1200`` (30 checks, lock, levels and record
+included, ended 23:51 UTC). The run of ``cpe_lane`` at 1.125 GHz with ``--release``
+started at 23:52 UTC; ``cpe_top`` at 1.125 GHz was not run with ``--release``, and
+``make handoff`` was not run.
+
+.. code-block:: text
+
+   SIGNOFF PASS cpe_lane-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpe_top-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
