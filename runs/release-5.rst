@@ -106,12 +106,13 @@ On the same databases ``signoff run signoff/NAME.toml --release --out
 build/signoff-release/NAME``, one configuration at a time while the call's own checks
 ran, gave SIGNOFF PASS at ``cpe_lane-1200`` (29 checks, lock and record included, ended
 23:04 UTC) and SIGNOFF PASS at ``cpe_top-1200`` (30 checks, lock, levels and record
-included, ended 23:51 UTC). The run of ``cpe_lane`` at 1.125 GHz with ``--release``
-started at 23:52 UTC; ``cpe_top`` at 1.125 GHz was not run with ``--release``, and
-``make handoff`` was not run.
+included, ended 23:51 UTC). At 1.125 GHz ``cpe_lane`` with ``--release`` gave SIGNOFF PASS
+(29 checks, ended 00:04 UTC); ``cpe_top`` at 1.125 GHz was not run with ``--release``,
+and ``make handoff`` was not run.
 
 .. code-block:: text
 
    SIGNOFF PASS cpe_lane-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cpe_top-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cpe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 

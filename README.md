@@ -137,8 +137,9 @@ The call's own run of the checks had not ended when this was written, so its exi
 is not given; the same checks run beside it passed (exit 0). On its databases `signoff
 run --release` gives SIGNOFF PASS at `cpe_lane-1200` (29 checks, lock and record
 included) and `cpe_top-1200` (30 checks, lock, levels and record included), the grade
-of the release. The 1.125 GHz configurations were not all run with `--release`, and the
-hand-off and a repeat of the call were not made (run record release-5). Open: the top's hold buffers rose to 6,092 and their causes were named but
+of the release, and at `cpe_lane` at 1.125 GHz (29 checks); `cpe_top` at 1.125 GHz was
+not run with `--release`, and the hand-off and a repeat of the call were not made (run
+record release-5). Open: the top's hold buffers rose to 6,092 and their causes were named but
 not fixed (runs/size.rst), and the top's repair rebuilt 11,258 cells of logic after the
 tap gates' enable net reached it unbuffered (design review, C-18, C-20).
 
