@@ -33,6 +33,7 @@ module cpe_tb;
   localparam int OP_POLL   = 5;
   localparam int OP_SELECT = 6;
   localparam int OP_RESET  = 7;
+  localparam int OP_CUT    = 8;
 
   localparam logic [31:0] STAMP_ADDRESS = 32'h0000_000c;
   localparam logic [2:0]  WORD_SIZE     = 3'd2;
@@ -159,6 +160,8 @@ module cpe_tb;
   int          command_index;
   int          idle_left;
   int          reset_left;
+  int          cut_delay;
+  int          cut_left;
   int          poll_state;
   int          poll_reads;
   int          data_waits;
@@ -396,6 +399,7 @@ module cpe_tb;
 
     forever begin
       if (master_done) return idle;
+      if (cut_delay >= 0 || cut_left > 0) return idle;
       if (!command.exists(command_index)) begin
         fail($sformatf("AHB command %0d: past the end of ahb.hex", command_index));
         master_done = 1'b1;
@@ -467,6 +471,17 @@ module cpe_tb;
           command_index++;
         end
 
+        // A fabric reset that does not wait for the outstanding transfer: it is low at count
+        // edges from the given number of fabric cycles on, and the transfer in its data phase is
+        // abandoned with the master.
+        8'(OP_CUT): begin
+          cut_delay = int'(command[command_index][63:32]);
+          cut_left  = int'(count);
+          commands_run++;
+          command_index++;
+          return idle;
+        end
+
         default: begin
           fail($sformatf("AHB command %0d: unknown op 0x%02h", command_index, op));
           master_done = 1'b1;
@@ -529,8 +544,22 @@ module cpe_tb;
       end
     end
 
+    // A cut ends here, so that the next address phase meets the first edge with the reset high.
+    if (cut_delay < 0 && cut_left > 0 && rst_fabric_n !== 1'b1) begin
+      cut_left--;
+      if (cut_left == 0) rst_fabric_n = 1'b1;
+    end
+
     if (slot_free) begin
       address_phase = next_transfer();
+    end
+
+    // FABRIC RESET THAT CUTS A TRANSFER
+    if (cut_delay == 0) begin
+      cut_delay    = -1;
+      rst_fabric_n = 1'b0;
+    end else if (cut_delay > 0) begin
+      cut_delay--;
     end
 
     ahb_hsel   = 1'b1;
@@ -651,6 +680,8 @@ module cpe_tb;
     command_index = 0;
     idle_left     = -1;
     reset_left    = -1;
+    cut_delay     = -1;
+    cut_left      = 0;
     poll_state    = POLL_NONE;
     poll_reads    = 0;
     data_waits    = 0;
