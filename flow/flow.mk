@@ -204,6 +204,8 @@ stage_sources = flow/$(2).tcl flow/load.tcl flow/settings/$(1).tcl $(wildcard $(
   $(if $(filter floorplan,$(2)),constraints/$(1).func.sdc $(wildcard constraints/$(1).pins.tcl) $(GRADE_SOURCES)) \
   $(if $(filter cts route eco,$(2)),$(SCENE_DEPS) $(wildcard constraints/$(1).shift.sdc)) \
   $(if $(filter cts,$(2)),flow/balance.tcl) \
+  $(if $(filter scan place,$(2)),flow/macro_exit.tcl) \
+  $(if $(filter place,$(2)),flow/spares.tcl) \
   $(if $(filter cpe_top-cts,$(1)-$(2)),flow/spine.tcl)
 
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) cts route eco,\

@@ -71,6 +71,9 @@ if {[info exists ::env(PLACE_STOP)]} {
   exit
 }
 
+source $::env(FLOW_DIR)/macro_exit.tcl
+macro_exit $macro_halo
+
 # SPARES
 if {[info exists spare_cells]} {
   source $::env(FLOW_DIR)/spares.tcl

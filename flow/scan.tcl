@@ -61,6 +61,8 @@ puts "scan: $swapped flops swapped"
 
 # FIRST PLACEMENT
 global_placement -density $place_density -random_seed $place_seed
+source $::env(FLOW_DIR)/macro_exit.tcl
+macro_exit $macro_halo
 
 # CHAIN ORDER
 # Each group of clocks gets its own chains. Its flops are sorted by clock first, in the order

@@ -268,7 +268,11 @@ set aim [expr {[info exists spare_aim] ? $spare_aim : $spare_reach}]
 lassign [farthest_register [nearest_distances]] register reach
 while {$reach > $aim} {
   add_farthest
+  set before [list $register $reach]
   lassign [farthest_register [nearest_distances]] register reach
+  if {[list $register $reach] eq $before} {
+    error "spares: [lindex $register 0] stays [format %.1f $reach] um from every free point"
+  }
 }
 puts "spares: [llength $clusters] clusters, $anchored of them anchored, farthest register\
   [format %.1f $reach] um from a cluster at global placement"
