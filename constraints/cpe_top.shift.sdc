@@ -70,8 +70,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_root_n]
 set_false_path -hold -from [get_ports rst_root_n] -to $root_reset_first
 
 # FABRIC AND ROOT CROSSINGS
-set to_root_first [get_cells {u_regfile.u_fabric_reset_sync.first_stage*
-  u_regfile.u_commit_request_sync.first_stage* u_regfile.u_snapshot_request_sync.first_stage*}]
+set to_root_first [get_cells {u_regfile.u_commit_request_sync.first_stage*
+  u_regfile.u_snapshot_request_sync.first_stage*}]
 set to_fabric_first [get_cells {u_regfile.u_root_reset_sync.first_stage*
   u_regfile.u_commit_ack_sync.first_stage* u_regfile.u_snapshot_ack_sync.first_stage*
   u_regfile.u_configured_sync.first_stage*}]
@@ -86,21 +86,21 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_root] 
 # Crossing into the fabric: hold is cut because the synchronizer tolerates any arrival.
 set_false_path -hold -from [get_clocks clk_root] -to $to_fabric_first
 
-# rst_fabric_n reaches the root as a level through its own synchronizer. Its bound counts
-# from the fabric edge, so it holds the port budget and one root period for the wire.
-set_max_delay [expr {$fabric_budget + $crossing_bound}] -ignore_clock_latency \
-  -from [get_ports rst_fabric_n] -to [get_cells u_regfile.u_fabric_reset_sync.first_stage*]
-
-# The committed configuration and the snapshot request fields are held still while the
-# request crosses, and the root loads them only after the request has passed two stages.
+# The committed copy and the snapshot's lane and clear flag are loaded only when a request
+# is raised, and a request stays high until its acknowledge is seen whatever either reset
+# does, so they stand still while the root may load them. The root loads them only after
+# the request has passed two stages.
 set fabric_held [get_cells {u_regfile.committed_map* u_regfile.committed_gain* u_regfile.committed_pilot* u_regfile.snapshot_lane_q* u_regfile.snapshot_clear_q*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_held -to [get_clocks clk_root]
 # Held data into the root: hold is cut, the data does not change near the loading edge.
 set_false_path -hold -from $fabric_held -to [get_clocks clk_root]
 
-# The stamp and the slip-count snapshot are held still while the acknowledge crosses,
-# and the fabric side loads them only after it has passed two stages.
-set root_held [get_cells {u_regfile.stamp_root* u_slip_detect.snapshot_count*}]
+# The stamp, the recorded count and the flags that say whether the root applied or recorded
+# anything are loaded only as the acknowledge rises, and no reset clears them, so they stand
+# still while the fabric may load them. The fabric loads them only after the acknowledge has
+# passed two stages.
+set root_held [get_cells {u_regfile.stamp_root* u_regfile.commit_landed_q
+  u_regfile.snapshot_valid_q u_slip_detect.snapshot_count*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $root_held -to [get_clocks clk_fabric]
 # Held data into the fabric: hold is cut, the data does not change near the loading edge.
 set_false_path -hold -from $root_held -to [get_clocks clk_fabric]

@@ -59,7 +59,8 @@ module cpe_regfile
   logic                   configured_fabric;
   logic                   commit_request_root;
   logic                   snapshot_request_root;
-  logic                   fabric_ready_root;
+  logic                   handshake_clear;
+  logic [2:0]             quiet_q;           // cycles left after a reset of both sides
 
   // ADDRESS PHASE
   logic                   transfer;
@@ -106,6 +107,10 @@ module cpe_regfile
   logic                   send_pending;
   logic                   commit_request_q;
   logic                   commit_release_q;
+  logic                   commit_raise;
+  logic                   commit_done;
+  logic                   send_landed;
+  logic                   send_reset_seen_q; // the root was in reset during this send
   logic                   commit_accept;
   logic                   busy;
   logic                   busy_now;
@@ -114,7 +119,13 @@ module cpe_regfile
   logic                   copy_clear;
 
   // SNAPSHOT, FABRIC SIDE
+  logic [2:0]             read_lane_q;
+  logic                   read_clear_q;
+  logic                   snapshot_issued_q; // the waiting read owns the request
   logic                   snapshot_request_q;
+  logic                   snapshot_release_q;
+  logic                   snapshot_raise;
+  logic                   snapshot_done;
   logic [2:0]             snapshot_lane_q;
   logic                   snapshot_clear_q;
 
@@ -131,7 +142,9 @@ module cpe_regfile
   logic                   commit_stage;
   logic                   commit_apply;
   logic                   commit_ack_q;
+  logic                   commit_landed_q;   // applied, not answered in reset
   logic                   snapshot_ack_q;
+  logic                   snapshot_valid_q;  // recorded, not answered in reset
 
   // SYNCHRONIZERS INTO THE FABRIC
   cpe_sync u_root_reset_sync (
@@ -260,10 +273,11 @@ module cpe_regfile
       if (root_in_reset) begin
         snapshot_wait_q <= 1'b0;
         hresp_q         <= 1'b1;
-      end else if (snapshot_request_q && snapshot_ack_fabric) begin
+      end else if (snapshot_done) begin
         snapshot_wait_q <= 1'b0;
-        hreadyout_q     <= 1'b1;
-        hrdata_q        <= 32'(snapshot_count);
+        hresp_q         <= !snapshot_valid_q;
+        hreadyout_q     <= snapshot_valid_q;
+        hrdata_q        <= snapshot_valid_q ? 32'(snapshot_count) : '0;
       end
     end else if (transfer) begin
       hrdata_q <= (!ahb_hwrite && !refused) ? read_value : '0;
@@ -296,7 +310,8 @@ module cpe_regfile
   // two edges late, so a fabric reset stays armed until the root is seen running.
   // A power-on with the shorter fabric reset then still clears them.
   assign commit_accept = rst_fabric_n && write_ctrl_q && ahb_hwdata[0];
-  assign busy          = send_pending || commit_request_q || commit_release_q;
+  assign busy          = send_pending || commit_request_q || commit_release_q || quiet_q != '0
+                         || (root_in_reset && committed_valid);
   assign copy_clear    = root_in_reset && clear_armed;
 
   always_ff @(posedge clk_fabric) begin
@@ -307,94 +322,147 @@ module cpe_regfile
     end
   end
 
+  // The copy itself is only loaded, never cleared, so the root can never stage it
+  // while it changes.
   always_ff @(posedge clk_fabric) begin
     if (copy_clear) begin
-      committed_map   <= '0;
-      committed_gain  <= '0;
-      committed_pilot <= '0;
       committed_valid <= 1'b0;
     end else if (commit_accept) begin
-      committed_map   <= map_q;
-      committed_gain  <= gain_q;
-      committed_pilot <= pilot_q;
       committed_valid <= 1'b1;
     end
   end
 
-  // A root that has lost its configuration gets the committed copy again.
+  always_ff @(posedge clk_fabric) begin
+    if (commit_accept) begin
+      committed_map   <= map_q;
+      committed_gain  <= gain_q;
+      committed_pilot <= pilot_q;
+    end
+  end
+
+  // A root that has been in reset, or has lost its configuration, gets the
+  // committed copy again. Only an acknowledge of a copy applied outside a root
+  // reset ends the send.
+  assign send_landed = commit_done && commit_landed_q && !send_reset_seen_q && !root_in_reset;
+
   always_ff @(posedge clk_fabric) begin
     if (copy_clear) begin
       send_pending <= 1'b0;
-    end else if (rst_fabric_n) begin
-      if (commit_accept) begin
-        send_pending <= 1'b1;
-      end else if (commit_request_q && commit_ack_fabric && !root_in_reset) begin
-        send_pending <= 1'b0;
-      end else if (!commit_request_q && !commit_release_q && committed_valid && !configured_fabric) begin
-        send_pending <= 1'b1;
-      end
+    end else if (commit_accept || (root_in_reset && committed_valid)) begin
+      send_pending <= 1'b1;
+    end else if (send_landed) begin
+      send_pending <= 1'b0;
+    end else if (!commit_request_q && !commit_release_q && committed_valid && !configured_fabric) begin
+      send_pending <= 1'b1;
+    end
+  end
+
+  // HANDSHAKES, FABRIC SIDE
+  // A request stays high until its acknowledge is seen, through a reset of either
+  // side, and the next one waits for the acknowledge to fall. Only a reset of both
+  // sides ends a handshake early. The root may still answer or stage the abandoned
+  // request, so for eight cycles after it no request is raised and no commit taken.
+  assign handshake_clear = copy_clear;
+
+  always_ff @(posedge clk_fabric) begin
+    if (handshake_clear) begin
+      quiet_q <= '1;
+    end else if (quiet_q != '0) begin
+      quiet_q <= quiet_q - 1'b1;
     end
   end
 
   // COMMIT HANDSHAKE, FABRIC SIDE
+  assign commit_raise = send_pending && !root_in_reset && quiet_q == '0 && !commit_request_q
+                        && !commit_release_q && !commit_ack_fabric;
+  assign commit_done  = commit_request_q && commit_ack_fabric;
+
   always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n || root_in_reset) begin
+    if (handshake_clear) begin
       commit_request_q <= 1'b0;
       commit_release_q <= 1'b0;
-    end else if (commit_request_q) begin
-      if (commit_ack_fabric) begin
-        commit_request_q <= 1'b0;
-        commit_release_q <= 1'b1;
-      end
+    end else if (commit_done) begin
+      commit_request_q <= 1'b0;
+      commit_release_q <= 1'b1;
     end else if (commit_release_q) begin
       if (!commit_ack_fabric) begin
         commit_release_q <= 1'b0;
       end
-    end else if (send_pending && !commit_ack_fabric) begin
+    end else if (commit_raise) begin
       commit_request_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (commit_raise) begin
+      send_reset_seen_q <= 1'b0;
+    end else if (root_in_reset) begin
+      send_reset_seen_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_fabric) begin
     if (root_in_reset) begin
       stamp_fabric <= '0;
-    end else if (rst_fabric_n && commit_request_q && commit_ack_fabric) begin
+    end else if (send_landed) begin
       stamp_fabric <= stamp_root;
     end
   end
 
   // SNAPSHOT HANDSHAKE, FABRIC SIDE
+  // A read that a fabric reset abandons keeps its request, and the next read waits
+  // for it to end.
+  assign snapshot_raise = rst_fabric_n && snapshot_wait_q && !snapshot_issued_q && !root_in_reset
+                          && quiet_q == '0 && !snapshot_request_q && !snapshot_release_q
+                          && !snapshot_ack_fabric;
+  assign snapshot_done  = snapshot_issued_q && snapshot_request_q && snapshot_ack_fabric;
+
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
+      read_lane_q  <= '0;
+      read_clear_q <= 1'b0;
+    end else if (transfer && snapshot_read && !refused) begin
+      read_lane_q  <= ahb_haddr[4:2];
+      read_clear_q <= select_clear;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n || !snapshot_wait_q || root_in_reset || snapshot_done) begin
+      snapshot_issued_q <= 1'b0;
+    end else if (snapshot_raise) begin
+      snapshot_issued_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (handshake_clear) begin
       snapshot_request_q <= 1'b0;
-    end else if (!snapshot_wait_q || root_in_reset) begin
-      snapshot_request_q <= 1'b0;
-    end else if (snapshot_request_q && snapshot_ack_fabric) begin
-      snapshot_request_q <= 1'b0;
-    end else if (!snapshot_ack_fabric) begin
+      snapshot_release_q <= 1'b0;
+    end else if (snapshot_request_q) begin
+      if (snapshot_ack_fabric) begin
+        snapshot_request_q <= 1'b0;
+        snapshot_release_q <= 1'b1;
+      end
+    end else if (snapshot_release_q) begin
+      if (!snapshot_ack_fabric) begin
+        snapshot_release_q <= 1'b0;
+      end
+    end else if (snapshot_raise) begin
       snapshot_request_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n) begin
-      snapshot_lane_q  <= '0;
-      snapshot_clear_q <= 1'b0;
-    end else if (transfer && snapshot_read && !refused) begin
-      snapshot_lane_q  <= ahb_haddr[4:2];
-      snapshot_clear_q <= select_clear;
+    if (snapshot_raise) begin
+      snapshot_lane_q  <= read_lane_q;
+      snapshot_clear_q <= read_clear_q;
     end
   end
 
   // SYNCHRONIZERS INTO THE ROOT
   // These run on the quarter clock, which is the only clock of their readers, so
   // the commit and snapshot decisions have a whole quarter cycle to settle.
-  cpe_sync u_fabric_reset_sync (
-    .clk      (clk_quarter),
-    .async_in (rst_fabric_n),
-    .sync_out (fabric_ready_root)
-  );
-
   cpe_sync u_commit_request_sync (
     .clk      (clk_quarter),
     .async_in (commit_request_q),
@@ -410,9 +478,12 @@ module cpe_regfile
   // COMMIT HANDSHAKE, ROOT SIDE
   // The committed copy is stable while the request is high, so it is staged
   // without synchronizers at one quarter edge and applied at the next. The
-  // tracker then sees the coming groups from a root register.
-  assign commit_stage = commit_request_root && !commit_staged_q && !commit_ack_q && fabric_ready_root;
-  assign commit_apply = commit_staged_q && fabric_ready_root;
+  // tracker then sees the coming groups from a root register. A request seen in
+  // reset is acknowledged at once and applies nothing. The acknowledge follows
+  // the request alone, and the stamp changes only when a copy is applied, so a
+  // root reset never moves either while the fabric may read them.
+  assign commit_stage = root_rst_n && commit_request_root && !commit_staged_q && !commit_ack_q;
+  assign commit_apply = root_rst_n && commit_staged_q;
 
   always_ff @(posedge clk_quarter) begin
     if (!root_rst_n) begin
@@ -435,18 +506,27 @@ module cpe_regfile
       active_map      <= '0;
       active_gain     <= '0;
       active_pilot    <= '0;
-      stamp_root      <= '0;
       root_configured <= 1'b0;
-      commit_ack_q    <= 1'b0;
     end else if (commit_apply) begin
       active_map      <= staged_map;
       active_gain     <= staged_gain;
       active_pilot    <= staged_pilot;
-      stamp_root      <= quarter_count + 1'b1;
       root_configured <= 1'b1;
-      commit_ack_q    <= 1'b1;
-    end else if (!commit_request_root || !fabric_ready_root) begin
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (!commit_request_root) begin
       commit_ack_q <= 1'b0;
+    end else if (!commit_ack_q && (commit_apply || !root_rst_n)) begin
+      commit_ack_q    <= 1'b1;
+      commit_landed_q <= commit_apply;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (commit_apply) begin
+      stamp_root <= quarter_count + 1'b1;
     end
   end
 
@@ -463,17 +543,18 @@ module cpe_regfile
   assign cfg_pilot = active_pilot;
 
   // SNAPSHOT HANDSHAKE, ROOT SIDE
-  assign snapshot_take  = snapshot_request_root && !snapshot_ack_q && fabric_ready_root;
+  // As for the commit, a request seen in reset is acknowledged without a snapshot,
+  // and the recorded count is left as it is for the fabric to read.
+  assign snapshot_take  = root_rst_n && snapshot_request_root && !snapshot_ack_q;
   assign snapshot_lane  = snapshot_lane_q;
   assign snapshot_clear = snapshot_clear_q;
 
   always_ff @(posedge clk_quarter) begin
-    if (!root_rst_n) begin
+    if (!snapshot_request_root) begin
       snapshot_ack_q <= 1'b0;
-    end else if (snapshot_take) begin
-      snapshot_ack_q <= 1'b1;
-    end else if (!snapshot_request_root || !fabric_ready_root) begin
-      snapshot_ack_q <= 1'b0;
+    end else if (!snapshot_ack_q) begin
+      snapshot_ack_q   <= 1'b1;
+      snapshot_valid_q <= root_rst_n;
     end
   end
 

@@ -172,10 +172,10 @@ module cpe_slip_detect
     end
   end
 
+  // The recorded count keeps its value through a root reset, because the fabric
+  // may still be reading it.
   always_ff @(posedge clk_quarter) begin
-    if (!root_rst_n) begin
-      snapshot_count <= '0;
-    end else if (snapshot_take) begin
+    if (snapshot_take) begin
       snapshot_count <= count_next[snapshot_lane];
     end
   end

@@ -72,45 +72,39 @@ reason = "only htrans[1] tells a NONSEQ or SEQ transfer from IDLE or BUSY"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regfile.commit_request_q", "u_regfile.commit_ack_q", "u_regfile.snapshot_request_q", "u_regfile.snapshot_ack_q", "u_regfile.root_configured"]
-reason = "request, acknowledge and configured flags of the commit and snapshot handshakes"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_regfile.u_fabric_reset_sync.first_stage"]
-reason = "asynchronous assertion and synchronized release of the fabric reset"
+reason = "request, acknowledge and configured flags of the commit and snapshot handshakes; a request stays high through either reset until its acknowledge is seen, and an acknowledge follows only the request"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_root_n"]
 to = ["u_clocks.u_reset_sync.first_stage"]
-reason = "asynchronous assertion and synchronized release of the root reset"
+reason = "the root reset is asserted and released through two root flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clocks.u_reset_sync.sync_out"]
-reason = "the root domain's reset state, synchronized into clk_fabric for the status register"
+reason = "the root domain's reset state, taken into clk_fabric through two flops for the status register and the send after a root reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.committed_map", "u_regfile.committed_gain", "u_regfile.committed_pilot"]
 to = ["u_regfile.staged_map", "u_regfile.staged_gain", "u_regfile.staged_pilot"]
-reason = "the committed copy is held while the request is high and staged when the synchronized request is seen"
+reason = "the committed copy is loaded only by a commit, which is refused while a send is in flight, and neither reset clears it, so it is still while the request is high; it is staged when the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.stamp_root"]
-to = ["u_regfile.stamp_fabric"]
-reason = "the stamp is held while the acknowledge is high and loaded when the synchronized acknowledge is seen"
+from = ["u_regfile.stamp_root", "u_regfile.commit_landed_q"]
+to = ["u_regfile.stamp_fabric", "u_regfile.send_pending"]
+reason = "stamp and landed flag are loaded only as the acknowledge rises and neither reset clears them, so they are still while the acknowledge is high; they are read when the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.snapshot_lane_q", "u_regfile.snapshot_clear_q"]
 to = ["u_slip_detect.slip_count", "u_slip_detect.snapshot_count"]
-reason = "lane and clear are held while the snapshot request is high and taken when the synchronized request is seen"
+reason = "lane and clear flag are loaded only as the request rises and neither reset clears them, so they are still while the request is high; they are taken when the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_slip_detect.snapshot_count"]
-to = ["u_regfile.hrdata_q"]
-reason = "the snapshot is held while the acknowledge is high and read when the synchronized acknowledge is seen"
+from = ["u_slip_detect.snapshot_count", "u_regfile.snapshot_valid_q"]
+to = ["u_regfile.hrdata_q", "u_regfile.hresp_q", "u_regfile.hreadyout_q"]
+reason = "count and recorded flag are loaded only as the acknowledge rises and neither reset clears them, so they are still while the acknowledge is high; they are read when the synchronized acknowledge is seen"
