@@ -275,7 +275,8 @@ Clocks
      - 5,000 ps (200 MHz), the tester's shift clock
    * - ``clk_fabric``
      - north pin, the clock of the AHB-Lite interconnect, asynchronous to
-       ``clk_root``
+       ``clk_root``. ``clk_fabric`` may stop, except from when ``rst_root_n`` goes
+       low until three ``clk_fabric`` cycles after it goes high.
      - 4,000 ps (250 MHz)
      - 4,000 ps, for chain 8
    * - ``clk_half``
@@ -590,12 +591,11 @@ pin. Both resets are synchronous inside, and each acts only while its clock runs
      - clock that must run
    * - ``rst_root_n``
      - active low, asynchronous at the pin, synchronized by two ``clk_root`` flops
-     - four root cycles (3.56 ns), so that the divided flops see an edge in reset
-     - ``clk_root``
+     - eight root cycles
+     - ``clk_root`` and ``clk_fabric``
    * - ``rst_fabric_n``
      - active low, the AHB-Lite HRESETn, synchronous to ``clk_fabric``
-     - not set by the specification. The testbench holds it low for one
-       ``clk_fabric`` edge at the start and for three to six cycles in its reset runs
+     - one ``clk_fabric`` edge, and at power-on see below
      - ``clk_fabric``
 
 Root reset alone (Concertina-CPE interface, Resets). If ``rst_root_n`` is low at root
@@ -608,13 +608,12 @@ again without a write, and a lane takes its first ``rx_`` word at C+5 after the
 quarter edge C that applies it.
 
 Fabric reset alone. The shadow registers and the bus interface return to their reset
-values. The committed copy and any pending send are kept, so a fabric reset never
-commits and never loses an accepted commit. The root domain runs on unchanged.
+values. The committed copy, any pending send and a handshake in flight are kept, so a
+fabric reset never commits and never loses an accepted commit. The root domain runs
+on unchanged.
 
-The two resets need no order between them. At power-on both must be asserted, because
-the committed copy and a pending send clear only while the root is in reset too. The
-register file keeps a fabric reset armed until it sees the root running, so the fabric
-reset may end before the root reset does.
+The two resets need no order between them. At power-on both clocks must run, and both
+resets must be low together at three or more ``clk_fabric`` edges.
 
 No port takes a transfer while the logic behind it is in reset:
 
@@ -966,10 +965,6 @@ What is open or rests on estimates
   placement stage. It now reads the final netlists, and passed on those of release run 2
   when run on its databases afterwards (4 of 4 lane chains, 9 of 9 top chains). No
   test patterns or fault coverage exist.
-* The specification sets no minimum width for ``rst_fabric_n``. It acts at
-  ``clk_fabric`` edges and also reaches the root through a synchronizer on
-  ``clk_quarter``, and we have not worked out the shortest reset that both sides
-  see.
 * The equivalence checker compares synthesized netlists against the RTL, with the SRAMs
   as black boxes and without looking at glitches on clocks and resets or at crossings.
   The records give its result for the lane only. It does not compare the netlists after

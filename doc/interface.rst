@@ -33,7 +33,8 @@ cpe_top ports
      - in
      - 1
      -
-     - 250 MHz
+     - 250 MHz. ``clk_fabric`` may stop, except from when ``rst_root_n`` goes low
+       until three ``clk_fabric`` cycles after it goes high.
    * - ``rst_root_n``
      - in
      - 1
@@ -233,12 +234,14 @@ Slip detection and correction
 
 The corrector of lane l takes each valid word with ``soft_pilot`` set, holds its two
 pilot symbols and tag, and the detector judges it at the first quarter edge at or
-after cycle t+30 (t being the edge at which the word entered the lane). The detector
-keeps, for each lane, the last pilot's absolute quadrant ``q_prev`` and the decision
-D. When a new pilot gives q equal to ``q_prev`` and different from D, D takes q, and
-the lane's slip counter counts one at the next quarter edge. ``q_prev`` always takes q. While a lane is not a
-settled, established lane, the detector sets ``q_prev`` and D to its tag and judges
-nothing.
+after cycle t+30 (t being the edge at which the word entered the lane). Of pilot words
+that fall due at the same quarter edge, only the last is judged. The detector keeps,
+for each lane, the last pilot's absolute quadrant ``q_prev`` and the decision D. When a
+new pilot gives q equal to ``q_prev`` and different from D, D takes q, and the lane's
+slip counter counts one at the next quarter edge. ``q_prev`` always takes q. While a
+lane is not a settled, established lane, the detector sets ``q_prev`` and D to its tag
+and judges nothing. At a quarter edge the detector uses the lane's settle state and
+tag and the ``PILOT`` register as they stood before that edge.
 
 A pilot interval is a valid pilot word and the words after it up to the next valid
 pilot word. The corrector rotates each word by ``(D' - tag) mod 4``, where tag is the
@@ -264,24 +267,38 @@ Resets
 ------
 
 Root reset
-  ``rst_root_n`` must stay low for at least four root cycles, so that the divided
-  flops see an edge in reset. It is synchronized by two root flops. If it is low at edge A, the top's
-  root flops are held in reset from edge A+2 and the lanes' from A+3. If it is high
-  at edge R after being low, the top's root flops take data from edge R+2 and the
-  lanes' from R+3, and s(R+1) = 0, s(R+3) = 2, which starts a pair. The reset
+  ``rst_root_n`` must stay low for at least eight root cycles, with ``clk_root`` and
+  ``clk_fabric`` running. It is synchronized by two root flops. If it is low at edge
+  A, the top's root flops are held in reset from edge A+2 and the lanes' from A+3. If
+  it is high at edge R after being low, the top's root flops take data from edge R+2
+  and the lanes' from R+3, and s(R+1) = 0, s(R+3) = 2, which starts a pair. The reset
   leaves every lane unassigned, so a lane takes its first ``rx_`` word at C+5 after
-  the quarter edge C that applies the configuration again. Every clock gate is open during the reset, and all
-  outputs of the root domain are zero. The active configuration is lost, and the
-  fabric side sends its committed copy again once the root has left reset (see
-  Commit).
+  the quarter edge C that applies the configuration again. Every clock gate is open
+  during the reset, and all outputs of the root domain are zero. The active
+  configuration is lost.
+
+  While the root is in reset, its side answers a commit or snapshot request at once
+  without acting on it. No configuration is applied, and no count is recorded or
+  cleared. The fabric side then treats the send as not landed and sends its
+  committed copy again, without a write, once the root has left reset.
 
 Fabric reset
-  ``rst_fabric_n`` acts on ``clk_fabric`` edges. The shadow registers return to their
-  reset values, and so does the bus interface. The committed copy and a pending send
-  are kept, and are cleared only while the root is in reset too, so a fabric reset
-  never commits and never loses a commit that was accepted. The root domain runs on
-  unchanged. The first address phase taken is the one at the first ``clk_fabric``
-  edge at which ``rst_fabric_n`` is high.
+  ``rst_fabric_n`` acts on ``clk_fabric`` edges. The shadow registers and the bus
+  interface return to their reset values, and the transfer in its data phase is
+  abandoned. The committed copy, a pending send, and a commit or snapshot handshake in
+  flight are kept, so a fabric reset never commits and never loses a commit that was
+  accepted. A slip-count read that a fabric reset abandons still takes its snapshot,
+  and ``SLIP_COUNT_CLEAR`` still clears that lane's count. The next slip-count read
+  waits until that snapshot has returned. The root domain runs on unchanged. The
+  first address phase taken is the one at the first ``clk_fabric`` edge at which
+  ``rst_fabric_n`` is high.
+
+  The committed copy and a pending send are cleared only when the root is in reset
+  after a fabric reset and the fabric side has not seen the root leave reset since
+  (as at power-on). Such a reset of both sides also ends any handshake in flight, and
+  for eight ``clk_fabric`` cycles after it the fabric side raises no new request and
+  ``COMMIT_BUSY`` stays set, so that an acknowledge still on its way cannot complete a
+  later transfer and the committed copy cannot change while the root may still stage it.
 
 Register file
 -------------
@@ -310,12 +327,12 @@ aligned word transfers (``ahb_hsize`` = 2) are supported.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x2
+     - 0x3 in a reset of both sides
      - [0] COMMIT_BUSY, [1] ROOT_IN_RESET
    * - 0x00C
      - ``STAMP``
      - RO
-     - 0
+     - 0 at a root reset, kept by a fabric reset
      - [15:0] quarter count of the last applied configuration
    * - 0x010
      - ``LANE_MAP``
@@ -335,12 +352,12 @@ aligned word transfers (``ahb_hsize`` = 2) are supported.
    * - 0x020 + 4l
      - ``SLIP_COUNT``
      - RO
-     -
+     - 0 at a root reset, kept by a fabric reset
      - [15:0] lane l's slip count, read through a snapshot
    * - 0x040 + 4l
      - ``SLIP_COUNT_CLEAR``
      - RO
-     -
+     - 0 at a root reset, kept by a fabric reset
      - as ``SLIP_COUNT``, and clears lane l's count
 
 Transfers
@@ -353,31 +370,47 @@ ERROR
   A transfer gets the two-cycle ERROR response and changes nothing when its size is
   not a word, its address is not aligned or not in the table, it writes a read-only
   register, it is a commit while ``COMMIT_BUSY`` is set or the root is in reset, or it
-  reads a slip count while the root is in reset or enters reset before the snapshot
-  returns.
+  reads a slip count while the root is in reset. A slip-count read that a root reset
+  meets gets ERROR, or completes with a count recorded before the reset.
 
 Commit
   Writing 1 to ``CTRL[0]`` copies the shadow ``LANE_MAP``, ``GAIN`` and ``PILOT`` into
-  the committed copy and sets ``COMMIT_BUSY``. The copy is sent by a request and
-  acknowledge handshake, each end synchronized by two flops and held idle while
-  either domain is in reset. The root side loads the active configuration at the
-  first quarter edge after it sees the request, records the quarter count in
-  ``STAMP`` and acknowledges. ``COMMIT_BUSY`` clears once the handshake has returned
-  to idle. It is also set while a send after a root reset is waiting, so it reads 1
-  during a root reset once a configuration has been committed. A write to ``CTRL``
-  while ``COMMIT_BUSY`` is set or the root is in reset has one wait state, because
-  only its data tells whether it commits, and then gets ERROR if bit 0 is set and
-  OKAY otherwise. When the root leaves reset the fabric side sends the committed copy again
-  without a write. The quarter count is zero in reset and counts quarter edges after
-  it, so the edge that applied a configuration is ``R + 1 + 4 * STAMP``.
+  the committed copy and sets ``COMMIT_BUSY``. The copy is sent to the root by a
+  request and acknowledge handshake. The request rises at the first ``clk_fabric``
+  edge after the commit's data phase, and the root side applies the copy at the
+  fourth quarter edge after that (the fifth where the request changes close to a
+  quarter edge). It records that edge's quarter count in ``STAMP`` and then
+  acknowledges. The quarter count is zero in reset and counts quarter edges after it,
+  so the edge that applied a configuration is ``R + 1 + 4 * STAMP``. A send that a
+  fabric reset meets lands once.
+
+  This handshake and the snapshot's (see Slip counts) are four-phase request and
+  acknowledge handshakes, each end synchronized by two flops. A request, once raised,
+  stays high until its acknowledge is seen, through a reset of either side. The data
+  it carries (the committed copy, or the snapshot's lane and clear flag) and the data
+  returned with the acknowledge (the quarter count for ``STAMP``, or the snapshot
+  count) stay unchanged while the other side may take them. A new request is raised
+  only when the previous handshake has returned to idle, so an acknowledge never
+  completes a later transfer.
+
+  ``COMMIT_BUSY`` reads 1 from the commit until the handshake has returned to idle,
+  whenever ``ROOT_IN_RESET`` reads 1 with a configuration committed, after a root
+  reset until the send after it has landed, and during a reset of both sides and the
+  eight ``clk_fabric`` cycles after it (see Resets). A ``STATUS`` read that directly follows
+  the commit reads ``COMMIT_BUSY`` set. While neither reset acts, ``COMMIT_BUSY``
+  reads 0 within 16 ``clk_fabric`` cycles of the data phase. A write to ``CTRL`` while
+  ``COMMIT_BUSY`` is set or the root is in reset has one wait state, because only its
+  data tells whether it commits, and then gets ERROR if bit 0 is set and OKAY
+  otherwise.
 
 Slip counts
   Each lane has a 16-bit count that wraps. A read of ``SLIP_COUNT`` or
-  ``SLIP_COUNT_CLEAR`` holds ``ahb_hreadyout`` low while a snapshot request crosses to
-  the root. At the next quarter edge the root side records the lane's count with that
-  edge's increment included, and for ``SLIP_COUNT_CLEAR`` restarts the count at 0, so
-  no increment is lost or counted twice. The read then completes with the recorded
-  value.
+  ``SLIP_COUNT_CLEAR`` holds ``ahb_hreadyout`` low while a snapshot request, carrying
+  the lane and a clear flag, crosses to the root (see Commit). At the next quarter
+  edge the root side records the lane's count with that edge's increment included,
+  and for ``SLIP_COUNT_CLEAR`` restarts the count at 0, so no increment is lost or
+  counted twice. The count returns with the acknowledge, and the read then completes
+  with it.
 
 Orders that are free
   Fabric and root events that meet within the synchronizers' two cycles may land in
