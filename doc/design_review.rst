@@ -9,7 +9,8 @@ raised after both levels had signed off, by flat timing of the top and by the si
 the layout against the plan, and C-1 to C-8 while closing them. DR-21 to DR-26 were raised
 on the plan of the 1.2 GHz grade, and C-9 to C-16 while closing it. DR-27 to DR-31 were
 raised on the plan of release 1.2, the base with spare cells, and C-17 to C-23 while
-laying it out. The last column names the testbench run (Concertina-CPE
+laying it out. C-24 to C-26 were found at the ports of release 1.2's RTL, and C-27 while
+laying out their repair. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -61,9 +62,10 @@ verification plan, section Runs) or the check that covers the case.
    * - DR-6
      - A reset of one domain alone broke the commit and counter handshakes.
      - high
-     - Both ends of both handshakes are idle while either domain is in reset; a
-       fabric reset never commits; the root side gets the committed copy again after
-       its reset; a commit or counter read during a root reset gets ERROR.
+     - A request stays high through a reset of either side until its acknowledge is
+       seen, and the root answers a request in reset without acting on it; a fabric
+       reset never commits; the root side gets the committed copy again after its
+       reset; a commit or counter read during a root reset gets ERROR (C-24 to C-26).
      - ``reset_root``, ``reset_fabric``
    * - DR-7
      - A write in the first cycle after ``rst_fabric_n`` completed OKAY and was lost.
@@ -550,4 +552,44 @@ verification plan, section Runs) or the check that covers the case.
      - Not traced to the scene that asked for the sixth buffer; the lane's sign-off and
        flat timing pass.
      - the lane's sign-off at SS; run record release-1.2-base
+   * - C-24
+     - A slip-count read that a root reset met completed OKAY with 0: the root reset
+       cleared the recorded count and the acknowledge after the fabric's synchronizer
+       had taken the acknowledge. After a send that a root reset met, ``STAMP`` could
+       read 0 with ``COMMIT_BUSY`` and ``ROOT_IN_RESET`` both 0.
+     - high
+     - The recorded count, the stamp and the flags returned with the acknowledge are
+       loaded only as it rises and no reset clears them. The root answers a request in
+       reset at once with a flag that it did nothing, which gives ERROR or a send again.
+       A send ends only on a copy applied outside a root reset that the fabric did not
+       see during the send.
+     - not yet covered: the directed test of the three faults is not written
+   * - C-25
+     - A fabric reset inside a slip-count read made the next reads return another
+       lane's count, and a cut ``SLIP_COUNT_CLEAR`` could clear a lane nobody read: the
+       reset cleared the request, lane and clear flag while the root still acted on
+       them, and the root dropped and raised its acknowledge on the fabric's reset.
+     - high
+     - A fabric reset resets the bus side only. The request it cuts runs to its end
+       with its own lane and flag, and the next read waits for it. The root no longer
+       sees the fabric reset at all.
+     - not yet covered: no testbench run cuts a slip-count read
+   * - C-26
+     - ``STATUS`` read 0x2 for one or two reads early in a root reset with a
+       configuration committed, because ``COMMIT_BUSY`` waited for a second
+       synchronizer.
+     - medium
+     - ``COMMIT_BUSY`` includes ``ROOT_IN_RESET`` with a configuration committed, and a
+       root reset seen with one sets the send again.
+     - not yet covered: no run reads ``STATUS`` in every cycle through a root reset
+   * - C-27
+     - With the repaired register file, the top's first global placement left a group
+       of scan flops over lanes 3 and 4, and the chains and scan enable tree built from it
+       held them there; the spare stage then added clusters without end for a register
+       that no free point could reach.
+     - medium
+     - Cells left over a macro after either global placement are moved just outside the
+       side that carries its pins, and the spare stage stops with an error when a new
+       cluster does not bring its farthest register closer.
+     - the layout's place logs; own check ``spare_census`` once the layout is signed off
 
