@@ -99,8 +99,8 @@ set_false_path -hold -from $fabric_held -to [get_clocks clk_root]
 # anything are loaded only as the acknowledge rises, and no reset clears them, so they stand
 # still while the fabric may load them. The fabric loads them only after the acknowledge has
 # passed two stages.
-set root_held [get_cells {u_regfile.stamp_root* u_regfile.commit_landed_q
-  u_regfile.snapshot_valid_q u_slip_detect.snapshot_count*}]
+set root_held [get_cells {u_regfile.stamp_root* u_regfile.commit_landed_q*
+  u_regfile.snapshot_valid_q* u_slip_detect.snapshot_count*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $root_held -to [get_clocks clk_fabric]
 # Held data into the fabric: hold is cut, the data does not change near the loading edge.
 set_false_path -hold -from $root_held -to [get_clocks clk_fabric]
