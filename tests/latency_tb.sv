@@ -145,6 +145,26 @@ module latency_tb;
     end
   endtask
 
+  // STATUS is read until COMMIT_BUSY is clear: after a reset of both sides the register file
+  // holds COMMIT_BUSY for eight fabric cycles, and a commit then gets ERROR (interface
+  // specification, Commit).
+  task automatic wait_commit_idle();
+    logic [31:0] status;
+    do begin
+      @(negedge clk_fabric);
+      ahb_hsel   = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr  = 32'h008;
+      ahb_hwrite = 1'b0;
+      do @(posedge clk_fabric); while (!ahb_hreadyout);
+      @(negedge clk_fabric);
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+      do @(posedge clk_fabric); while (!ahb_hreadyout);
+      status = ahb_hrdata;
+    end while (status[0]);
+  endtask
+
   // STEPS
   int step_edge;
   int last_word_edge;
@@ -167,6 +187,7 @@ module latency_tb;
     rx_valid = '1;
     ahb_write(32'h010, 32'h8888_8888);
     ahb_write(32'h014, 32'h0000_0680);
+    wait_commit_idle();
     ahb_write(32'h004, 32'h0000_0001);
 
     fork
