@@ -530,11 +530,14 @@ module cpe_regfile
     end
   end
 
+  // The tracker loads the next groups only while the root runs, so the staged flag alone
+  // selects them. This keeps the root reset, a clk_root register, out of the tracker's
+  // adders, which have one root cycle from it to the quarter edge.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       cfg_assigned[l]          = active_map[4*l+3];
       cfg_group[3*l +: 3]      = active_map[4*l +: 3];
-      cfg_group_next[3*l +: 3] = commit_apply ? staged_map[4*l +: 3] : active_map[4*l +: 3];
+      cfg_group_next[3*l +: 3] = commit_staged_q ? staged_map[4*l +: 3] : active_map[4*l +: 3];
     end
   end
 
