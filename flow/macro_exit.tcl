@@ -4,17 +4,32 @@
 # the scan chains and the scan enable tree, built from the first placement, would hold them
 # there. Each such cell is moved just outside the side of the macro that faces what it connects
 # to: the macro's own pins on its nets, and the cells on them that stand clear of every macro.
-proc macro_exit {halo} {
+# A side is taken only where the cell lands in free rows with at least depth um of them beyond:
+# the channels between lanes are blocked, and the port strip west of the lanes is too narrow to
+# hold a spare cluster, so registers left there would be out of every cluster's reach.
+proc macro_exit {halo {depth 0.0}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set boxes [dict create]
+  set keepouts {}
+  set margin [expr {round($halo * $dbu)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       dict set boxes $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core [$block getCoreArea]
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
-  set gap [expr {round(($halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  set gap [expr {round(($halo + 0.5) * $dbu)}]
+  set reach [expr {round($depth * $dbu)}]
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -86,18 +101,47 @@ proc macro_exit {halo} {
       set py $y
     }
 
-    # The side that the point lies beyond, or, for a point inside, the nearest side.
+    # The free side that the point lies beyond, or, for a point inside, the nearest free side.
     lassign [dict get $boxes $over] x0 y0 x1 y1
     set sides [list [list [expr {$x0 - $px}] west] [list [expr {$px - $x1}] east] \
       [list [expr {$y0 - $py}] south] [list [expr {$py - $y1}] north]]
-    switch [lindex [lsort -real -decreasing -index 0 $sides] 0 1] {
-      west  { set x [expr {$x0 - $gap - $width}] }
-      east  { set x [expr {$x1 + $gap}] }
-      south { set y [expr {$y0 - $gap - $height}] }
-      north { set y [expr {$y1 + $gap}] }
+    set exits {}
+    foreach side [lsort -real -decreasing -index 0 $sides] {
+      switch [lindex $side 1] {
+        west  { set exit [list [expr {$x0 - $gap - $width}] $y]; set beyond [list -$reach 0] }
+        east  { set exit [list [expr {$x1 + $gap}] $y]; set beyond [list $reach 0] }
+        south { set exit [list $x [expr {$y0 - $gap - $height}]]; set beyond [list 0 -$reach] }
+        north { set exit [list $x [expr {$y1 + $gap}]]; set beyond [list 0 $reach] }
+      }
+      lappend exits $exit
+      lassign $exit ex ey
+      lassign $beyond dx dy
+      set landing [list $ex $ey [expr {$ex + $width}] [expr {$ey + $height}]]
+      set far [list [expr {$ex + min($dx, 0)}] [expr {$ey + min($dy, 0)}] \
+        [expr {$ex + $width + max($dx, 0)}] [expr {$ey + $height + max($dy, 0)}]]
+      if {[macro_exit_free $landing $core_box $keepouts] && [macro_exit_free $far $core_box $keepouts]} {
+        set exits [list $exit]
+        break
+      }
     }
+    lassign [lindex $exits 0] x y
     $inst setLocation $x $y
     incr moved
   }
   puts "macro_exit: $moved cells moved off macros"
+}
+
+proc macro_exit_free {box core_box keepouts} {
+  lassign $box x0 y0 x1 y1
+  lassign $core_box cx0 cy0 cx1 cy1
+  if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} {
+    return 0
+  }
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+      return 0
+    }
+  }
+  return 1
 }

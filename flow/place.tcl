@@ -72,7 +72,7 @@ if {[info exists ::env(PLACE_STOP)]} {
 }
 
 source $::env(FLOW_DIR)/macro_exit.tcl
-macro_exit $macro_halo
+macro_exit $macro_halo [expr {[info exists spare_cluster_width] ? $spare_cluster_width : 0.0}]
 
 # SPARES
 if {[info exists spare_cells]} {
