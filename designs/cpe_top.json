@@ -46,7 +46,8 @@
       "+test=noisy_pilot",
       "+test=seeding",
       "+test=config_resets",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=cut_read"
     ]
   },
   "spec": "doc/interface.rst",

@@ -124,11 +124,22 @@ class Commands:
     def fabric_reset(self, cycles):
         self._add(7, cycles, cost=FABRIC_CYCLE * (cycles + 1))
 
-    def slip_read(self, lane, clear=False):
-        """Slip-count read whose expected value the model fills in."""
+    # The cut does not wait for the data phase, so it costs only its delay and its low edges.
+    # An abandoned slip-count read keeps the bound of its snapshot, which is still taken.
+    def cut(self, delay, cycles):
+        """Fabric reset low at cycles edges from delay fabric cycles into the last transfer's data phase."""
+        if cycles < 1:
+            raise ValueError("a cut needs at least one edge with the fabric reset low")
+        if not self.lines or self.lines[-1][0] & 0xFF not in (1, 2, 6):
+            raise ValueError("a cut follows the transfer that it abandons")
+        self._add(8, cycles, delay, cost=FABRIC_CYCLE * (delay + cycles))
+
+    def slip_read(self, lane, clear=False, abandoned=False):
+        """Slip-count read whose expected value the model fills in, unless a cut abandons it."""
         snapshot = fabric_cycles(4, 3 * QUARTER)
-        line = self._add(2, slip_count_address(lane, clear), 0, 0xFFFFFFFF, cost=snapshot)
-        return SlipRead(line, lane, clear, self.earliest, int(self.latest + snapshot))
+        mask = 0 if abandoned else 0xFFFFFFFF
+        line = self._add(2, slip_count_address(lane, clear), 0, mask, cost=snapshot)
+        return SlipRead(line, lane, clear, self.earliest, int(self.latest + snapshot), abandoned=abandoned)
 
     def text(self):
         rows = [f"{op:08x}{a:08x}{b:08x}{c:08x}" for op, a, b, c in self.lines]
@@ -144,6 +155,7 @@ class SlipRead:
     first: int
     last: int
     edge: int = 0
+    abandoned: bool = False
 
 
 # CHANNEL MODEL
@@ -518,6 +530,15 @@ class Case:
         for lane in lanes:
             self.reads.append(self.ahb.slip_read(lane, clear))
 
+    def cut_read(self, lane, delay, cycles, clear=False):
+        """Slip-count read abandoned by a fabric reset delay fabric cycles into its data phase.
+
+        Its snapshot is still taken, and a clear still acts, so it keeps its place among the
+        model's snapshots but has no expected data.
+        """
+        self.reads.append(self.ahb.slip_read(lane, clear, abandoned=True))
+        self.ahb.cut(delay, cycles)
+
 
 # SIMULATION OF A CASE
 def simulate_case(case):
@@ -593,7 +614,8 @@ def simulate_case(case):
             values.add(count_at(result, read))
         if len(values) != 1:
             raise AssertionError(f"{case.name}: slip read of lane {read.lane} differs between variants")
-        read.line[2] = values.pop()
+        if not read.abandoned:
+            read.line[2] = values.pop()
 
     if case.ahb.latest > case.cycles - 20:
         raise AssertionError(f"{case.name}: commands may run to cycle {case.ahb.latest:.0f}")
@@ -1267,6 +1289,33 @@ def run_ahb():
     return case
 
 
+# One low edge, two fabric cycles into the data phase, while the snapshot request is still on
+# its way to the root. The register file before its repair came through a reset of two edges
+# unharmed, so a longer cut does not show its fault.
+CUT_WAIT = 1000
+CUT_DELAY = 2
+CUT_CYCLES = 1
+
+
+def run_cut_read():
+    case = Case("cut_read", 113, 1450, noise=3.0)
+    groups = {0: 0, 1: 0, 2: 2, 3: 2, 4: 4, 5: 4}
+    case.lasers = [Laser(start=case.rng.uniform(-math.pi, math.pi)) for _ in range(3)]
+    lane_groups(case, groups, {0: 0, 2: 1, 4: 2}, random_offsets(case), [5, 9, 2, 12, 7, 14, 0, 0])
+    # slip counts of 2, 0, 1, 0, 3 and 1, so that a read answered with another lane's count shows
+    case.traffic[0].jumps = ((520, 1, 1), (760, 2, -1))
+    case.traffic[2].jumps = ((600, 0, 1),)
+    case.traffic[4].jumps = ((540, 3, 1), (700, 1, 1), (860, 2, -1))
+    case.traffic[5].jumps = ((640, 2, -1),)
+    case.setup(case.config(groups))
+
+    case.ahb.wait(CUT_WAIT)
+    case.cut_read(4, CUT_DELAY, CUT_CYCLES)
+    case.slip_reads([2, 0, 4, 1, 5, 3])
+    case.expect = {"seeds": 6, "counts": {0: 2, 1: 0, 2: 1, 3: 0, 4: 3, 5: 1}}
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "reset_root": run_reset_root,
@@ -1280,6 +1329,7 @@ RUNS = {
     "seeding": run_seeding,
     "config_resets": run_config_resets,
     "ahb": run_ahb,
+    "cut_read": run_cut_read,
 }
 
 

@@ -363,6 +363,32 @@ def test_command_rows():
                                "0" * 32]
 
 
+def test_cut_rows():
+    import gen_cases
+
+    commands = gen_cases.Commands()
+    commands.wait(1000)
+    abandoned = commands.slip_read(4, abandoned=True)
+    commands.cut(2, 1)
+    commands.slip_read(2)
+    assert commands.text()[1:] == ["00000002000000300000000000000000",
+                                   "00000008000000010000000200000000",
+                                   "000000020000002800000000ffffffff",
+                                   "0" * 32]
+    assert abandoned.abandoned and abandoned.line[3] == 0
+
+    # the cut charges its delay and its low edge, and each read its snapshot
+    fabric, snapshot = gen_cases.FABRIC_CYCLE, gen_cases.fabric_cycles(4, 3 * gen_cases.QUARTER)
+    assert commands.latest == 1000 + fabric + snapshot + 3 * fabric + snapshot
+
+    with pytest.raises(ValueError):
+        commands.cut(2, 0)
+    waited = gen_cases.Commands()
+    waited.wait(10)
+    with pytest.raises(ValueError):
+        waited.cut(0, 1)
+
+
 def test_seed_tone_next_to_a_quadrant_boundary():
     import numpy as np
 

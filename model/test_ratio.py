@@ -87,3 +87,22 @@ def test_command_list_follows_ratio(monkeypatch, run):
     assert grade == committed_commands(GRADE_CASES, run)
     assert release != committed_commands(GRADE_CASES, run)
     assert grade != committed_commands(RELEASE_CASES, run)
+
+
+# CUT READ
+@pytest.mark.parametrize("folder, options", [(RELEASE_CASES, ()), (GRADE_CASES, ("--root-period-ns", "0.833333"))])
+def test_cut_read_expects_each_lane_after_the_cut(tmp_path, folder, options):
+    made = generate(tmp_path, "cut_read", *options)
+    assert differing_files(made, folder / "cut_read") == []
+    rows = [line for line in (made / "ahb.hex").read_text().splitlines() if not line.startswith("//")]
+    cut = next(index for index, row in enumerate(rows) if int(row[:8], 16) & 0xFF == 8)
+    assert int(rows[cut - 1][24:], 16) == 0
+
+    # every read after the cut expects its own lane's count, and no two in a row expect the same
+    counts = gen_cases.RUNS["cut_read"]().expect["counts"]
+    first = gen_cases.slip_count_address(0)
+    reads = [(int(row[8:16], 16), int(row[16:24], 16), int(row[24:], 16)) for row in rows[cut + 1:-1]]
+    assert len(reads) >= 3
+    for address, data, mask in reads:
+        assert mask == 0xFFFFFFFF and data == counts[(address - first) // 4]
+    assert all(one[1] != two[1] for one, two in zip(reads, reads[1:]))
