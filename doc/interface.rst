@@ -287,9 +287,13 @@ Fabric reset
   interface return to their reset values, and the transfer in its data phase is
   abandoned. The committed copy, a pending send, and a commit or snapshot handshake in
   flight are kept, so a fabric reset never commits and never loses a commit that was
-  accepted. A slip-count read that a fabric reset abandons still takes its snapshot,
-  and ``SLIP_COUNT_CLEAR`` still clears that lane's count. The next slip-count read
-  waits until that snapshot has returned. The root domain runs on unchanged. The
+  accepted. A slip-count read raises its snapshot request at the first ``clk_fabric``
+  edge of its data phase, or, while an earlier snapshot's handshake is still in flight,
+  at the first edge after it has returned to idle. A read that a fabric reset abandons
+  after its request was raised still takes its snapshot, ``SLIP_COUNT_CLEAR`` still
+  clears that lane's count, and the next slip-count read waits until that snapshot has
+  returned. A read abandoned before then, as by ``rst_fabric_n`` low at the first edge
+  of its data phase, takes no snapshot and clears nothing. The root domain runs on unchanged. The
   first address phase taken is the one at the first ``clk_fabric`` edge at which
   ``rst_fabric_n`` is high.
 

@@ -11,11 +11,11 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
         check-slvt_share-cpe_top check-floorplan_figures check-floorplan_figures-cpe_lane \
         check-floorplan_figures-cpe_top check-floorplan_figures-cpe_lane-floorplan \
         check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case \
-        check-spare_census
+        check-spare_census check-crossings_test
 
 # The clock checks and the crossings reports time the layout, so they run once for each grade.
-checks: check-reset_sim check-latency check-scan_shift check-slvt_share check-floorplan_figures \
-        check-spare_census check-mutant_compare $(addprefix checks-grade-,$(GRADES))
+checks: check-reset_sim check-latency check-crossings_test check-scan_shift check-slvt_share \
+        check-floorplan_figures check-spare_census check-mutant_compare $(addprefix checks-grade-,$(GRADES))
 
 .PHONY: checks-grade $(addprefix checks-grade-,$(GRADES))
 checks-grade: check-clocks crossings-report-cpe_lane crossings-report-cpe_top
@@ -26,7 +26,8 @@ $(addprefix checks-grade-,$(GRADES)): checks-grade-%:
 checks-test:
 	$(PYTHON) -m pytest -q tests/test_reset_sim.py tests/test_latency.py tests/test_scan_shift.py \
 	  tests/test_slvt_share.py tests/test_floorplan_figures.py tests/test_clock_figures.py \
-	  tests/test_crossings_report.py tests/test_mutant_compare.py tests/test_spare_census.py
+	  tests/test_crossings_report.py tests/test_mutant_compare.py tests/test_spare_census.py \
+	  tests/test_crossings_test.py
 
 # RESET
 check-reset_sim:
@@ -37,6 +38,19 @@ check-reset_sim:
 check-latency:
 	$(PYTHON) scripts/latency.py --verilate "$(VERILATE)" --library $(SEQ_MODELS) \
 	  --jobs $(CHECK_THREADS) --work $(CHECK_DIR)/latency $(ARGS_latency)
+
+# REGISTER FILE CROSSINGS
+# Both grades, or only the one that GRADE names on the command line.
+CROSSINGS_GRADES = $(if $(filter command line,$(origin GRADE)),$(GRADE),$(GRADES))
+
+.PHONY: check-crossings_test
+check-crossings_test: $(addprefix check-crossings_test-,$(CROSSINGS_GRADES))
+
+check-crossings_test-%:
+	$(if $(ROOT_PERIOD_PS_$*),,$(error no root period for grade $*))
+	$(PYTHON) scripts/crossings_test.py --simulate "$(SIMULATE)" --library $(SEQ_MODELS) \
+	  --period-ns $$(awk 'BEGIN { printf "%.6f", $(ROOT_PERIOD_PS_$*) / 1000 }') \
+	  --work $(CHECK_DIR)/crossings_test/$* $(ARGS_crossings_test)
 
 # MUTANT COMPARISON
 # The mutants that survive the sign-off's mutant check, compared with the RTL at every port in
