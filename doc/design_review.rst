@@ -9,8 +9,8 @@ raised after both levels had signed off, by flat timing of the top and by the si
 the layout against the plan, and C-1 to C-8 while closing them. DR-21 to DR-26 were raised
 on the plan of the 1.2 GHz grade, and C-9 to C-16 while closing it. DR-27 to DR-31 were
 raised on the plan of release 1.2, the base with spare cells, and C-17 to C-23 while
-laying it out. C-24 to C-26 were found at the ports of release 1.2's RTL, and C-27 while
-laying out their repair. The last column names the testbench run (Concertina-CPE
+laying it out. C-24 to C-26 were found at the ports of release 1.2's RTL, and C-27 and
+C-28 while laying out their repair. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -563,17 +563,19 @@ verification plan, section Runs) or the check that covers the case.
        reset at once with a flag that it did nothing, which gives ERROR or a send again.
        A send ends only on a copy applied outside a root reset that the fabric did not
        see during the send.
-     - not yet covered: the directed test of the three faults is not written
+     - own check ``crossings_test``, sweeps ``slip_root_reset`` and ``commit_root_reset``
+       (the ``STAMP`` symptom was not seen on release 1.2's RTL)
    * - C-25
      - A fabric reset inside a slip-count read made the next reads return another
        lane's count, and a cut ``SLIP_COUNT_CLEAR`` could clear a lane nobody read: the
        reset cleared the request, lane and clear flag while the root still acted on
        them, and the root dropped and raised its acknowledge on the fabric's reset.
      - high
-     - A fabric reset resets the bus side only. The request it cuts runs to its end
-       with its own lane and flag, and the next read waits for it. The root no longer
+     - A fabric reset resets the bus side only. A request raised before it runs to its
+       end with its own lane and flag, and the next read waits for it; a read cut at the
+       first edge of its data phase has raised none and does nothing. The root no longer
        sees the fabric reset at all.
-     - not yet covered: no testbench run cuts a slip-count read
+     - ``cut_read``; own check ``crossings_test``, sweep ``slip_fabric_cut``
    * - C-26
      - ``STATUS`` read 0x2 for one or two reads early in a root reset with a
        configuration committed, because ``COMMIT_BUSY`` waited for a second
@@ -581,7 +583,7 @@ verification plan, section Runs) or the check that covers the case.
      - medium
      - ``COMMIT_BUSY`` includes ``ROOT_IN_RESET`` with a configuration committed, and a
        root reset seen with one sets the send again.
-     - not yet covered: no run reads ``STATUS`` in every cycle through a root reset
+     - own check ``crossings_test``, sweeps ``status_root_reset`` and ``commit_root_reset``
    * - C-27
      - With the repaired register file, the top's first global placement left a group
        of scan flops over lanes 3 and 4, and the chains and scan enable tree built from it
@@ -589,7 +591,19 @@ verification plan, section Runs) or the check that covers the case.
        that no free point could reach.
      - medium
      - Cells left over a macro after either global placement are moved just outside the
-       side that carries its pins, and the spare stage stops with an error when a new
-       cluster does not bring its farthest register closer.
+       side that faces what they connect to, and only into free rows with a cluster's
+       width of them beyond, so never into a blocked channel between lanes or the narrow
+       port strip west of them. The spare stage stops with an error when a new cluster
+       does not bring its farthest register closer.
      - the layout's place logs; own check ``spare_census`` once the layout is signed off
+   * - C-28
+     - With C-24's repair the root reset, a ``clk_root`` register, took part in the
+       term that selects the tracker's next groups, and so reached the reference adders,
+       which have one root cycle from ``clk_root`` to the quarter edge. The top missed
+       setup at SS by 158.5 ps after placement, every failing path from the reset
+       synchronizer into ``u_tracker.reference_q``.
+     - high
+     - The next groups are selected by the staged flag alone. The tracker loads them
+       only while the root runs, so every register gets the same value.
+     - the top's place report; the twelve locked cases at both grades
 

@@ -80,6 +80,12 @@ rising edge 1.3 ns after the root's.
      - every register, errors, byte and halfword transfers, back-to-back transfers, a
        commit while busy, slip count read and clear
      - DR-6, DR-12
+   * - ``cut_read``
+     - lanes 0 to 5 with slip counts of 2, 0, 1, 0, 3 and 1; a ``SLIP_COUNT`` read of
+       lane 4 cut by a fabric reset of one edge two fabric cycles into its data phase
+       (op 8), then reads of lanes 2, 0, 4, 1, 5 and 3, each against its own lane's
+       count. Only the top's bench runs it, since it drives the register file alone
+     - C-25
 
 Resets
 ~~~~~~
@@ -93,6 +99,68 @@ first cycle after it ends:
 * ``reset_fabric`` asserts ``rst_fabric_n`` alone in mid-traffic, keeps the active
   configuration, and makes an AHB write in the first ``clk_fabric`` cycle after the
   release.
+
+Register file crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The own check ``crossings_test`` (``make check-crossings_test``, one grade with
+``GRADE=``) runs ``tests/crossings_tb.sv`` on ``cpe_top`` in the four-state simulator at
+each grade's root period. The bench has its own AHB master, places an address phase at
+a chosen point of the quarter period by stretching one low phase of ``clk_fabric``, and
+writes each lane's count straight into the slip detector between quarter edges, since
+no lane is assigned. Every transfer is also checked for known ``ahb_hreadyout`` and
+``ahb_hresp``, a two-cycle ERROR, a zero-wait IDLE, the address phase taken at the
+first edge after a fabric reset, and an end within 100 fabric cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - drives
+     - judges
+   * - ``slip_root_reset``
+     - a ``SLIP_COUNT`` or ``SLIP_COUNT_CLEAR`` read, a root reset of 8 edges from 0 to
+       40 ns after its address phase in 0.25 ns steps, at two points of the quarter
+       period (644 trials)
+     - ERROR, or OKAY with the count before the reset; 0 once the root runs again
+   * - ``slip_fabric_cut``
+     - a ``SLIP_COUNT`` or ``SLIP_COUNT_CLEAR`` read cut by a fabric reset of 1 to 3
+       edges from the 1st to the 9th edge after its address phase, at eight points, with
+       five slip-count reads behind it, one a clear (432 trials)
+     - each later read returns its own lane's count; a cut clear clears its own lane
+       unless the reset was low at the first edge of its data phase, and no other lane
+   * - ``status_root_reset``
+     - after a landed commit, root resets of 8 to 64 edges (17 lengths) at 16 points,
+       ``STATUS`` read in every fabric cycle (272 trials)
+     - ``ROOT_IN_RESET`` never reads 1 without ``COMMIT_BUSY``; afterwards ``STATUS``,
+       ``STAMP``, ``STATUS`` read 0, not 0, 0
+   * - ``commit_root_reset``
+     - a commit, a root reset of 8 edges from 0 to 60 ns after its address phase in
+       0.25 ns steps, ``STATUS`` and ``STAMP`` read in turn (241 trials)
+     - as ``status_root_reset``, and a ``STAMP`` between two ``STATUS`` reads of 0 is not 0
+
+One grade runs about 37,000 checks in 7 to 10 s. The runner fails the check when the
+bench does not build, crashes, times out or prints no summary, and on an unparsed line,
+a missing sweep or counts that do not add up. On the RTL of commit b9bdcd9 it passes at
+both grades. With ``tests/cases/checks/crossings_old_rtl.patch``, which restores release
+1.2's register file and slip detector, every sweep fails at both grades (112, 156, 340
+and 81 failures at 1.125 GHz; 114, 138, 340 and 70 at 1.2 GHz): a read met by a root
+reset completes OKAY with 0 (C-24), a read behind a cut one returns another lane's count
+(C-25), and ``STATUS`` reads 0x2 early in a root reset (C-26). ``tests/test_crossings_test.py``
+runs both, a missing bench and an unknown sweep.
+
+Not covered: resets of both sides together, a fabric reset during a commit's send, a
+paused ``clk_fabric``, ``COMMIT_BUSY`` clearing within 16 fabric cycles, counts that
+change through real slips, and netlists. C-24's second symptom, ``STAMP`` at 0 with
+``STATUS`` at 0, was not seen on release 1.2's RTL in this sweep or in one run of
+``commit_root_reset`` at 16 points of the quarter period.
+
+The ``cut_read`` run makes the same point through the locked bench. Its cut fails on
+release 1.2's RTL at both grades (at 1.125 GHz the lane 2 read returns 2, lane 0's count,
+at 922.439 ns) and passes on the repaired RTL. A sweep of eight clock alignments, delays
+of 0 to 3 fabric cycles and one or two low edges failed on release 1.2's RTL only with
+one low edge, at five or six of the 64 points a grade, so a pass of this run alone shows
+little for other timings.
 
 Netlists
 ~~~~~~~~
@@ -188,7 +256,7 @@ modules, and puts the mutant beside the unchanged RTL in one harness
 (``tests/mutants/cpe_top_compare.sv``) that the locked testbench drives. Lanes 0 and 2
 are mutated alone through a lane mask, and lane 3's corrector through a parameter. Every
 output of ``cpe_top`` and every lane port is compared once in each root cycle and once
-in each fabric cycle, from all-zero and from all-one flops, over the twelve runs and 40
+in each fabric cycle, from all-zero and from all-one flops, over the top's thirteen runs and 40
 random stimuli of 5,000 root cycles (``tests/mutants/random_cases.py``: root resets of 4
 to 40 cycles, fabric resets, commits that assign and unassign lanes, reads of slip
 counts, ERROR transfers, gaps in ``rx_valid`` and near-zero words). Every run is made
@@ -227,7 +295,7 @@ two copies are compared.
 ``scan_out`` is tied to 0, because the chains are stitched after placement. A toggling
 ``scan_en`` therefore drives no flop and no port in either copy.
 
-With ``test_mode`` at 1, over the same twelve runs and 40 random stimuli from both
+With ``test_mode`` at 1, over the same thirteen runs and 40 random stimuli from both
 starts (453,598 root cycles for each mutant), we got these results. A first
 difference is the first one in the order in which the check runs the stimuli.
 
@@ -374,6 +442,11 @@ back, with the next address phase in the current data phase:
      - fabric reset
      - number of ``clk_fabric`` cycles with ``rst_fabric_n`` low, released just
        after an edge
+   * - 8
+     - fabric reset that cuts the outstanding transfer
+     - number of ``clk_fabric`` edges with ``rst_fabric_n`` low, and the fabric cycles
+       into the data phase before it begins; the transfer in its data phase is
+       abandoned, and the next address phase meets the first edge with the reset high
 
 The bench ends with ``BENCH PASS`` when every compared cycle and every command
 matched, and with ``BENCH FAIL`` and the first mismatches otherwise. A watchdog ends a
@@ -394,7 +467,7 @@ In the register file a read waits for the snapshot handshake to the quarter cloc
 back. Alone it takes up to 7 fabric cycles (31.5 and 33.6 root cycles). A read that
 follows another also waits for the first handshake to return to zero, and takes 9 or 10
 fabric cycles (up to 45 and 48 root cycles). We found the same figures by tracing the
-handshake in the twelve runs of each set and by counting its edges over a sweep of
+handshake in the twelve locked runs of each set and by counting its edges over a sweep of
 clock alignments. The bench's wait therefore often comes due while reads are still
 running, and the commands after it run late.
 
