@@ -46,8 +46,7 @@
       "+test=noisy_pilot +cases=tests/cases-1200",
       "+test=seeding +cases=tests/cases-1200",
       "+test=config_resets +cases=tests/cases-1200",
-      "+test=ahb +cases=tests/cases-1200",
-      "+test=cut_read +cases=tests/cases-1200"
+      "+test=ahb +cases=tests/cases-1200"
     ]
   },
   "spec": "doc/interface.rst",

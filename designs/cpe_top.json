@@ -46,8 +46,7 @@
       "+test=noisy_pilot",
       "+test=seeding",
       "+test=config_resets",
-      "+test=ahb",
-      "+test=cut_read"
+      "+test=ahb"
     ]
   },
   "spec": "doc/interface.rst",

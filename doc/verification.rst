@@ -84,7 +84,8 @@ rising edge 1.3 ns after the root's.
      - lanes 0 to 5 with slip counts of 2, 0, 1, 0, 3 and 1; a ``SLIP_COUNT`` read of
        lane 4 cut by a fabric reset of one edge two fabric cycles into its data phase
        (op 8), then reads of lanes 2, 0, 4, 1, 5 and 3, each against its own lane's
-       count. Only the top's bench runs it, since it drives the register file alone
+       count. The sign-off's bench takes twelve runs at most, so this one is judged by
+       the own check ``bench_runs`` (``make check-bench_runs``) at both grades
      - C-25
 
 Resets
@@ -157,7 +158,7 @@ change through real slips, and netlists. C-24's second symptom, ``STAMP`` at 0 w
 
 The ``cut_read`` run makes the same point through the locked bench. Its cut fails on
 release 1.2's RTL at both grades (at 1.125 GHz the lane 2 read returns 2, lane 0's count,
-at 922.439 ns) and passes on the repaired RTL. A sweep of eight clock alignments, delays
+at 922.439 ns) and passes on the repaired RTL; ``tests/test_bench_runs.py`` runs both. A sweep of eight clock alignments, delays
 of 0 to 3 fabric cycles and one or two low edges failed on release 1.2's RTL only with
 one low edge, at five or six of the 64 points a grade, so a pass of this run alone shows
 little for other timings.
@@ -256,7 +257,7 @@ modules, and puts the mutant beside the unchanged RTL in one harness
 (``tests/mutants/cpe_top_compare.sv``) that the locked testbench drives. Lanes 0 and 2
 are mutated alone through a lane mask, and lane 3's corrector through a parameter. Every
 output of ``cpe_top`` and every lane port is compared once in each root cycle and once
-in each fabric cycle, from all-zero and from all-one flops, over the top's thirteen runs and 40
+in each fabric cycle, from all-zero and from all-one flops, over the twelve runs and 40
 random stimuli of 5,000 root cycles (``tests/mutants/random_cases.py``: root resets of 4
 to 40 cycles, fabric resets, commits that assign and unassign lanes, reads of slip
 counts, ERROR transfers, gaps in ``rx_valid`` and near-zero words). Every run is made
@@ -295,7 +296,7 @@ two copies are compared.
 ``scan_out`` is tied to 0, because the chains are stitched after placement. A toggling
 ``scan_en`` therefore drives no flop and no port in either copy.
 
-With ``test_mode`` at 1, over the same thirteen runs and 40 random stimuli from both
+With ``test_mode`` at 1, over the same twelve runs and 40 random stimuli from both
 starts (453,598 root cycles for each mutant), we got these results. A first
 difference is the first one in the order in which the check runs the stimuli.
 

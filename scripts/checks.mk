@@ -11,10 +11,10 @@ SEQ_MODELS     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
         check-slvt_share-cpe_top check-floorplan_figures check-floorplan_figures-cpe_lane \
         check-floorplan_figures-cpe_top check-floorplan_figures-cpe_lane-floorplan \
         check-scan_shift check-scan_shift-cpe_lane check-scan_shift-cpe_top check-scan_shift-case \
-        check-spare_census check-crossings_test
+        check-spare_census check-crossings_test check-bench_runs
 
 # The clock checks and the crossings reports time the layout, so they run once for each grade.
-checks: check-reset_sim check-latency check-crossings_test check-scan_shift check-slvt_share \
+checks: check-reset_sim check-latency check-crossings_test check-bench_runs check-scan_shift check-slvt_share \
         check-floorplan_figures check-spare_census check-mutant_compare $(addprefix checks-grade-,$(GRADES))
 
 .PHONY: checks-grade $(addprefix checks-grade-,$(GRADES))
@@ -27,7 +27,7 @@ checks-test:
 	$(PYTHON) -m pytest -q tests/test_reset_sim.py tests/test_latency.py tests/test_scan_shift.py \
 	  tests/test_slvt_share.py tests/test_floorplan_figures.py tests/test_clock_figures.py \
 	  tests/test_crossings_report.py tests/test_mutant_compare.py tests/test_spare_census.py \
-	  tests/test_crossings_test.py
+	  tests/test_crossings_test.py tests/test_bench_runs.py
 
 # RESET
 check-reset_sim:
@@ -51,6 +51,22 @@ check-crossings_test-%:
 	$(PYTHON) scripts/crossings_test.py --simulate "$(SIMULATE)" --library $(SEQ_MODELS) \
 	  --period-ns $$(awk 'BEGIN { printf "%.6f", $(ROOT_PERIOD_PS_$*) / 1000 }') \
 	  --work $(CHECK_DIR)/crossings_test/$* $(ARGS_crossings_test)
+
+# BENCH RUNS BEYOND THE SIGN-OFF'S
+# The sign-off's bench takes twelve runs at most, so the top's later runs are judged here.
+BENCH_RUNS    = cut_read
+CASES_1125    = tests/cases
+CASES_1200    = tests/cases-1200
+
+.PHONY: check-bench_runs
+check-bench_runs: $(addprefix check-bench_runs-,$(CROSSINGS_GRADES))
+
+check-bench_runs-%:
+	$(if $(ROOT_PERIOD_PS_$*),,$(error no root period for grade $*))
+	$(PYTHON) scripts/bench_runs.py --simulate "$(SIMULATE)" --library $(SEQ_MODELS) \
+	  --period-ns $$(awk 'BEGIN { printf "%.6f", $(ROOT_PERIOD_PS_$*) / 1000 }') \
+	  --cases $(CASES_$*) $(addprefix --run ,$(BENCH_RUNS)) \
+	  --work $(CHECK_DIR)/bench_runs/$* $(ARGS_bench_runs)
 
 # MUTANT COMPARISON
 # The mutants that survive the sign-off's mutant check, compared with the RTL at every port in
