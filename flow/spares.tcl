@@ -95,8 +95,9 @@ if {![llength $candidates]} {
   error "spares: no free point for a cluster"
 }
 
-# The nearest point whose footprint keeps clear of the clusters given.
-proc nearest_candidate {x y {others {}}} {
+# The nearest point whose footprint keeps clear of the clusters given, and, where boxes are
+# given, lies wholly inside one of them.
+proc nearest_candidate {x y {others {}} {boxes {}}} {
   global candidates spare_cluster_width footprint_height
   set best {}
   set best_distance 1e30
@@ -114,6 +115,17 @@ proc nearest_candidate {x y {others {}}} {
         break
       }
     }
+    if {$clear && [llength $boxes]} {
+      set clear 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$px - $spare_cluster_width / 2 >= $bx0 && $px + $spare_cluster_width / 2 <= $bx1 &&
+            $py - $footprint_height / 2 >= $by0 && $py + $footprint_height / 2 <= $by1} {
+          set clear 1
+          break
+        }
+      }
+    }
     if {$clear} {
       set best_distance $distance
       set best $point
@@ -123,6 +135,30 @@ proc nearest_candidate {x y {others {}}} {
     error "spares: no free point near $x $y"
   }
   return $best
+}
+
+# The boxes, in um, of the region that holds a point, or none.
+proc region_boxes {x y} {
+  global spare_block spare_dbu
+  foreach group [$spare_block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    set inside 0
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
+      if {$x * $spare_dbu >= [$box xMin] && $x * $spare_dbu < [$box xMax] &&
+          $y * $spare_dbu >= [$box yMin] && $y * $spare_dbu < [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      return $boxes
+    }
+  }
+  return {}
 }
 
 # REGISTERS
@@ -165,9 +201,11 @@ if {[info exists spare_anchor]} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
+    # An anchor's clusters stand inside its registers' region, beside them.
+    set anchor_x [expr {$sum_x / [llength $points]}]
+    set anchor_y [expr {$sum_y / [llength $points]}]
     for {set copy 0} {$copy < $spare_anchor_clusters} {incr copy} {
-      lappend clusters [nearest_candidate [expr {$sum_x / [llength $points]}] \
-        [expr {$sum_y / [llength $points]}] $clusters]
+      lappend clusters [nearest_candidate $anchor_x $anchor_y $clusters [region_boxes $anchor_x $anchor_y]]
       incr anchored
     }
   }
