@@ -149,7 +149,8 @@ set repair_route_seconds 900
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# The sign-off read the inputs into lane 6 5.5 ps slower than the router on cpe_top-route-17
-# (setup -0.5 ps against the router's +5.0), so the threshold-voltage swaps take every path
-# within 10 ps at SS, each kept only where its endpoint keeps the hold margin at FF.
-set eco_setup_margin 10.0
+# The sign-off reads some paths slower than the router: the inputs into lane 6 by 5.5 ps on
+# cpe_top-route-17, and a slip corrector's pilot symbols into the slip detector by 12.7 ps on
+# cpe_top-route-28 (-2.7 ps against the router's +10.0). So the threshold-voltage swaps take
+# every path within 20 ps at SS, each kept only where its endpoint keeps the hold margin at FF.
+set eco_setup_margin 20.0
