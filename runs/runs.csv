@@ -83,3 +83,9 @@ seed-2,cpe_lane,route,2.9,0.0,10.0,0,0,,,place_seed 2 in the lane (28315db); SRA
 cpe_lane-route-18,cpe_lane,route,6.8,0.0,11.8,0,0,3339.5,21122,SRAM lead target 60 ps at the tree with the buffer sized last (28315db); 59.4/59.6 ps at the tree and 47.3/47.3 ps routed; lane flat +7.4/+11.8 ps; domain skew 52.6 ps; lane sign-off at 1.2 GHz setup +9.3 ps hold +11.6 ps in both modes
 cpe_top-route-25,cpe_top,eco,10.0,0.0,10.2,0,0,,,on cpe_lane-route-18; spare census fails with one register 20.1 um from its nearest cluster
 cpe_top-route-26,cpe_top,eco,10.1,0.0,10.8,0,0,57691.7,57795,spares aimed at 18.5 um (b8d9703); 54 clusters and 864 spares 1.50% farthest register 18.1 um; 6092 hold buffers; 11258 rebuilt cells; trial frozen PASS with 342 nets rerouted
+cpe_top-place-27,cpe_top,place,-158.5,-1564.2,23.0,,0,56592.8,47402,repaired register file (af3fba4); the root reset in the tracker's group select (C-28); route stage stopped at -170.3 ps after repair on global routes
+cpe_top-place-28,cpe_top,place,,,,,,,,tracker fix (ea42119); 346 cells over macros; one moved south of lane 3 into the blocked channel and the spare stage stopped with a register 99.6 um from every free point
+cpe_lane-route-19,cpe_lane,eco,16.5,0.0,10.7,0,0,3355.7,21347,macro exits into free rows only (76e8648); lane sign-off at 1.2 GHz +15.1/+10.5 ps and flat +16.2/+10.7 ps; spare census 320 spares 1.50% farthest 18.0 um
+cpe_top-route-27,cpe_top,eco,10.0,0.0,12.0,0,0,57469.8,55480,release run 6 (a44d722); place +103.4 ps; sign-off at 1.2 GHz +3.1/+11.8 ps; flat +1.6/+6.8 ps; spare census fails with one anchored cluster of slip counter 5 outside the middle region
+cpe_top-route-28,cpe_top,eco,10.0,0.0,10.8,0,0,57490.1,55822,release run 7 (958a7d6); anchored spare clusters kept in their region; census passes; sign-off at 1.2 GHz misses setup by 2.7 ps on pilot_symbols into quadrant_prev where the router reads +10.0 ps
+cpe_top-route-29,cpe_top,eco,12.8,0.0,10.8,0,0,57490.1,55822,release run 8 (78bfabc); ECO swaps within 20 ps (677 cells to LVT); sign-off at 1.2 GHz +0.3/+5.8 ps; flat +14.4/+4.8 ps; pin arrival 22.6 ps SS and 12.9 ps FF
