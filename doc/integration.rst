@@ -11,12 +11,13 @@ symbols leave for the FEC on the east edge 50 cycles after their symbols came in
 test pins enter on the north edge.
 
 These notes are for the chip team that integrates the block from this repository
-alone. Release 1.2 is the design of release run 5 (commit 5a17bb6), which ran ``make
-signoff`` in a fresh clone with an empty build folder: one layout with spare cells,
-closed with the 1.2 GHz constraints and signed off at 1.2 GHz and at 1.125 GHz (see
-Speed grades). With ``--release`` it passes at 1.2 GHz at both levels; its hand-off
-views were not yet made when these notes were written. Release 1.1 was the design of release run 4 (commit 953dfca), and
-release 1.0 that of release run 2 (commit 108e986), at 1.125 GHz alone. Each
+alone. Release 1.2.1 is the design of release run 8 (commit 78bfabc), which ran ``make
+signoff`` in a fresh clone with an empty build folder: release 1.2 with the register
+file's crossings repaired, laid out again with spare cells, closed with the 1.2 GHz
+constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades). Its hand-off
+views were not made. Release 1.2 was the design of release run 5 (commit 5a17bb6),
+release 1.1 that of release run 4 (commit 953dfca), and release 1.0 that of release run 2
+(commit 108e986), at 1.125 GHz alone. Each
 figure below names the run that gave it; where a table still gives release run 2's
 figures, they are release 1.0's layout and are labelled so.
 
@@ -35,27 +36,29 @@ root period set at its head, and the Liberty and SPEF views serve both grades.
 .. list-table::
    :header-rows: 1
 
-   * - figure, release run 5 (commit 5a17bb6)
+   * - figure, release run 8 (commit 78bfabc)
      - 1.2 GHz
      - 1.125 GHz
    * - ``cpe_lane`` sign-off, setup at SS and hold
-     - SIGNOFF PASS, +9.3 ps, +11.6 ps
-     - SIGNOFF PASS, +33.0 ps, +11.6 ps
+     - SIGNOFF PASS, +15.1 ps, +10.5 ps
+     - SIGNOFF PASS, +32.9 ps, +10.5 ps
    * - ``cpe_top`` sign-off, lanes by their views
-     - SIGNOFF PASS, +7.4 ps, +10.6 ps
-     - SIGNOFF PASS, +25.2 ps, +10.6 ps
+     - SIGNOFF PASS, +0.3 ps, +5.8 ps
+     - SIGNOFF PASS, +27.0 ps, +5.8 ps
    * - flat timing of the whole design, setup at SS and hold at FF
-     - +7.9 ps, +6.1 ps
-     - +25.7 ps, +6.1 ps
+     - +14.4 ps, +4.8 ps
+     - +32.2 ps, +4.8 ps
    * - static IR drop, lane and top
-     - 0.699%, 1.43%
-     - 0.657%, 1.34%
+     - 0.846%, 1.16%
+     - 0.795%, 1.09%
    * - power at the workload, top with the lanes (estimate)
-     - 361.8 mW
-     - 342.5 mW
+     - 361.9 mW
+     - 342.6 mW
 
 The design's behaviour at its ports is release 1.0's, cycle for cycle, on the three
-related clocks. Where a commit or snapshot crosses between ``clk_fabric`` and the root
+related clocks, except in the register file where a reset of one side meets a commit
+or a slip-count read, which release 1.2.1 repaired (Concertina-CPE interface, Resets
+and Register file). Where a commit or snapshot crosses between ``clk_fabric`` and the root
 clocks, the root cycle at which it lands follows the ratio of the clocks (4.8 root
 cycles to a fabric cycle at 1.2 GHz, 4.5 at 1.125 GHz). The testbench vectors of each
 grade are in ``tests/cases-1200`` and ``tests/cases``.
@@ -71,19 +74,19 @@ Outline and pins
      - run
    * - die, width by height
      - 145.152 um by 579.072 um
-     - release run 5 (commit 5a17bb6)
+     - release run 8 (commit 78bfabc)
    * - die area
      - 84,053.5 um2, against the specification's goal of at most 85,000 um2
-     - release run 5 (commit 5a17bb6)
+     - release run 8 (commit 78bfabc)
    * - utilization, cells and macros over the core
-     - 67.9%
-     - release run 5 (commit 5a17bb6), placed layout
+     - 68.9%
+     - release run 8 (commit 78bfabc), final layout
    * - placed cells, top level, spares included
-     - 55,952
-     - release run 5 (commit 5a17bb6)
+     - 55,798
+     - release run 8 (commit 78bfabc)
    * - lane die, width by height
      - 96.768 um by 60.48 um (5,852.5 um2)
-     - release run 5 (commit 5a17bb6)
+     - release run 8 (commit 78bfabc)
    * - macros
      - 8 ``cpe_lane``, 16 ``fakeregfile_64x64`` SRAMs
      - design
@@ -737,15 +740,15 @@ tie cell:
    * - ``cpe_lane`` (each copy)
      - 20
      - 320
-     - 1.52%
-     - 14.0 um
-     - cpe_lane-route-18 (commit b8d9703)
-   * - ``cpe_top``, own cells
-     - 54, of which 18 in the middle region
-     - 864
      - 1.50%
-     - 18.1 um
-     - cpe_top-route-26 (commit b8d9703)
+     - 18.0 um
+     - release run 8 (commit 78bfabc)
+   * - ``cpe_top``, own cells
+     - 57, of which 18 in the middle region
+     - 912
+     - 1.63%
+     - 18.9 um
+     - release run 8 (commit 78bfabc)
 
 Two of the top's clusters stand beside each lane's slip counter in the middle region,
 with the tracker. Every spare is named ``spare_N_K``, N being its cluster and K its place
@@ -760,9 +763,10 @@ A metal-only change takes a spare's inputs off its tie net and onto the nets it 
 and its output onto the loads it drives, reroutes those nets, and leaves every cell and
 filler where it is. In this kit the cells' pins are on M1, so the change redoes the V1
 vias onto the pins it touches as well as the routing layers. The project's own trial of
-such a change, on a copy of the routed top, made each lane's slip count saturate with
-56 spare gates within 6.9 um of their counters and passed the sign-off's frozen check
-with the cells and fill unchanged (run record release-1.2-base, Trial). After such a
+such a change, on a copy of release 1.2's routed top, made each lane's slip count
+saturate with 56 spare gates within 6.9 um of their counters and passed the sign-off's
+frozen check with the cells and fill unchanged (run record release-1.2-base, Trial). It
+was not repeated on release 1.2.1's layout. After such a
 change the hand-off views must be written again.
 
 Hand-off views
@@ -838,36 +842,40 @@ Sign-off status
      - run
    * - ``cpe_lane-1200``
      - SIGNOFF PASS, 28 checks
-     - +9.3 ps, +11.6 ps at FF in both modes
-     - release run 5 (commit 5a17bb6)
+     - +15.1 ps, +10.5 ps at FF in both modes
+     - release run 8 (commit 78bfabc)
    * - ``cpe_top-1200``, lanes by their views, merged GDS
      - SIGNOFF PASS, 29 checks
-     - +7.4 ps, +10.6 ps at FF
-     - release run 5 (commit 5a17bb6)
+     - +0.3 ps, +5.8 ps at FF
+     - release run 8 (commit 78bfabc)
    * - ``cpe_lane`` at 1.125 GHz
      - SIGNOFF PASS, 28 checks
-     - +33.0 ps, +11.6 ps
-     - release run 5 (commit 5a17bb6)
+     - +32.9 ps, +10.5 ps
+     - release run 8 (commit 78bfabc)
    * - ``cpe_top`` at 1.125 GHz
      - SIGNOFF PASS, 29 checks
-     - +25.2 ps, +10.6 ps
-     - release run 5 (commit 5a17bb6)
+     - +27.0 ps, +5.8 ps
+     - release run 8 (commit 78bfabc)
    * - ``cpe_top`` flat, lanes by their netlists and parasitics, 1.2 GHz
      - PASS, own flat timing check
-     - +7.9 ps, +6.1 ps at FF
-     - release run 5 (commit 5a17bb6)
+     - +14.4 ps, +4.8 ps at FF
+     - release run 8 (commit 78bfabc)
    * - ``cpe_top`` flat, 1.125 GHz
      - PASS, own flat timing check
-     - +25.7 ps, +6.1 ps at FF
-     - release run 5 (commit 5a17bb6)
+     - +32.2 ps, +4.8 ps at FF
+     - release run 8 (commit 78bfabc)
 
-Both modes were timed at SS, TT and FF. The lane's worst setup at 1.2 GHz is on
-``cfg_lane_enable`` into ``pair_valid_wait`` at SS, and its hold at FF is +11.6 ps in
-shift mode as in functional mode. Flat, with each lane's netlist and parasitics, the
-worst hold at FF is +6.1 ps in functional mode, and in shift mode flat timing gave
-+241.5 ps of setup at SS and +8.5 ps of hold at FF. The router's own timing on the
-routed top gave +10.1 ps of setup at SS and +10.8 ps of hold at FF after the ECO stage,
-which swapped 167 cells to LVT; on the lane +6.8 ps and +11.8 ps.
+Both modes were timed at SS, TT and FF. The top's worst setup at 1.2 GHz is on a slip
+corrector's pilot symbols (``clk_root``) into the slip detector at a quarter edge, and
+the lane's hold at FF is +10.5 ps in shift mode as in functional mode. Flat, with each
+lane's netlist and parasitics, the worst hold at FF is +4.8 ps in functional mode, and in
+shift mode flat timing gave +229.6 ps of setup at SS and +6.5 ps of hold at FF. The
+router's own timing on the routed top gave +12.8 ps of setup at SS and +10.8 ps of hold
+at FF after the ECO stage, which swapped 677 cells to LVT; on the lane +16.5 ps and
++10.7 ps.
+
+Release run 5 (commit 5a17bb6, release 1.2) read +9.3 ps and +11.6 ps at the lane and
++7.4 ps and +10.6 ps at the top at 1.2 GHz, with flat timing at +7.9 ps and +6.1 ps.
 
 Release run 4 (commit 953dfca, release 1.1) read +15.6 ps and +0.3 ps (shift mode) at
 the lane and +6.5 ps and +10.6 ps at the top at 1.2 GHz, with flat timing at +2.9 ps and
@@ -878,7 +886,7 @@ missed by 0.6 ps. The figures of release 1.0 (release run 2, commit 108e986) wer
 +4.5 ps and +13.8 ps at the lane and +3.3 ps and +8.3 ps at the top, at 1.125 GHz, with
 flat timing met at +4.6 ps and +2.3 ps.
 
-The sign-off counts only the checks that apply. In release run 5 these were not
+The sign-off counts only the checks that apply. In release run 8 these were not
 applicable:
 
 .. list-table::
@@ -912,11 +920,11 @@ level and grade. Release run 2 had no such reference and counted one check fewer
 What the release run did not meet
 ---------------------------------
 
-Release run 5 met every target of both grades that a check judges. Flat timing takes
+Release run 8 met every target of both grades that a check judges. Flat timing takes
 the port delays' reference register among the lanes' registers and credits no common
-path to it, so its worst hold at FF, on an input into a lane, is 4.5 ps below the
-sign-off's. The top's hold buffers, 6,092 of them, were counted by endpoint and their
-causes named, but none was fixed at the clock (Concertina-CPE design review, C-20).
+path to it, so its worst hold at FF, on an input into a lane, is 1.0 ps below the
+sign-off's. The top's hold buffers were counted by endpoint and their causes named in
+release 1.2, but none was fixed at the clock (Concertina-CPE design review, C-20).
 
 Some figures still rest on estimates:
 
@@ -929,9 +937,13 @@ Some figures still rest on estimates:
 
 Some margins are thin:
 
-* The lane's setup at SS at 1.2 GHz is +9.3 ps, on ``cfg_lane_enable`` into
-  ``pair_valid_wait``.
-* The top's setup at 1.2 GHz is +7.4 ps.
+* The top's setup at SS at 1.2 GHz is +0.3 ps, on a slip corrector's pilot symbols
+  into the slip detector's ``quadrant_prev``, through three RVT hold buffers, where the
+  sign-off reads up to 12.7 ps more than the router. Its hold at FF is +5.8 ps, on an
+  ``rx_symbols`` input into lane 3.
+* Flat hold at FF is +4.8 ps at both grades.
+* One anchored spare cluster stands 20.0 um from its slip counter, at the census's
+  reach.
 
 At the top each chain ends on one of the top's flops, so ``scan_out`` changes after the
 rising edge of the shift clock. A lane's own ``scan_out``, at the lane's boundary, changes
@@ -940,7 +952,7 @@ only after the falling edge.
 What is open or rests on estimates
 ----------------------------------
 
-* The sign-off times the lanes by their views, and its worst hold at FF is 4.5 ps above that of flat timing (+10.6 ps against +6.1 ps in release run 5).
+* The sign-off times the lanes by their views, and its worst hold at FF is 1.0 ps above that of flat timing (+5.8 ps against +4.8 ps in release run 8).
   Flat timing picks its reference register among the lanes' registers too and has
   differed from the views by several ps on the inputs into the lanes (Concertina-CPE
   design plan, Budgets), so a chip team that times the block flat with another

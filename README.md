@@ -12,9 +12,9 @@ corrects cycle slips from known pilots in a lookback buffer before the soft symb
 leave for the FEC. An AHB-Lite register file holds the group map, gains, pilot and slip
 counters. Throughput is 64 symbols per root cycle with no stall at both grades.
 
-<img src="runs/release-5.png" alt="routed top" width="120" align="right">
+<img src="runs/release-8.png" alt="routed top" width="120" align="right">
 
-*The routed top of release run 5 (145.2 um by 579.1 um): the eight lanes in the
+*The routed top of release run 8 (145.2 um by 579.1 um): the eight lanes in the
 west column, lane 0 at the north, the clock spine's M7 trunks beside them, the logic
 column, the lookback SRAMs and the `fec_` strip in the east.*
 
@@ -24,12 +24,12 @@ at 1.2 GHz and at 1.125 GHz, each with the locked limits of the specification in
 
 ## Targets and results
 
-Every figure below is from release run 5, one `make signoff` from a clean checkout of
-commit 5a17bb6 with an empty build folder (run record runs/release-5.rst), on the RTL
-frozen at 253e0e2 (`ANGLE_BITS` 7), which release 1.2 leaves unchanged. The call
-rebuilt both levels to GDS, ran the sign-off command on each level at each grade, and
-then our own checks (the scripts in `scripts/`) at each grade; the own checks' figures
-below come from the same checks run beside the call on the same databases.
+Every figure below is from release run 8, one `make signoff` from a clean checkout of
+commit 78bfabc with an empty build folder (run record runs/release-8.rst), on release
+1.2.1's RTL, whose register file is repaired (see Release 1.2.1). The call rebuilt both
+levels to GDS, ran the sign-off command on each level at each grade, and then our own
+checks (the scripts in `scripts/`) at each grade; the own checks' figures below come
+from the same checks run beside the call on a byte-identical layout of the same commit.
 
 ### 1.2 GHz
 
@@ -38,62 +38,63 @@ below come from the same checks run beside the call on the same databases.
 | throughput | 64 symbols per root cycle | 64 | sign-off bench check on the grade's vectors (`tests/cases-1200`) |
 | latency, last block symbol to group phase at the derotator | 32 root cycles | 23, and 21 for the second block of a pair | own check `latency` |
 | tracker state update | one quarter cycle | one quarter edge after capture | own check `latency` |
-| lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup +9.3 ps at SS, hold +11.6 ps at FF in both modes; SIGNOFF PASS, 28 checks | sign-off, `cpe_lane-1200` |
-| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +7.4 ps at SS, hold +10.6 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top-1200` |
-| whole design flat, each lane's netlist and parasitics | met | setup +7.9 ps at SS, hold +6.1 ps at FF; shift mode +241.5 ps and +8.5 ps | own check `flat_timing` |
-| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.7 ps at SS, 13.0 ps at FF, both at lane 3 | own check `pin_arrival` |
-| SRAM clock lead in the lane | 50 +- 5 ps at SS | 47.3 ps at both SRAMs | own check `sram_lead` |
-| crossing skew, root to divided clocks | 100 ps | 53.2 ps, `clk_root` to `clk_quarter` at SS | own check `crossing_skew`, runs/cpe_top-crossings-1200.rst |
-| skew within a domain | 100 ps | 76.3 ps on `clk_root` at SS, the SRAMs clocked ahead included; lane alone 52.6 ps | own check `domain_skew` |
-| insertion delay, root / divided | 600 / 715 ps | 521.2 ps root, 547.5 ps divided at SS | own check `insertion_delay` |
-| lane, static IR drop | 1% | 0.699% | sign-off, `cpe_lane-1200` |
-| top, static IR drop | 2% | 1.43% | sign-off, `cpe_top-1200` |
-| power at the workload | estimate | 27.5 mW lane, 361.8 mW top with the lanes | sign-off power check |
+| lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup +15.1 ps at SS, hold +10.5 ps at FF in both modes; SIGNOFF PASS, 28 checks | sign-off, `cpe_lane-1200` |
+| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +0.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top-1200` |
+| whole design flat, each lane's netlist and parasitics | met | setup +14.4 ps at SS, hold +4.8 ps at FF; shift mode +229.6 ps and +6.5 ps | own check `flat_timing` |
+| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.6 ps at SS (lane 3), 12.9 ps at FF (lane 6) | own check `pin_arrival` |
+| SRAM clock lead in the lane | 50 +- 5 ps at SS | both SRAMs within 2.0 ps of 50 ps (48.0 ps the farthest) | own check `sram_lead` |
+| crossing skew, root to divided clocks | 100 ps | 47.9 ps, `clk_root` to `clk_quarter` at SS | own check `crossing_skew`, runs/cpe_top-crossings-1200.rst |
+| skew within a domain | 100 ps | 84.2 ps on `clk_root` at SS, the SRAMs clocked ahead included; lane alone 52.7 ps | own check `domain_skew` |
+| insertion delay, root / divided | 600 / 715 ps | 530.8 ps root, 537.8 ps divided at SS | own check `insertion_delay` |
+| lane, static IR drop | 1% | 0.846% | sign-off, `cpe_lane-1200` |
+| top, static IR drop | 2% | 1.16% | sign-off, `cpe_top-1200` |
+| power at the workload | estimate | 27.5 mW lane, 361.9 mW top with the lanes | sign-off power check |
 
 ### 1.125 GHz
 
 | target (specification) | limit | result | source |
 |---|---|---|---|
 | throughput | 64 symbols per root cycle | 64 | sign-off bench check on the locked vectors (`tests/cases`) |
-| lane, setup and hold in both modes at SS and FF | met | setup +33.0 ps at SS, hold +11.6 ps at FF in both modes; SIGNOFF PASS, 28 checks | sign-off, `cpe_lane` |
-| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +25.2 ps at SS, hold +10.6 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top` |
-| whole design flat | met | setup +25.7 ps at SS, hold +6.1 ps at FF; shift mode +297.1 ps and +8.5 ps | own check `flat_timing` |
-| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.7 ps at SS, 13.0 ps at FF, at lane 3 (the budget is absolute) | own check `pin_arrival` |
-| crossing skew / skew within a domain | 100 ps / 100 ps | 53.2 ps / 76.3 ps | own checks `crossing_skew`, `domain_skew` |
-| insertion delay, root / divided | 600 / 715 ps | 521.2 ps root, 547.5 ps divided | own check `insertion_delay` |
-| static IR drop, lane / top | 1% / 2% | 0.657% / 1.34% | sign-off |
-| power at the workload | estimate | 26.0 mW lane, 342.5 mW top with the lanes | sign-off power check |
+| lane, setup and hold in both modes at SS and FF | met | setup +32.9 ps at SS, hold +10.5 ps at FF in both modes; SIGNOFF PASS, 28 checks | sign-off, `cpe_lane` |
+| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +27.0 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top` |
+| whole design flat | met | setup +32.2 ps at SS, hold +4.8 ps at FF; shift mode +285.2 ps and +6.5 ps | own check `flat_timing` |
+| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.6 ps at SS, 12.9 ps at FF (the budget is absolute) | own check `pin_arrival` |
+| crossing skew / skew within a domain | 100 ps / 100 ps | 47.9 ps / 84.2 ps | own checks `crossing_skew`, `domain_skew` |
+| insertion delay, root / divided | 600 / 715 ps | 530.8 ps root, 537.8 ps divided | own check `insertion_delay` |
+| static IR drop, lane / top | 1% / 2% | 0.795% / 1.09% | sign-off |
+| power at the workload | estimate | 26.0 mW lane, 342.6 mW top with the lanes | sign-off power check |
 
 ### Both grades
 
 | target (specification) | limit | result | source |
 |---|---|---|---|
-| lane outline | 5,600 to 6,000 um2, near 54% | 5,852 um2 (96.77 by 60.48 um), 55.3% placed, 1.60:1 | sign-off goal, own check `floorplan_figures` |
+| register file crossings under resets of either side | interface specification, Resets and Register file | 0 failures in 36,590 and 37,348 checks at 1.2 and 1.125 GHz; `cut_read` passes at both | own checks `crossings_test`, `bench_runs` |
+| lane outline | 5,600 to 6,000 um2, near 54% | 5,852 um2 (96.77 by 60.48 um), 55.7% placed, 1.60:1 | sign-off goal, own check `floorplan_figures` |
 | top outline | at most 85,000 um2 | 84,053 um2 (145.2 by 579.1 um) | sign-off goal |
 | channels between lanes | 12 um | 10.176 um | own check `floorplan_figures` |
-| spare cells | about 1.5%, every register within about 20 um | lane 320 (1.52%, 14.0 um), top 864 (1.50%, 18.1 um), two clusters at each slip counter | own check `spare_census` |
-| SLVT share | 28% of cells | 19.7% lane, 19.0% whole design, final layouts | own check `slvt_share` |
+| spare cells | about 1.5%, every register within about 20 um | lane 320 (1.50%, 18.0 um), top 912 (1.63%, 18.9 um), two clusters at each slip counter | own check `spare_census` |
+| SLVT share | 28% of cells | 18.9% lane, 16.8% top, final layouts | own check `slvt_share` |
 | scan | every chain shifts its length | 4 of 4 lane chains, 9 of 9 top chains, lockup latches at every change of clock, spare flops on none | own check `scan_shift`, floorplan check |
-| size | lane about 17,400 synthesized | lane 18,500 synthesized, 21,120 placed with the spares; top's own 29,950 and 55,952 | sign-off size check, runs/size.rst |
+| size | lane about 17,400 synthesized | lane 18,500 synthesized, 21,345 placed with the spares; top's own 30,054 and 55,798 | sign-off size check |
 | surviving mutants | the sign-off's bars | 3 of 30 at the top, 1 of 30 in the lane, each equal to the RTL at every port in functional mode, three of them not in test mode | sign-off, own check `mutant_compare` |
 
 ## Status
 
-Both levels are signed off at both grades from one layout: in release run 5
+Both levels are signed off at both grades from one layout: in release run 8
 `signoff run` ends in SIGNOFF PASS for `cpe_lane-1200` (28 checks), `cpe_top-1200`
 (29), `cpe_lane` (28) and `cpe_top` (29), in both modes at SS, TT and FF, with the
 locked limits and the locked testbench, and the run's figures are recorded in
-runs/signoff.csv. Every own check passes at both grades on the run's databases, run
-beside the call on the same databases and scripts: flat timing of the whole design
-(setup at SS +7.9 ps at 1.2 GHz and +25.7 ps at 1.125 GHz, hold at FF +6.1 ps), pin
-arrival, the SRAM lead, crossing and domain skew, insertion delay, the crossings
-reports, the spare census, reset simulation, latency, scan shift, SLVT share, floorplan
-figures and the mutant comparison. The pending list (`signoff/pending`) is empty.
+runs/signoff.csv. Every own check passes at both grades on a byte-identical layout of the same commit, run beside the call: flat timing of the whole design (setup at SS +14.4 ps at 1.2 GHz and +32.2 ps at 1.125 GHz, hold at FF +4.8 ps), pin arrival, the SRAM lead, crossing and domain skew, insertion delay, the crossings reports, the register file crossings, the `cut_read` run, the spare census, reset simulation, latency, scan shift, SLVT share, floorplan figures and the mutant comparison (36 checks, exit 0). The call's own run of the checks had not ended when this was written. The pending list (`signoff/pending`) is empty.
 
 Thin or resting on estimates:
 
-* The lane's setup at SS at 1.2 GHz is +9.3 ps (+15.6 ps in release run 4), on
-  `cfg_lane_enable` into `pair_valid_wait` behind six hold buffers (design review, C-23).
+* The top's setup at SS at 1.2 GHz is +0.3 ps (+7.4 ps in release run 5), on paths from a slip corrector's
+  pilot symbols (`clk_root`) into the slip detector at a quarter edge, which cross three
+  or four RVT hold buffers and where the sign-off reads up to 12.7 ps more delay than
+  the router. The ECO stage swaps cells to LVT on every path within 20 ps; the hold
+  buffers on these paths cannot be swapped without losing hold at FF.
+* Flat hold at FF is +4.8 ps at both grades, on an input into a lane, and the sign-off's hold at FF +5.8 ps.
+* One anchored spare cluster stands 20.0 um from its slip counter, at the census's reach.
 * The SRAMs have a typical timing view only, derated 10% at SS and FF, so every timing
   figure of a path through an SRAM, and the power figures that count the SRAMs' own
   power (1.2 mW each on top of their Liberty power), are estimates at both grades. The
@@ -104,9 +105,43 @@ Thin or resting on estimates:
   generator under-costs slip-count reads (verification plan, Vector files).
 * The lane's typical corner is timed with the slow corner's pin-arrival budget (design
   review, C-21).
+* The crossings check does not sweep resets of both sides together, a fabric reset
+  during a commit's send or a paused `clk_fabric` (verification plan, Register file
+  crossings).
 
-The findings of release 1.2 are in doc/design_review.rst (DR-27 to DR-31, C-17 to
-C-23), and the runs behind them in runs/ (release-1.2-base, release-5).
+The findings of release 1.2.1 are in doc/design_review.rst (C-24 to C-28), and the runs
+behind them in runs/ (release-8, runs.csv).
+
+## Release 1.2.1
+
+Release 1.2.1 is release 1.2 with the register file's clock crossings repaired (design
+review C-24 to C-26) and both levels laid out again. Its release run is release run 8,
+the `make signoff` of commit 78bfabc with `SIGNOFF_ARGS=--record` from a clean checkout
+with an empty build folder (run record runs/release-8.rst). SIGNOFF PASS at all four configurations; `signoff run --release` and `make handoff` were not run for it.
+
+* Both handshakes between `clk_fabric` and the root clocks are four-phase and whole
+  through a reset of either side: a request stays up until its acknowledge is seen, the
+  data each side loads is still while the other may load it, and a request or
+  acknowledge from before a reset never completes a later transfer. A slip-count read
+  that a root reset meets gets ERROR or a count recorded before the reset, a read behind
+  one that a fabric reset cut returns its own lane's count, and `COMMIT_BUSY` reads 1
+  whenever `ROOT_IN_RESET` does with a configuration committed (interface
+  specification, Resets and Register file).
+* The tracker's next groups are selected by the staged flag alone, which keeps the root
+  reset out of its adders (C-28). A cell left over a macro after global placement moves
+  only into free rows that a spare cluster can reach (C-27), anchored spare clusters
+  stay in their registers' region, and the ECO stage swaps threshold voltages on every
+  path within 20 ps at SS.
+* Two own checks cover the repair: `crossings_test` sweeps resets across both
+  handshakes, and `bench_runs` runs the locked bench on the `cut_read` vectors, which
+  the sign-off's bench (twelve runs at most) cannot take. Both fail on release 1.2's
+  register file (verification plan, Register file crossings).
+* The interface specification and the integration notes state the least root reset
+  (eight root cycles with both clocks running), the power-on sequence, when `clk_fabric`
+  may stop, the commit's timing, and what a read that a reset abandons does.
+* Release 1.2's trial of saturating slip counts in metal (`make trial`, `make
+  signoff-trial`) was made for release 1.2's layout. Its script stays in `flow/` and runs
+  at commit b3e04dc; it was not run on release 1.2.1's layout.
 
 ## Release 1.2
 
@@ -180,7 +215,8 @@ repeat from a clean checkout of 73ee751 gave a byte-identical GDS.
 | `make cpe_lane-gds`, `make lane-views`, `make cpe_top-gds` | the layout stages through the ECO stage and GDS, and the lane's LEF and Liberty views |
 | `make crossings-report-cpe_top GRADE=1200` | the crossings report of the related clocks at a grade (runs/cpe_top-crossings-1200.rst) |
 | `make check-spare_census` | counts each level's spare cells on its final layout by kind and region, with the farthest register from a cluster |
-| `make trial`, `make signoff-trial` | on a copy of the routed top, release 1.3's saturating slip counts made with spares only, and the sign-off's frozen check of it against the routed top (never handed off) |
+| `make trial`, `make signoff-trial` | on a copy of the routed top, release 1.3's saturating slip counts made with spares only, and the sign-off's frozen check of it against the routed top (never handed off); made for release 1.2's layout, and run at commit b3e04dc |
+| `make check-crossings_test`, `make check-bench_runs` | the register file's crossings under resets, and the top's bench runs beyond the sign-off's twelve (`cut_read`), at both grades (verification plan, Register file crossings) |
 
 The project needs the installed sign-off command `signoff`, which judges every level at
 every grade (`signoff/cpe_lane.toml` and `signoff/cpe_top.toml` at 1.125 GHz,
