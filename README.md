@@ -80,21 +80,31 @@ from the same checks run beside the call on a byte-identical layout of the same 
 
 ## Status
 
-Both levels are signed off at both grades from one layout: in release run 8
-`signoff run` ends in SIGNOFF PASS for `cpe_lane-1200` (28 checks), `cpe_top-1200`
-(29), `cpe_lane` (28) and `cpe_top` (29), in both modes at SS, TT and FF, with the
-locked limits and the locked testbench, and the run's figures are recorded in
-runs/signoff.csv. Every own check passes at both grades on a byte-identical layout of the same commit, run beside the call: flat timing of the whole design (setup at SS +14.4 ps at 1.2 GHz and +32.2 ps at 1.125 GHz, hold at FF +4.8 ps), pin arrival, the SRAM lead, crossing and domain skew, insertion delay, the crossings reports, the register file crossings, the `cut_read` run, the spare census, reset simulation, latency, scan shift, SLVT share, floorplan figures and the mutant comparison (36 checks, exit 0). The call's own run of the checks had not ended when this was written. The pending list (`signoff/pending`) is empty.
+Both levels are signed off at both grades from one layout: in release run 8 `signoff
+run` ends in SIGNOFF PASS for `cpe_lane-1200` (28 checks), `cpe_top-1200` (29),
+`cpe_lane` (28) and `cpe_top` (29), in both modes at SS, TT and FF, with the locked
+limits and the locked testbench, and the run's figures are recorded in runs/signoff.csv.
+Every own check passes at both grades on a byte-identical layout of the same commit, run
+beside the call: flat timing of the whole design (setup at SS +14.4 ps at 1.2 GHz and
++32.2 ps at 1.125 GHz, hold at FF +4.8 ps), pin arrival, the SRAM lead, crossing and
+domain skew, insertion delay, the crossings reports, the register file crossings, the
+`cut_read` run, the spare census, reset simulation, latency, scan shift, SLVT share,
+floorplan figures and the mutant comparison (36 checks, exit 0). The call's own run of
+the checks had not ended when this was written. The pending list (`signoff/pending`) is
+empty.
 
 Thin or resting on estimates:
 
-* The top's setup at SS at 1.2 GHz is +0.3 ps (+7.4 ps in release run 5), on paths from a slip corrector's
-  pilot symbols (`clk_root`) into the slip detector at a quarter edge, which cross three
-  or four RVT hold buffers and where the sign-off reads up to 12.7 ps more delay than
-  the router. The ECO stage swaps cells to LVT on every path within 20 ps; the hold
-  buffers on these paths cannot be swapped without losing hold at FF.
-* Flat hold at FF is +4.8 ps at both grades, on an input into a lane, and the sign-off's hold at FF +5.8 ps.
-* One anchored spare cluster stands 20.0 um from its slip counter, at the census's reach.
+* The top's setup at SS at 1.2 GHz is +0.3 ps (+7.4 ps in release run 5), on paths from
+  a slip corrector's pilot symbols (`clk_root`) into the slip detector at a quarter
+  edge, which cross three or four RVT hold buffers and where the sign-off reads up to
+  12.7 ps more delay than the router. The ECO stage swaps cells to LVT on every path
+  within 20 ps; the hold buffers on these paths cannot be swapped without losing hold at
+  FF.
+* Flat hold at FF is +4.8 ps at both grades, on an input into a lane, and the sign-off's
+  hold at FF +5.8 ps.
+* One anchored spare cluster stands 20.0 um from its slip counter, at the census's
+  reach.
 * The SRAMs have a typical timing view only, derated 10% at SS and FF, so every timing
   figure of a path through an SRAM, and the power figures that count the SRAMs' own
   power (1.2 mW each on top of their Liberty power), are estimates at both grades. The
@@ -117,7 +127,8 @@ behind them in runs/ (release-8, runs.csv).
 Release 1.2.1 is release 1.2 with the register file's clock crossings repaired (design
 review C-24 to C-26) and both levels laid out again. Its release run is release run 8,
 the `make signoff` of commit 78bfabc with `SIGNOFF_ARGS=--record` from a clean checkout
-with an empty build folder (run record runs/release-8.rst). SIGNOFF PASS at all four configurations; `signoff run --release` and `make handoff` were not run for it.
+with an empty build folder (run record runs/release-8.rst). It ends in SIGNOFF PASS at
+all four configurations; `signoff run --release` and `make handoff` were not run for it.
 
 * Both handshakes between `clk_fabric` and the root clocks are four-phase and whole
   through a reset of either side: a request stays up until its acknowledge is seen, the
@@ -171,27 +182,28 @@ release 1.0's.
 The call's own run of the checks had not ended when this was written, so its exit code
 is not given; the same checks run beside it passed (exit 0). On its databases `signoff
 run --release` gives SIGNOFF PASS at `cpe_lane-1200` (29 checks, lock and record
-included) and `cpe_top-1200` (30 checks, lock, levels and record included), the grade
-of the release, and at `cpe_lane` at 1.125 GHz (29 checks); `cpe_top` at 1.125 GHz was
-not run with `--release`, and the hand-off and a repeat of the call were not made (run
-record release-5). Open: the top's hold buffers rose to 6,092 and their causes were named but
-not fixed (runs/size.rst), and the top's repair rebuilt 11,258 cells of logic after the
-tap gates' enable net reached it unbuffered (design review, C-18, C-20).
+included) and `cpe_top-1200` (30 checks, lock, levels and record included), the grade of
+the release, and at `cpe_lane` at 1.125 GHz (29 checks); `cpe_top` at 1.125 GHz was not
+run with `--release`, and the hand-off and a repeat of the call were not made (run
+record release-5). Open: the top's hold buffers rose to 6,092 and their causes were
+named but not fixed (runs/size.rst), and the top's repair rebuilt 11,258 cells of logic
+after the tap gates' enable net reached it unbuffered (design review, C-18, C-20).
 
 ## Release 1.1
 
 Release 1.1 is the design of release run 4, the `make signoff` of commit 953dfca with
 `SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder (run record
-runs/release-4.rst): SIGNOFF PASS at both levels at 1.2 GHz and at 1.125 GHz, every
-own check passing at both grades. On its databases `signoff run --release` gives
-SIGNOFF PASS at `cpe_lane-1200` (29 checks, lock and record included) and at
-`cpe_top-1200` (30 checks, lock, levels and record included); at 1.125 GHz `cpe_lane` gives SIGNOFF PASS (29 checks) and `cpe_top`, run again to its end on the same databases, SIGNOFF PASS (30 checks). The hand-off
-views, with the constraints of both grades, were built from the same databases with
-`make handoff`; their manifest is runs/release-4-handoff.txt. No RTL changed from
-release 1.0. Release run 3 (commit e298bc2, run record
-runs/release-3.rst) was the first release of the grade and missed flat hold at FF.
-Release 1.1 stays buildable from commit 953dfca with the same locked files: check it
-out in a fresh clone, link `build/` to an empty folder, and run `make signoff`.
+runs/release-4.rst): SIGNOFF PASS at both levels at 1.2 GHz and at 1.125 GHz, every own
+check passing at both grades. On its databases `signoff run --release` gives SIGNOFF
+PASS at `cpe_lane-1200` (29 checks, lock and record included) and at `cpe_top-1200` (30
+checks, lock, levels and record included); at 1.125 GHz `cpe_lane` gives SIGNOFF PASS
+(29 checks) and `cpe_top`, run again to its end on the same databases, SIGNOFF PASS (30
+checks). The hand-off views, with the constraints of both grades, were built from the
+same databases with `make handoff`; their manifest is runs/release-4-handoff.txt. No RTL
+changed from release 1.0. Release run 3 (commit e298bc2, run record runs/release-3.rst)
+was the first release of the grade and missed flat hold at FF. Release 1.1 stays
+buildable from commit 953dfca with the same locked files: check it out in a fresh clone,
+link `build/` to an empty folder, and run `make signoff`.
 
 ## Release 1.0
 
