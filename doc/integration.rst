@@ -952,7 +952,8 @@ only after the falling edge.
 What is open or rests on estimates
 ----------------------------------
 
-* The sign-off times the lanes by their views, and its worst hold at FF is 1.0 ps above that of flat timing (+5.8 ps against +4.8 ps in release run 8).
+* The sign-off times the lanes by their views, and its worst hold at FF is 1.0 ps above
+  that of flat timing (+5.8 ps against +4.8 ps in release run 8).
   Flat timing picks its reference register among the lanes' registers too and has
   differed from the views by several ps on the inputs into the lanes (Concertina-CPE
   design plan, Budgets), so a chip team that times the block flat with another
