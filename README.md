@@ -89,9 +89,9 @@ beside the call: flat timing of the whole design (setup at SS +14.4 ps at 1.2 GH
 +32.2 ps at 1.125 GHz, hold at FF +4.8 ps), pin arrival, the SRAM lead, crossing and
 domain skew, insertion delay, the crossings reports, the register file crossings, the
 `cut_read` run, the spare census, reset simulation, latency, scan shift, SLVT share,
-floorplan figures and the mutant comparison (36 checks, exit 0). The call's own run of
-the checks had not ended when this was written. The pending list (`signoff/pending`) is
-empty.
+floorplan figures and the mutant comparison (36 checks, exit 0), and the call's own run
+of them passed the same 36 checks, so the call exited 0. The pending list
+(`signoff/pending`) is empty.
 
 Thin or resting on estimates:
 
