@@ -14,8 +14,8 @@ These notes are for the chip team that integrates the block from this repository
 alone. Release 1.2.1 is the design of release run 8 (commit 78bfabc), which ran ``make
 signoff`` in a fresh clone with an empty build folder: release 1.2 with the register
 file's crossings repaired, laid out again with spare cells, closed with the 1.2 GHz
-constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades). Its hand-off
-views were not made. Release 1.2 was the design of release run 5 (commit 5a17bb6),
+constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades). With
+``--release`` it passes at 1.2 GHz at both levels; its hand-off views were not made. Release 1.2 was the design of release run 5 (commit 5a17bb6),
 release 1.1 that of release run 4 (commit 953dfca), and release 1.0 that of release run 2
 (commit 108e986), at 1.125 GHz alone. Each
 figure below names the run that gave it; where a table still gives release run 2's

@@ -130,5 +130,11 @@ The sign-offs ended at 19:10 (``cpe_lane-1200``), 19:32 (``cpe_top-1200``), 19:3
 (``cpe_lane``) and 20:00 UTC (``cpe_top``). The own checks beside the call ended at
 20:00 UTC with 36 checks passing and none failing (exit 0). The call then ran its own
 checks, which ended at 21:04 UTC with the same 36 checks passing, and the call exited 0.
-The crossings reports in runs/ are those of the call. ``signoff run --release`` and ``make handoff`` were not
-run on this layout.
+The crossings reports in runs/ are those of the call.
+
+On the same databases ``signoff run signoff/NAME.toml --release --out
+build/signoff-release/NAME``, one configuration at a time, gave SIGNOFF PASS at
+``cpe_lane-1200`` (29 checks, lock and record included, ended 21:16 UTC) and at
+``cpe_top-1200`` (30 checks, lock, levels and record included, ended 21:33 UTC), the
+grade of the release. The 1.125 GHz configurations were not run with ``--release``, and
+``make handoff`` was not run.

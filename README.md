@@ -128,7 +128,10 @@ Release 1.2.1 is release 1.2 with the register file's clock crossings repaired (
 review C-24 to C-26) and both levels laid out again. Its release run is release run 8,
 the `make signoff` of commit 78bfabc with `SIGNOFF_ARGS=--record` from a clean checkout
 with an empty build folder (run record runs/release-8.rst). It ends in SIGNOFF PASS at
-all four configurations; `signoff run --release` and `make handoff` were not run for it.
+all four configurations, and `signoff run --release` on its databases gives SIGNOFF PASS
+at `cpe_lane-1200` (29 checks) and `cpe_top-1200` (30 checks, lock, levels and record
+included), the grade of the release. The 1.125 GHz configurations were not run with
+`--release`, and `make handoff` was not run.
 
 * Both handshakes between `clk_fabric` and the root clocks are four-phase and whole
   through a reset of either side: a request stays up until its acknowledge is seen, the
