@@ -86,19 +86,19 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_root] 
 # Crossing into the fabric: hold is cut because the synchronizer tolerates any arrival.
 set_false_path -hold -from [get_clocks clk_root] -to $to_fabric_first
 
-# The committed copy and the snapshot's lane and clear flag are loaded only when a request
-# is raised, and a request stays high until its acknowledge is seen whatever either reset
-# does, so they stand still while the root may load them. The root loads them only after
-# the request has passed two stages.
+# The committed copy and the snapshot's lane and clear flag are loaded only while no
+# handshake is in flight and none has been ended by a reset of both sides for eight cycles,
+# so they stand still while the root may load them. The root loads them only after the
+# request has passed two stages.
 set fabric_held [get_cells {u_regfile.committed_map* u_regfile.committed_gain* u_regfile.committed_pilot* u_regfile.snapshot_lane_q* u_regfile.snapshot_clear_q*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_held -to [get_clocks clk_root]
 # Held data into the root: hold is cut, the data does not change near the loading edge.
 set_false_path -hold -from $fabric_held -to [get_clocks clk_root]
 
 # The stamp, the recorded count and the flags that say whether the root applied or recorded
-# anything are loaded only as the acknowledge rises, and no reset clears them, so they stand
-# still while the fabric may load them. The fabric loads them only after the acknowledge has
-# passed two stages.
+# anything are loaded only when the root applies or records, and no reset clears them, so
+# they stand still while the fabric may load them. The fabric loads them only after the
+# acknowledge, or the configured flag that rises with the stamp, has passed two stages.
 set root_held [get_cells {u_regfile.stamp_root* u_regfile.commit_landed_q*
   u_regfile.snapshot_valid_q* u_slip_detect.snapshot_count*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $root_held -to [get_clocks clk_fabric]

@@ -117,6 +117,8 @@ module cpe_regfile
   logic [STAMP_BITS-1:0]  stamp_fabric;
   logic                   clear_armed;       // fabric reset not yet followed by a running root
   logic                   copy_clear;
+  logic                   send_cut_q;        // a reset of both sides ended this send's request
+  logic                   cut_landed;
 
   // SNAPSHOT, FABRIC SIDE
   logic [2:0]             read_lane_q;
@@ -327,7 +329,7 @@ module cpe_regfile
   always_ff @(posedge clk_fabric) begin
     if (copy_clear) begin
       committed_valid <= 1'b0;
-    end else if (commit_accept) begin
+    end else if (commit_accept || cut_landed) begin
       committed_valid <= 1'b1;
     end
   end
@@ -372,6 +374,20 @@ module cpe_regfile
     end
   end
 
+  // A send whose request such a reset ends can still be applied by a root that is
+  // leaving reset. Any apply is over and seen here by the last quiet cycle, and only
+  // that send can have given the root a configuration since its reset. So the copy,
+  // which no commit can load meanwhile, is kept and the landing's stamp taken.
+  assign cut_landed = send_cut_q && quiet_q == 3'd1 && !handshake_clear && configured_fabric;
+
+  always_ff @(posedge clk_fabric) begin
+    if (handshake_clear) begin
+      send_cut_q <= send_cut_q || commit_request_q;
+    end else if (quiet_q == '0) begin
+      send_cut_q <= 1'b0;
+    end
+  end
+
   // COMMIT HANDSHAKE, FABRIC SIDE
   assign commit_raise = send_pending && !root_in_reset && quiet_q == '0 && !commit_request_q
                         && !commit_release_q && !commit_ack_fabric;
@@ -404,7 +420,7 @@ module cpe_regfile
   always_ff @(posedge clk_fabric) begin
     if (root_in_reset) begin
       stamp_fabric <= '0;
-    end else if (send_landed) begin
+    end else if (send_landed || cut_landed) begin
       stamp_fabric <= stamp_root;
     end
   end

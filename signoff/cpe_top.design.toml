@@ -95,7 +95,7 @@ reason = "the committed copy is loaded only by a commit, which is refused while 
 scheme = "qualified"
 from = ["u_regfile.stamp_root", "u_regfile.commit_landed_q"]
 to = ["u_regfile.stamp_fabric", "u_regfile.send_pending"]
-reason = "stamp and landed flag are loaded only as the acknowledge rises and neither reset clears them, so they are still while the acknowledge is high; they are read when the synchronized acknowledge is seen"
+reason = "the stamp is loaded only when the root applies a copy and the landed flag only as the acknowledge rises, neither reset clears them, and no request is raised until the fabric has read them; they are read when the synchronized acknowledge is seen, or after a reset of both sides when the synchronized configured flag is"
 
 [[crossing]]
 scheme = "qualified"
