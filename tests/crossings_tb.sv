@@ -40,6 +40,16 @@ module crossings_tb;
   localparam int STATUS_PHASES = 16;
   localparam int SEND_STEPS    = 240;      // 0 to 60 ns
   localparam int STATUS_LENGTHS [17] = '{8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 20, 24, 32, 40, 48, 56, 64};
+  localparam int BOTH_STEPS    = 48;       // root reset starts across one fabric cycle
+  localparam int LANE_EDGES    = 128;      // root cycles the lanes are watched after STAMP is read
+
+  // LANES
+  // A newly assigned lane takes its first valid pair from C+6, and fec_valid follows 50 cycles on.
+  localparam int               FIRST_OUTPUT  = 56;
+  localparam logic [31:0]      RUNNING_MAP   = 32'h0A00_0000;   // lane 6 in group 2
+  localparam logic [LANES-1:0] RUNNING_LANES = 8'h40;
+  localparam logic [31:0]      NEW_MAP       = 32'h9099_8888;   // lanes 0 to 3 in group 0, 4, 5 and 7 in group 1
+  localparam logic [LANES-1:0] NEW_LANES     = 8'hbf;
 
   // DUT PORTS
   logic                         clk_root;
@@ -796,6 +806,200 @@ module crossings_tb;
     end_sweep();
   endtask
 
+  // LANE OUTPUTS
+  // Sampled at the falling edge of clk_root, so a sample is the value in cycle root_edge. An
+  // unknown fec_valid counts as high and unknown data as not zero.
+  bit               lanes_armed;
+  int               lane_start [LANES]; // cycle in which the lane's fec_valid first rose, -1 for none
+  logic [LANES-1:0] lanes_seen;         // lanes whose fec_valid rose
+  logic [LANES-1:0] lanes_dropped;      // lanes whose fec_valid fell
+  logic [LANES-1:0] lanes_data;         // lanes with dec_bits or fec_symbols not zero
+  logic [LANES-1:0] lanes_before;
+
+  function automatic logic [LANES-1:0] valid_now();
+    logic [LANES-1:0] high;
+    for (int lane = 0; lane < LANES; lane++) high[lane] = fec_valid[lane] !== 1'b0;
+    return high;
+  endfunction
+
+  function automatic void arm_lanes();
+    lanes_armed   = 1'b1;
+    lane_start    = '{default: -1};
+    lanes_seen    = '0;
+    lanes_dropped = '0;
+    lanes_data    = '0;
+    lanes_before  = valid_now();
+  endfunction
+
+  task automatic watch_lanes();
+    forever begin
+      @(negedge clk_root);
+      if (lanes_armed) begin
+        logic [LANES-1:0] high = valid_now();
+        logic [LANES-1:0] rose = high & ~lanes_before;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if ((|dec_bits[lane*DEC_BITS +: DEC_BITS]) !== 1'b0
+              || (|fec_symbols[lane*WORD_BITS +: WORD_BITS]) !== 1'b0) begin
+            lanes_data[lane] = 1'b1;
+          end
+          if (rose[lane] && !lanes_seen[lane]) lane_start[lane] = root_edge;
+        end
+        lanes_seen    |= rose;
+        lanes_dropped |= lanes_before & ~high;
+        lanes_before   = high;
+      end
+    end
+  endtask
+
+  task automatic wait_root_edge(int edge_number);
+    while (root_edge < edge_number) @(posedge clk_root);
+  endtask
+
+  function automatic string lane_list(logic [LANES-1:0] lanes);
+    return $sformatf("0x%02h", lanes);
+  endfunction
+
+  // RESET OF BOTH SIDES MEETING A COMMIT'S SEND
+  // With the lanes running, LANE_MAP takes a new map and CTRL commits it. rst_fabric_n is low at
+  // the first edge after the commit's data phase, and a root reset of the least length starts
+  // at each point of the fabric cycle of its address phase. Either nothing is applied after the
+  // resets, or the commit lands after the root reset and a later root reset sends it again.
+  typedef struct {
+    logic [31:0]      stamp;
+    int               release_at;
+    int               first;
+    int               last;
+    logic [LANES-1:0] seen;
+    logic [LANES-1:0] dropped;
+    logic [LANES-1:0] data;
+  } landing_t;
+
+  // Commits RUNNING_MAP and checks that lane 6 starts FIRST_OUTPUT cycles after the edge that
+  // STAMP names. Lanes that an earlier sweep assigned start when rx_valid rises, so only lane 6
+  // is timed.
+  task automatic run_lanes();
+    response_t response;
+    int        applied;
+    arm_lanes();
+    commit(RUNNING_MAP, 32'h0000_0640, 32'h0);
+    access(1'b0, ADDR_STAMP, '0, response);
+    applied = release_edge + 1 + 4 * int'(response.data[15:0]);
+    wait_root_edge((applied < root_edge + 400 ? applied : root_edge + 400) + FIRST_OUTPUT + 8);
+    check(lane_start[6] == applied + FIRST_OUTPUT && valid_now() === RUNNING_LANES,
+          $sformatf("lane 6 started at root edge %0d after a plain commit, STAMP %0d names quarter edge %0d, expected edge %0d, then lanes %s ran, expected %s",
+                    lane_start[6], response.data[15:0], applied, applied + FIRST_OUTPUT,
+                    lane_list(valid_now()), lane_list(RUNNING_LANES)));
+    lanes_armed = 1'b0;
+  endtask
+
+  // Watches the lanes from the root reset's release until LANE_EDGES cycles after STAMP is read
+  // with STATUS at 0.
+  task automatic observe_landing(output landing_t landing);
+    response_t response;
+    wait (!root_reset_busy);
+    arm_lanes();
+    wait_reset_seen();
+    landing.release_at = release_edge;
+    poll_status(32'h0, COMMIT_BUSY | ROOT_IN_RESET, "0 after the resets");
+    access(1'b0, ADDR_STAMP, '0, response);
+    check(response.resp === 1'b0, "STAMP read after the resets got ERROR");
+    landing.stamp = response.data;
+    wait_root_edge(root_edge + LANE_EDGES);
+    landing.first   = -1;
+    landing.last    = -1;
+    foreach (lane_start[lane]) begin
+      if (lane_start[lane] < 0) continue;
+      if (landing.first < 0 || lane_start[lane] < landing.first) landing.first = lane_start[lane];
+      if (lane_start[lane] > landing.last) landing.last = lane_start[lane];
+    end
+    landing.seen    = lanes_seen;
+    landing.dropped = lanes_dropped;
+    landing.data    = lanes_data;
+    lanes_armed     = 1'b0;
+  endtask
+
+  function automatic void judge_nothing(landing_t landing, string when);
+    check(landing.stamp === 32'h0 && landing.seen == '0 && landing.data == '0,
+          $sformatf("%s: STAMP 0x%0h, lanes %s delivered words from root edge %0d and lanes %s had data, though nothing was applied after the reset of both sides",
+                    when, landing.stamp, lane_list(landing.seen), landing.first,
+                    lane_list(landing.data)));
+  endfunction
+
+  function automatic void judge_landed(landing_t landing, string when);
+    int applied = landing.release_at + 1 + 4 * int'(landing.stamp[15:0]);
+    if (landing.stamp === 32'h0 && landing.seen == '0) begin
+      fail($sformatf("%s: STAMP 0 and no lane delivered words, so the committed copy was not sent again",
+                     when));
+      return;
+    end
+    if ($isunknown(landing.stamp) || landing.stamp[15:0] == '0) begin
+      fail($sformatf("%s: STAMP 0x%0h with lanes %s delivering words from root edge %0d",
+                     when, landing.stamp, lane_list(landing.seen), landing.first));
+      return;
+    end
+    check(landing.seen === NEW_LANES && landing.dropped == '0 && (landing.data & ~NEW_LANES) == '0,
+          $sformatf("%s: lanes %s delivered words, %s stopped, %s had data, expected the new map's %s",
+                    when, lane_list(landing.seen), lane_list(landing.dropped),
+                    lane_list(landing.data), lane_list(NEW_LANES)));
+    check(landing.first == applied + FIRST_OUTPUT && landing.last == landing.first,
+          $sformatf("%s: lanes started at root edges %0d to %0d, STAMP %0d names quarter edge %0d after release edge %0d, expected %0d",
+                    when, landing.first, landing.last, landing.stamp[15:0], applied,
+                    landing.release_at, applied + FIRST_OUTPUT));
+  endfunction
+
+  task automatic sweep_commit_both_reset();
+    response_t response;
+    begin_sweep("commit_both_reset");
+    @(negedge clk_root);
+    rx_symbols = {(LANES * WORD_BITS / 16){16'h28d8}};
+    rx_tone    = {(2 * LANES){10'h100}};
+    rx_valid   = '1;
+    for (int step = 0; step < BOTH_STEPS; step++) begin
+      int       id;
+      real      address_time;
+      real      offset = (step + 0.5) * FABRIC_PERIOD / BOTH_STEPS;
+      string    when;
+      landing_t first;
+      landing_t later;
+      next_trial();
+      recover();
+      run_lanes();
+
+      access(1'b1, ADDR_LANE_MAP, NEW_MAP, response);
+      align_next_edge(((step % 16) + 0.5) / 16.0);
+      id           = issue(1'b1, ADDR_CTRL, 32'h1, 1, 1);
+      address_time = fabric_next_time;
+      when         = $sformatf("root reset %0.3f ns after the commit's address phase", offset);
+      root_reset_at(address_time + offset, RESET_EDGES);
+      await(id, response);
+      check(!response.abandoned && response.resp === 1'b0 && response.waits == 0
+            && same_time(response.address_time, address_time),
+            $sformatf("commit with a %s: abandoned %0d, response %b after %0d wait states, expected OKAY at once",
+                      when, response.abandoned, response.resp, response.waits));
+
+      // RESET OF BOTH SIDES
+      observe_landing(first);
+
+      // LATER ROOT RESET ALONE
+      @(negedge clk_root);
+      root_reset_at($realtime + period_ns / 4, RESET_EDGES);
+      observe_landing(later);
+
+      // The runner reads only lines that start with CROSSINGS, so this note stays in the log.
+      $display("commit_both_reset trial %0d at %0.3f ns: STAMP %0d then %0d, lanes 0x%02h from edge %0d with data 0x%02h, then 0x%02h from edge %0d with data 0x%02h",
+               trial, offset, first.stamp, later.stamp, first.seen, first.first, first.data,
+               later.seen, later.first, later.data);
+      if (first.stamp === 32'h0 && first.seen == '0) begin
+        judge_nothing(first, {"after a ", when});
+        judge_nothing(later, {"after a later root reset alone, with a ", when});
+      end else begin
+        judge_landed(first, {"after a ", when});
+        judge_landed(later, {"after a later root reset alone, with a ", when});
+      end
+    end
+    end_sweep();
+  endtask
+
   // MAIN
   real watchdog_ns = 4.0e6;
 
@@ -829,6 +1033,7 @@ module crossings_tb;
       drive_root();
       drive_fabric();
       run_master();
+      watch_lanes();
       begin
         wait_until(watchdog_ns);
         fail($sformatf("watchdog: the sweeps ran past %0.0f ns", watchdog_ns));
@@ -851,6 +1056,7 @@ module crossings_tb;
     if (wanted("slip_fabric_cut")) sweep_slip_fabric_cut();
     if (wanted("status_root_reset")) sweep_status_root_reset();
     if (wanted("commit_root_reset")) sweep_commit_root_reset();
+    if (wanted("commit_both_reset")) sweep_commit_both_reset();
     finish_run();
   end
 

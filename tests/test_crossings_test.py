@@ -49,6 +49,21 @@ def test_old_register_file_fails():
                      r"ROOT_IN_RESET without COMMIT_BUSY", output), output
 
 
+def test_unrepaired_both_reset_fails():
+    # The register file before its repair for a reset of both sides that meets a commit's send.
+    result = run_check("1200", "crossings_test_both_reset", "--patch",
+                       f"{CASES}/crossings_both_reset_rtl.patch", "--sweeps", "commit_both_reset")
+    output = result.stdout
+    assert result.returncode != 0
+    assert re.search(r"^CHECK crossings_test FAIL \d+ failures in \d+ checks, failing sweeps "
+                     r"commit_both_reset \(limit 0 failures\)$", output, re.M), output
+
+    # The new map's lanes ran with STAMP at 0 after the resets.
+    assert re.search(r"FAIL commit_both_reset .*: after a root reset [0-9.]+ ns after the commit's "
+                     r"address phase: STAMP 0x0 with lanes 0xbf delivering words from root edge \d+$",
+                     output, re.M), output
+
+
 def test_missing_bench_fails():
     result = run_check("1200", "crossings_test_missing", "--bench", "tests/no_such_tb.sv")
     assert result.returncode != 0
