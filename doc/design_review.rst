@@ -9,8 +9,8 @@ raised after both levels had signed off, by flat timing of the top and by the si
 the layout against the plan, and C-1 to C-8 while closing them. DR-21 to DR-26 were raised
 on the plan of the 1.2 GHz grade, and C-9 to C-16 while closing it. DR-27 to DR-31 were
 raised on the plan of release 1.2, the base with spare cells, and C-17 to C-23 while
-laying it out. C-24 to C-26 were found at the ports of release 1.2's RTL, and C-27 and
-C-28 while laying out their repair. The last column names the testbench run (Concertina-CPE
+laying it out. C-24 to C-26 were found at the ports of release 1.2's RTL, C-27 and
+C-28 while laying out their repair, and C-29 at the ports of release 1.2.1's RTL. The last column names the testbench run (Concertina-CPE
 verification plan, section Runs) or the check that covers the case.
 
 .. list-table::
@@ -606,4 +606,17 @@ verification plan, section Runs) or the check that covers the case.
      - The next groups are selected by the staged flag alone. The tracker loads them
        only while the root runs, so every register gets the same value.
      - the top's place report; the twelve locked cases at both grades
+   * - C-29
+     - A reset of both sides that met a commit's send ended the request on the fabric
+       side, but a root leaving reset could still stage and apply the copy. The lanes
+       then ran the new map while the fabric had cleared the copy and ``STAMP`` read 0,
+       and a later root reset sent nothing. It needed the root reset to fall within
+       about 1.9 ns after the commit's address phase and the fabric reset at the edge
+       after its data phase.
+     - high
+     - The fabric side notes a request that such a reset ends. At the last of the eight
+       quiet cycles, when any apply of it has been seen, it reads the synchronized
+       configured flag, and if the root holds a configuration it keeps the copy and
+       takes the landing's stamp, as after a fabric reset alone.
+     - own check ``crossings_test``, sweep ``commit_both_reset``
 

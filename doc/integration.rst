@@ -615,6 +615,13 @@ values. The committed copy, any pending send and a handshake in flight are kept,
 fabric reset never commits and never loses an accepted commit. The root domain runs
 on unchanged.
 
+Both resets together. A fabric reset that finds the root in reset, or a root reset
+that starts before the fabric side has seen the root running after a fabric reset,
+clears the committed copy and any pending send, as at power-on. A commit whose send
+such a reset meets is either not applied, or applied as the root leaves reset. In the
+second case ``STAMP`` names the landing, the copy is kept and a later root reset sends
+it again. Software tells the two apart by reading ``STAMP`` once ``STATUS`` reads 0.
+
 The two resets need no order between them. At power-on both clocks must run, and both
 resets must be low together at three or more ``clk_fabric`` edges.
 

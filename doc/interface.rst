@@ -297,12 +297,21 @@ Fabric reset
   first address phase taken is the one at the first ``clk_fabric`` edge at which
   ``rst_fabric_n`` is high.
 
-  The committed copy and a pending send are cleared only when the root is in reset
-  after a fabric reset and the fabric side has not seen the root leave reset since
-  (as at power-on). Such a reset of both sides also ends any handshake in flight, and
-  for eight ``clk_fabric`` cycles after it the fabric side raises no new request and
-  ``COMMIT_BUSY`` stays set, so that an acknowledge still on its way cannot complete a
-  later transfer and the committed copy cannot change while the root may still stage it.
+  The committed copy and a pending send are cleared when a fabric reset finds the
+  root in reset, or the root enters reset before the fabric side has seen it running
+  after the fabric reset (as at power-on). Such a reset of both sides also ends any
+  handshake in flight, and for eight ``clk_fabric`` cycles after it the fabric side
+  raises no new request and ``COMMIT_BUSY`` stays set, so that an acknowledge still on
+  its way cannot complete a later transfer.
+
+  A commit's send that such a reset meets is either not applied, or applied by the
+  root as it leaves reset. In the second case the fabric side keeps the committed copy
+  and takes the landing's quarter count into ``STAMP`` at the end of the eight cycles,
+  as after a fabric reset alone, so a later root reset sends the copy again. A
+  snapshot that such a reset meets may likewise still be taken as the root leaves
+  reset, and a ``SLIP_COUNT_CLEAR`` then restarts its lane's count. The count is still
+  0 from the root reset at that point, since a lane counts a slip only after its first
+  pilot words, so nothing read later differs.
 
 Register file
 -------------

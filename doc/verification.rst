@@ -109,7 +109,7 @@ The own check ``crossings_test`` (``make check-crossings_test``, one grade with
 each grade's root period. The bench has its own AHB master, places an address phase at
 a chosen point of the quarter period by stretching one low phase of ``clk_fabric``, and
 writes each lane's count straight into the slip detector between quarter edges, since
-no lane is assigned. Every transfer is also checked for known ``ahb_hreadyout`` and
+no lane is assigned (``commit_both_reset`` assigns lanes and writes no count). Every transfer is also checked for known ``ahb_hreadyout`` and
 ``ahb_hresp``, a two-cycle ERROR, a zero-wait IDLE, the address phase taken at the
 first edge after a fabric reset, and an end within 100 fabric cycles.
 
@@ -139,20 +139,39 @@ first edge after a fabric reset, and an end within 100 fabric cycles.
      - a commit, a root reset of 8 edges from 0 to 60 ns after its address phase in
        0.25 ns steps, ``STATUS`` and ``STAMP`` read in turn (241 trials)
      - as ``status_root_reset``, and a ``STAMP`` between two ``STATUS`` reads of 0 is not 0
+   * - ``commit_both_reset``
+     - with lane 6 running, a new ``LANE_MAP`` of seven lanes and its commit, OKAY at
+       fabric edge F; ``rst_fabric_n`` low at F+1 alone and a root reset of 8 edges
+       starting at 48 points of the fabric cycle of the commit's address phase, then a
+       root reset alone (48 trials)
+     - after each reset, with ``STATUS`` at 0: either ``STAMP`` 0 and no lane delivers a
+       word, after both resets, or exactly the new map's lanes start, at the root edge
+       that ``STAMP`` names plus 56, after both
 
-One grade runs about 37,000 checks in 7 to 10 s. The runner fails the check when the
+One grade runs about 37,000 checks in 7 to 8 s. The runner fails the check when the
 bench does not build, crashes, times out or prints no summary, and on an unparsed line,
-a missing sweep or counts that do not add up. On the RTL of commit b9bdcd9 it passes at
-both grades. With ``tests/cases/checks/crossings_old_rtl.patch``, which restores release
-1.2's register file and slip detector, every sweep fails at both grades (112, 156, 340
-and 81 failures at 1.125 GHz; 114, 138, 340 and 70 at 1.2 GHz): a read met by a root
-reset completes OKAY with 0 (C-24), a read behind a cut one returns another lane's count
-(C-25), and ``STATUS`` reads 0x2 early in a root reset (C-26). ``tests/test_crossings_test.py``
-runs both, a missing bench and an unknown sweep.
+a missing sweep or counts that do not add up. On the RTL of commit 8d704e7 it passes at
+both grades, and ``commit_both_reset`` gives nothing applied at 12 points at 1.2 GHz and
+16 at 1.125 GHz and a landing at the rest. Two patches are its bad inputs:
 
-Not covered: resets of both sides together, a fabric reset during a commit's send, a
-paused ``clk_fabric``, ``COMMIT_BUSY`` clearing within 16 fabric cycles, counts that
-change through real slips, and netlists. C-24's second symptom, ``STAMP`` at 0 with
+* ``tests/cases/checks/crossings_old_rtl.patch`` restores release 1.2's register file
+  and slip detector. The first four sweeps fail at both grades (112, 108, 340 and 81
+  failures at 1.125 GHz; 114, 90, 340 and 70 at 1.2 GHz): a read met by a root reset
+  completes OKAY with 0 (C-24), a read behind a cut one returns another lane's count
+  (C-25), and ``STATUS`` reads 0x2 early in a root reset (C-26). ``commit_both_reset``
+  passes on it.
+* ``tests/cases/checks/crossings_both_reset_rtl.patch`` restores release 1.2.1's register
+  file. Only ``commit_both_reset`` fails, at 20 of 48 points at 1.2 GHz and 16 at
+  1.125 GHz (40 and 32 failures): the new map's lanes run with ``STAMP`` at 0, and a
+  later root reset sends nothing (C-29).
+
+``tests/test_crossings_test.py`` runs the design, both patches, a missing bench and an
+unknown sweep.
+
+Not covered: a fabric reset alone during a commit's send, a reset of both sides at
+another edge of a send or with a slip-count read in flight, a paused ``clk_fabric``,
+``COMMIT_BUSY`` clearing within 16 fabric cycles and staying set through the eight quiet
+cycles, counts that change through real slips, and netlists. C-24's second symptom, ``STAMP`` at 0 with
 ``STATUS`` at 0, was not seen on release 1.2's RTL in this sweep or in one run of
 ``commit_root_reset`` at 16 points of the quarter period.
 
