@@ -11,13 +11,14 @@ symbols leave for the FEC on the east edge 50 cycles after their symbols came in
 test pins enter on the north edge.
 
 These notes are for the chip team that integrates the block from this repository
-alone. Release 1.2.1 is the design of release run 8 (commit 78bfabc), which ran ``make
+alone. Release 1.2.2 is the design of release run 9 (commit 61db4af), which ran ``make
 signoff`` in a fresh clone with an empty build folder: release 1.2 with the register
-file's crossings repaired, laid out again with spare cells, closed with the 1.2 GHz
-constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades). With
-``--release`` it passes at 1.2 GHz at both levels; its hand-off views were not made. Release 1.2 was the design of release run 5 (commit 5a17bb6),
-release 1.1 that of release run 4 (commit 953dfca), and release 1.0 that of release run 2
-(commit 108e986), at 1.125 GHz alone. Each
+file's crossings repaired, laid out with spare cells, closed with the 1.2 GHz
+constraints and signed off at 1.2 GHz and at 1.125 GHz (see Speed grades). Its
+hand-off views were made (see Hand-off views).
+Release 1.2.1 was the design of release run 8 (commit 78bfabc), release 1.2 that of
+release run 5 (commit 5a17bb6), release 1.1 that of release run 4 (commit 953dfca), and
+release 1.0 that of release run 2 (commit 108e986), at 1.125 GHz alone. Each
 figure below names the run that gave it; where a table still gives release run 2's
 figures, they are release 1.0's layout and are labelled so.
 
@@ -36,24 +37,24 @@ root period set at its head, and the Liberty and SPEF views serve both grades.
 .. list-table::
    :header-rows: 1
 
-   * - figure, release run 8 (commit 78bfabc)
+   * - figure, release run 9 (commit 61db4af)
      - 1.2 GHz
      - 1.125 GHz
    * - ``cpe_lane`` sign-off, setup at SS and hold
      - SIGNOFF PASS, +15.1 ps, +10.5 ps
      - SIGNOFF PASS, +32.9 ps, +10.5 ps
    * - ``cpe_top`` sign-off, lanes by their views
-     - SIGNOFF PASS, +0.3 ps, +5.8 ps
-     - SIGNOFF PASS, +27.0 ps, +5.8 ps
+     - SIGNOFF PASS, +16.0 ps, +10.9 ps
+     - SIGNOFF PASS, +33.8 ps, +10.9 ps
    * - flat timing of the whole design, setup at SS and hold at FF
-     - +14.4 ps, +4.8 ps
-     - +32.2 ps, +4.8 ps
+     - +17.5 ps, +8.3 ps
+     - +35.3 ps, +8.3 ps
    * - static IR drop, lane and top
-     - 0.846%, 1.16%
-     - 0.795%, 1.09%
+     - 0.846%, 1.07%
+     - 0.795%, 1.01%
    * - power at the workload, top with the lanes (estimate)
-     - 361.9 mW
-     - 342.6 mW
+     - 361.4 mW
+     - 342.1 mW
 
 The design's behaviour at its ports is release 1.0's, cycle for cycle, on the three
 related clocks, except in the register file where a reset of one side meets a commit
@@ -74,19 +75,19 @@ Outline and pins
      - run
    * - die, width by height
      - 145.152 um by 579.072 um
-     - release run 8 (commit 78bfabc)
+     - release run 9 (commit 61db4af)
    * - die area
      - 84,053.5 um2, against the specification's goal of at most 85,000 um2
-     - release run 8 (commit 78bfabc)
+     - release run 9 (commit 61db4af)
    * - utilization, cells and macros over the core
-     - 68.9%
-     - release run 8 (commit 78bfabc), final layout
+     - 68.5%
+     - release run 9 (commit 61db4af), routed layout
    * - placed cells, top level, spares included
-     - 55,798
-     - release run 8 (commit 78bfabc)
+     - 52,944
+     - release run 9 (commit 61db4af)
    * - lane die, width by height
      - 96.768 um by 60.48 um (5,852.5 um2)
-     - release run 8 (commit 78bfabc)
+     - release runs 8 and 9 (commits 78bfabc, 61db4af), one layout
    * - macros
      - 8 ``cpe_lane``, 16 ``fakeregfile_64x64`` SRAMs
      - design
@@ -749,13 +750,13 @@ tie cell:
      - 320
      - 1.50%
      - 18.0 um
-     - release run 8 (commit 78bfabc)
+     - release run 9 (commit 61db4af)
    * - ``cpe_top``, own cells
      - 57, of which 18 in the middle region
      - 912
-     - 1.63%
-     - 18.9 um
-     - release run 8 (commit 78bfabc)
+     - 1.72%
+     - 18.2 um
+     - release run 9 (commit 61db4af)
 
 Two of the top's clusters stand beside each lane's slip counter in the middle region,
 with the tracker. Every spare is named ``spare_N_K``, N being its cluster and K its place
@@ -828,6 +829,11 @@ delays' clock and, once the Tcl variable ``::clock_tree_built`` is 1, the regist
 nearest the clock's mean arrival as reference. Where the helper is missing, a proc of
 the same name must be supplied.
 
+The hand-off views of release 1.2.2 were written by ``make handoff`` in a clean work
+tree of commit 61db4af whose final databases and GDS of both levels have the same
+SHA-256 as those of release run 9, with the constraints of both grades. The manifest is
+in the run records (release-9-handoff). Releases 1.2 and 1.2.1 had no hand-off views.
+
 The hand-off views of release 1.1 were written by ``make handoff`` from the databases
 of release run 4, with the constraints of both grades. The manifest, with each file's
 size and SHA-256, is in the run records (release-4-handoff). It names commit 953dfca
@@ -850,36 +856,39 @@ Sign-off status
    * - ``cpe_lane-1200``
      - SIGNOFF PASS, 28 checks
      - +15.1 ps, +10.5 ps at FF in both modes
-     - release run 8 (commit 78bfabc)
+     - release run 9 (commit 61db4af)
    * - ``cpe_top-1200``, lanes by their views, merged GDS
      - SIGNOFF PASS, 29 checks
-     - +0.3 ps, +5.8 ps at FF
-     - release run 8 (commit 78bfabc)
+     - +16.0 ps, +10.9 ps at FF
+     - release run 9 (commit 61db4af)
    * - ``cpe_lane`` at 1.125 GHz
      - SIGNOFF PASS, 28 checks
      - +32.9 ps, +10.5 ps
-     - release run 8 (commit 78bfabc)
+     - release run 9 (commit 61db4af)
    * - ``cpe_top`` at 1.125 GHz
      - SIGNOFF PASS, 29 checks
-     - +27.0 ps, +5.8 ps
-     - release run 8 (commit 78bfabc)
+     - +33.8 ps, +10.9 ps
+     - release run 9 (commit 61db4af)
    * - ``cpe_top`` flat, lanes by their netlists and parasitics, 1.2 GHz
      - PASS, own flat timing check
-     - +14.4 ps, +4.8 ps at FF
-     - release run 8 (commit 78bfabc)
+     - +17.5 ps, +8.3 ps at FF
+     - release run 9 (commit 61db4af)
    * - ``cpe_top`` flat, 1.125 GHz
      - PASS, own flat timing check
-     - +32.2 ps, +4.8 ps at FF
-     - release run 8 (commit 78bfabc)
+     - +35.3 ps, +8.3 ps at FF
+     - release run 9 (commit 61db4af)
 
-Both modes were timed at SS, TT and FF. The top's worst setup at 1.2 GHz is on a slip
-corrector's pilot symbols (``clk_root``) into the slip detector at a quarter edge, and
+Both modes were timed at SS, TT and FF. The top's worst setup at 1.2 GHz is on an
+``rx_symbols`` input into lane 4, its worst hold at FF on a scan path in the tracker, and
 the lane's hold at FF is +10.5 ps in shift mode as in functional mode. Flat, with each
-lane's netlist and parasitics, the worst hold at FF is +4.8 ps in functional mode, and in
-shift mode flat timing gave +229.6 ps of setup at SS and +6.5 ps of hold at FF. The
-router's own timing on the routed top gave +12.8 ps of setup at SS and +10.8 ps of hold
-at FF after the ECO stage, which swapped 677 cells to LVT; on the lane +16.5 ps and
+lane's netlist and parasitics, the worst hold at FF is +8.3 ps in functional mode, and in
+shift mode flat timing gave +148.6 ps of setup at SS and +10.1 ps of hold at FF. The
+router's own timing on the routed top gave +14.3 ps of setup at SS and +11.0 ps of hold
+at FF after the ECO stage, which swapped 846 cells to LVT; on the lane +16.5 ps and
 +10.7 ps.
+
+Release run 8 (commit 78bfabc, release 1.2.1) read the same at the lane and +0.3 ps and
++5.8 ps at the top at 1.2 GHz, with flat timing at +14.4 ps and +4.8 ps.
 
 Release run 5 (commit 5a17bb6, release 1.2) read +9.3 ps and +11.6 ps at the lane and
 +7.4 ps and +10.6 ps at the top at 1.2 GHz, with flat timing at +7.9 ps and +6.1 ps.
@@ -893,7 +902,7 @@ missed by 0.6 ps. The figures of release 1.0 (release run 2, commit 108e986) wer
 +4.5 ps and +13.8 ps at the lane and +3.3 ps and +8.3 ps at the top, at 1.125 GHz, with
 flat timing met at +4.6 ps and +2.3 ps.
 
-The sign-off counts only the checks that apply. In release run 8 these were not
+The sign-off counts only the checks that apply. In release run 9 these were not
 applicable:
 
 .. list-table::
@@ -927,10 +936,9 @@ level and grade. Release run 2 had no such reference and counted one check fewer
 What the release run did not meet
 ---------------------------------
 
-Release run 8 met every target of both grades that a check judges. Flat timing takes
+Release run 9 met every target of both grades that a check judges. Flat timing takes
 the port delays' reference register among the lanes' registers and credits no common
-path to it, so its worst hold at FF, on an input into a lane, is 1.0 ps below the
-sign-off's. The top's hold buffers were counted by endpoint and their causes named in
+path to it, so its worst hold at FF is 2.6 ps below the sign-off's. The top's hold buffers were counted by endpoint and their causes named in
 release 1.2, but none was fixed at the clock (Concertina-CPE design review, C-20).
 
 Some figures still rest on estimates:
@@ -944,13 +952,8 @@ Some figures still rest on estimates:
 
 Some margins are thin:
 
-* The top's setup at SS at 1.2 GHz is +0.3 ps, on a slip corrector's pilot symbols
-  into the slip detector's ``quadrant_prev``, through three RVT hold buffers, where the
-  sign-off reads up to 12.7 ps more than the router. Its hold at FF is +5.8 ps, on an
-  ``rx_symbols`` input into lane 3.
-* Flat hold at FF is +4.8 ps at both grades.
-* One anchored spare cluster stands 20.0 um from its slip counter, at the census's
-  reach.
+* Flat hold at FF is +8.3 ps at both grades.
+* The top's spare share is 1.72%, against the census's limit of 1.75%.
 
 At the top each chain ends on one of the top's flops, so ``scan_out`` changes after the
 rising edge of the shift clock. A lane's own ``scan_out``, at the lane's boundary, changes
@@ -959,8 +962,8 @@ only after the falling edge.
 What is open or rests on estimates
 ----------------------------------
 
-* The sign-off times the lanes by their views, and its worst hold at FF is 1.0 ps above
-  that of flat timing (+5.8 ps against +4.8 ps in release run 8).
+* The sign-off times the lanes by their views, and its worst hold at FF is 2.6 ps above
+  that of flat timing (+10.9 ps against +8.3 ps in release run 9).
   Flat timing picks its reference register among the lanes' registers too and has
   differed from the views by several ps on the inputs into the lanes (Concertina-CPE
   design plan, Budgets), so a chip team that times the block flat with another

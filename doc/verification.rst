@@ -226,6 +226,10 @@ them. With ``test_mode`` at 1 three of them do change a port (see Test mode belo
      - the half clock samples the block sum only in the second cycle of its hold, where
        the value is right
 
+The numbers are release run 2's. The sign-off draws its mutants afresh from each RTL,
+and in release runs 8 and 9 it reports the same three top-level survivors, with the
+change of ``cpe_top`` 25 numbered 24.
+
 ``cpe_top`` 10
   The corrector's gate closes only while its lane is unassigned and no clear is
   running, and by then a clear or a root reset has put every flop that reaches an

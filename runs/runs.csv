@@ -89,3 +89,4 @@ cpe_lane-route-19,cpe_lane,eco,16.5,0.0,10.7,0,0,3355.7,21347,macro exits into f
 cpe_top-route-27,cpe_top,eco,10.0,0.0,12.0,0,0,57469.8,55480,release run 6 (a44d722); place +103.4 ps; sign-off at 1.2 GHz +3.1/+11.8 ps; flat +1.6/+6.8 ps; spare census fails with one anchored cluster of slip counter 5 outside the middle region
 cpe_top-route-28,cpe_top,eco,10.0,0.0,10.8,0,0,57490.1,55822,release run 7 (958a7d6); anchored spare clusters kept in their region; census passes; sign-off at 1.2 GHz misses setup by 2.7 ps on pilot_symbols into quadrant_prev where the router reads +10.0 ps
 cpe_top-route-29,cpe_top,eco,12.8,0.0,10.8,0,0,57490.1,55822,release run 8 (78bfabc); ECO swaps within 20 ps (677 cells to LVT); sign-off at 1.2 GHz +0.3/+5.8 ps; flat +14.4/+4.8 ps; pin arrival 22.6 ps SS and 12.9 ps FF
+cpe_top-route-30,cpe_top,eco,14.3,0.0,11.0,0,0,57206.7,52968,release run 9 (61db4af); C-29 repair; 846 cells to LVT; lane byte-identical to release run 8; sign-off at 1.2 GHz +16.0/+10.9 ps; flat +17.5/+8.3 ps; repair cells 9583 -> 3620 and hold buffers 6088 -> 4984 by instance name against route-29

@@ -12,9 +12,9 @@ corrects cycle slips from known pilots in a lookback buffer before the soft symb
 leave for the FEC. An AHB-Lite register file holds the group map, gains, pilot and slip
 counters. Throughput is 64 symbols per root cycle with no stall at both grades.
 
-<img src="runs/release-8.png" alt="routed top" width="120" align="right">
+<img src="runs/release-9.png" alt="routed top" width="120" align="right">
 
-*The routed top of release run 8 (145.2 um by 579.1 um): the eight lanes in the
+*The routed top of release run 9 (145.2 um by 579.1 um): the eight lanes in the
 west column, lane 0 at the north, the clock spine's M7 trunks beside them, the logic
 column, the lookback SRAMs and the `fec_` strip in the east.*
 
@@ -24,9 +24,9 @@ at 1.2 GHz and at 1.125 GHz, each with the locked limits of the specification in
 
 ## Targets and results
 
-Every figure below is from release run 8, one `make signoff` from a clean checkout of
-commit 78bfabc with an empty build folder (run record runs/release-8.rst), on release
-1.2.1's RTL, whose register file is repaired (see Release 1.2.1). The call rebuilt both
+Every figure below is from release run 9, one `make signoff` from a clean checkout of
+commit 61db4af with an empty build folder (run record runs/release-9.rst), on release
+1.2.2's RTL (see Release 1.2.2). The call rebuilt both
 levels to GDS, ran the sign-off command on each level at each grade, and then our own
 checks (the scripts in `scripts/`) at each grade; the own checks' figures below come
 from the same checks run beside the call on a byte-identical layout of the same commit.
@@ -39,16 +39,16 @@ from the same checks run beside the call on a byte-identical layout of the same 
 | latency, last block symbol to group phase at the derotator | 32 root cycles | 23, and 21 for the second block of a pair | own check `latency` |
 | tracker state update | one quarter cycle | one quarter edge after capture | own check `latency` |
 | lane, setup and hold in both modes at SS (5% OCV) and FF | met | setup +15.1 ps at SS, hold +10.5 ps at FF in both modes; SIGNOFF PASS, 28 checks | sign-off, `cpe_lane-1200` |
-| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +0.3 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top-1200` |
-| whole design flat, each lane's netlist and parasitics | met | setup +14.4 ps at SS, hold +4.8 ps at FF; shift mode +229.6 ps and +6.5 ps | own check `flat_timing` |
-| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.6 ps at SS (lane 3), 12.9 ps at FF (lane 6) | own check `pin_arrival` |
+| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +16.0 ps at SS, hold +10.9 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top-1200` |
+| whole design flat, each lane's netlist and parasitics | met | setup +17.5 ps at SS, hold +8.3 ps at FF; shift mode +148.6 ps and +10.1 ps | own check `flat_timing` |
+| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.4 ps at SS (lane 4), 12.9 ps at FF (lane 5) | own check `pin_arrival` |
 | SRAM clock lead in the lane | 50 +- 5 ps at SS | both SRAMs within 2.0 ps of 50 ps (48.0 ps the farthest) | own check `sram_lead` |
-| crossing skew, root to divided clocks | 100 ps | 47.9 ps, `clk_root` to `clk_quarter` at SS | own check `crossing_skew`, runs/cpe_top-crossings-1200.rst |
-| skew within a domain | 100 ps | 84.2 ps on `clk_root` at SS, the SRAMs clocked ahead included; lane alone 52.7 ps | own check `domain_skew` |
-| insertion delay, root / divided | 600 / 715 ps | 530.8 ps root, 537.8 ps divided at SS | own check `insertion_delay` |
+| crossing skew, root to divided clocks | 100 ps | 42.2 ps, `clk_quarter` to `clk_root` at FF | own check `crossing_skew`, runs/cpe_top-crossings-1200.rst |
+| skew within a domain | 100 ps | 60.6 ps on `clk_root` at SS, the SRAMs clocked ahead included; lane alone 52.7 ps | own check `domain_skew` |
+| insertion delay, root / divided | 600 / 715 ps | 500.1 ps root, 522.7 ps divided at SS | own check `insertion_delay` |
 | lane, static IR drop | 1% | 0.846% | sign-off, `cpe_lane-1200` |
-| top, static IR drop | 2% | 1.16% | sign-off, `cpe_top-1200` |
-| power at the workload | estimate | 27.5 mW lane, 361.9 mW top with the lanes | sign-off power check |
+| top, static IR drop | 2% | 1.07% | sign-off, `cpe_top-1200` |
+| power at the workload | estimate | 27.5 mW lane, 361.4 mW top with the lanes | sign-off power check |
 
 ### 1.125 GHz
 
@@ -56,37 +56,37 @@ from the same checks run beside the call on a byte-identical layout of the same 
 |---|---|---|---|
 | throughput | 64 symbols per root cycle | 64 | sign-off bench check on the locked vectors (`tests/cases`) |
 | lane, setup and hold in both modes at SS and FF | met | setup +32.9 ps at SS, hold +10.5 ps at FF in both modes; SIGNOFF PASS, 28 checks | sign-off, `cpe_lane` |
-| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +27.0 ps at SS, hold +5.8 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top` |
-| whole design flat | met | setup +32.2 ps at SS, hold +4.8 ps at FF; shift mode +285.2 ps and +6.5 ps | own check `flat_timing` |
-| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.6 ps at SS, 12.9 ps at FF (the budget is absolute) | own check `pin_arrival` |
-| crossing skew / skew within a domain | 100 ps / 100 ps | 47.9 ps / 84.2 ps | own checks `crossing_skew`, `domain_skew` |
-| insertion delay, root / divided | 600 / 715 ps | 530.8 ps root, 537.8 ps divided | own check `insertion_delay` |
-| static IR drop, lane / top | 1% / 2% | 0.795% / 1.09% | sign-off |
-| power at the workload | estimate | 26.0 mW lane, 342.6 mW top with the lanes | sign-off power check |
+| top, setup and hold in both modes at SS and FF, lanes by their views | met | setup +33.8 ps at SS, hold +10.9 ps at FF; SIGNOFF PASS, 29 checks | sign-off, `cpe_top` |
+| whole design flat | met | setup +35.3 ps at SS, hold +8.3 ps at FF; shift mode +204.1 ps and +10.1 ps | own check `flat_timing` |
+| pin-arrival budget at every lane | 55 ps SS, 40 ps FF | 22.4 ps at SS, 12.9 ps at FF (the budget is absolute) | own check `pin_arrival` |
+| crossing skew / skew within a domain | 100 ps / 100 ps | 42.2 ps / 60.6 ps | own checks `crossing_skew`, `domain_skew` |
+| insertion delay, root / divided | 600 / 715 ps | 500.1 ps root, 522.7 ps divided | own check `insertion_delay` |
+| static IR drop, lane / top | 1% / 2% | 0.795% / 1.01% | sign-off |
+| power at the workload | estimate | 26.0 mW lane, 342.1 mW top with the lanes | sign-off power check |
 
 ### Both grades
 
 | target (specification) | limit | result | source |
 |---|---|---|---|
-| register file crossings under resets of either side | interface specification, Resets and Register file | 0 failures in 36,590 and 37,348 checks at 1.2 and 1.125 GHz; `cut_read` passes at both | own checks `crossings_test`, `bench_runs` |
+| register file crossings under resets of either side and of both | interface specification, Resets and Register file | 0 failures in 37,046 and 37,796 checks at 1.2 and 1.125 GHz; `cut_read` passes at both | own checks `crossings_test`, `bench_runs` |
 | lane outline | 5,600 to 6,000 um2, near 54% | 5,852 um2 (96.77 by 60.48 um), 55.7% placed, 1.60:1 | sign-off goal, own check `floorplan_figures` |
 | top outline | at most 85,000 um2 | 84,053 um2 (145.2 by 579.1 um) | sign-off goal |
 | channels between lanes | 12 um | 10.176 um | own check `floorplan_figures` |
-| spare cells | about 1.5%, every register within about 20 um | lane 320 (1.50%, 18.0 um), top 912 (1.63%, 18.9 um), two clusters at each slip counter | own check `spare_census` |
-| SLVT share | 28% of cells | 18.9% lane, 16.8% top, final layouts | own check `slvt_share` |
+| spare cells | about 1.5%, every register within about 20 um | lane 320 (1.50%, 18.0 um), top 912 (1.72%, 18.2 um), two clusters at each slip counter | own check `spare_census` |
+| SLVT share | 28% of cells | 18.9% lane, 18.4% top, final layouts | own check `slvt_share` |
 | scan | every chain shifts its length | 4 of 4 lane chains, 9 of 9 top chains, lockup latches at every change of clock, spare flops on none | own check `scan_shift`, floorplan check |
-| size | lane about 17,400 synthesized | lane 18,500 synthesized, 21,345 placed with the spares; top's own 30,054 and 55,798 | sign-off size check |
+| size | lane about 17,400 synthesized | lane 18,500 synthesized, 21,345 placed with the spares; top's own 30,200 and 52,944 | sign-off size check |
 | surviving mutants | the sign-off's bars | 3 of 30 at the top, 1 of 30 in the lane, each equal to the RTL at every port in functional mode, three of them not in test mode | sign-off, own check `mutant_compare` |
 
 ## Status
 
-Both levels are signed off at both grades from one layout: in release run 8 `signoff
+Both levels are signed off at both grades from one layout: in release run 9 `signoff
 run` ends in SIGNOFF PASS for `cpe_lane-1200` (28 checks), `cpe_top-1200` (29),
 `cpe_lane` (28) and `cpe_top` (29), in both modes at SS, TT and FF, with the locked
 limits and the locked testbench, and the run's figures are recorded in runs/signoff.csv.
 Every own check passes at both grades on a byte-identical layout of the same commit, run
-beside the call: flat timing of the whole design (setup at SS +14.4 ps at 1.2 GHz and
-+32.2 ps at 1.125 GHz, hold at FF +4.8 ps), pin arrival, the SRAM lead, crossing and
+beside the call: flat timing of the whole design (setup at SS +17.5 ps at 1.2 GHz and
++35.3 ps at 1.125 GHz, hold at FF +8.3 ps), pin arrival, the SRAM lead, crossing and
 domain skew, insertion delay, the crossings reports, the register file crossings, the
 `cut_read` run, the spare census, reset simulation, latency, scan shift, SLVT share,
 floorplan figures and the mutant comparison (36 checks, exit 0), and the call's own run
@@ -95,16 +95,10 @@ of them passed the same 36 checks, so the call exited 0. The pending list
 
 Thin or resting on estimates:
 
-* The top's setup at SS at 1.2 GHz is +0.3 ps (+7.4 ps in release run 5), on paths from
-  a slip corrector's pilot symbols (`clk_root`) into the slip detector at a quarter
-  edge, which cross three or four RVT hold buffers and where the sign-off reads up to
-  12.7 ps more delay than the router. The ECO stage swaps cells to LVT on every path
-  within 20 ps; the hold buffers on these paths cannot be swapped without losing hold at
-  FF.
-* Flat hold at FF is +4.8 ps at both grades, on an input into a lane, and the sign-off's
-  hold at FF +5.8 ps.
-* One anchored spare cluster stands 20.0 um from its slip counter, at the census's
-  reach.
+* The top's spare share is 1.72% against the census's limit of 1.75%: the top's layout
+  has 2,854 fewer cells than release 1.2.1's with the same 912 spares.
+* Flat hold at FF is +8.3 ps at both grades, and the sign-off's hold at FF +10.9 ps at
+  the top and +10.5 ps in the lane.
 * The SRAMs have a typical timing view only, derated 10% at SS and FF, so every timing
   figure of a path through an SRAM, and the power figures that count the SRAMs' own
   power (1.2 mW each on top of their Liberty power), are estimates at both grades. The
@@ -115,12 +109,37 @@ Thin or resting on estimates:
   generator under-costs slip-count reads (verification plan, Vector files).
 * The lane's typical corner is timed with the slow corner's pin-arrival budget (design
   review, C-21).
-* The crossings check does not sweep resets of both sides together, a fabric reset
-  during a commit's send or a paused `clk_fabric` (verification plan, Register file
-  crossings).
+* The crossings check sweeps a reset of both sides only at one point of a commit's send
+  (the fabric reset at the edge after its data phase), and sweeps no fabric reset alone
+  during a send, no reset of both sides during a slip-count read and no paused
+  `clk_fabric` (verification plan, Register file crossings).
 
-The findings of release 1.2.1 are in doc/design_review.rst (C-24 to C-28), and the runs
-behind them in runs/ (release-8, runs.csv).
+The findings of releases 1.2.1 and 1.2.2 are in doc/design_review.rst (C-24 to C-29),
+and the runs behind them in runs/ (release-8, release-9, runs.csv).
+
+## Release 1.2.2
+
+Release 1.2.2 is release 1.2.1 with one repair in the register file (design review
+C-29). A reset of both sides that met a commit's send ended the request on the fabric
+side while a root leaving reset could still apply the copy, so the lanes ran a map that
+the fabric had cleared, `STAMP` read 0 and a later root reset sent nothing. The fabric
+side now notes a request that such a reset ends, reads the synchronized configured flag
+at the last of the eight quiet cycles that follow, and keeps the copy and the landing's
+stamp when the root has applied it (interface specification, Resets). Its release run is
+release run 9, the `make signoff` of commit 61db4af with `SIGNOFF_ARGS=--record` from a
+clean checkout with an empty build folder (run record runs/release-9.rst). Only the top
+was laid out again; the lane's layout is byte for byte release 1.2.1's.
+
+* The own check `crossings_test` has a fifth sweep, `commit_both_reset`, which fails on
+  release 1.2.1's register file at both grades (kept as the bad input
+  `tests/cases/checks/crossings_both_reset_rtl.patch`) and passes on release 1.2.2's.
+* The interface specification states when a reset of both sides happens and what
+  becomes of a send or a snapshot that it meets, and the integration notes say how
+  software tells the two outcomes apart.
+* `signoff run --release` on release run 9's databases gives SIGNOFF PASS at all four
+  configurations: `cpe_lane-1200` (29 checks), `cpe_top-1200` (30), `cpe_lane` (29) and
+  `cpe_top` (30), lock and record included, and levels at the top. `make handoff` wrote
+  both levels' views with both grades' constraints (manifest runs/release-9-handoff.txt).
 
 ## Release 1.2.1
 
