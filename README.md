@@ -140,6 +140,9 @@ was laid out again; the lane's layout is byte for byte release 1.2.1's.
   configurations: `cpe_lane-1200` (29 checks), `cpe_top-1200` (30), `cpe_lane` (29) and
   `cpe_top` (30), lock and record included, and levels at the top. `make handoff` wrote
   both levels' views with both grades' constraints (manifest runs/release-9-handoff.txt).
+* No ECO or metal-change script was needed for this release. Release 1.2's trial script
+  (`flow/trial.tcl`, `make trial`) still runs at commit b3e04dc and was not run on this
+  layout.
 
 ## Release 1.2.1
 
