@@ -1316,6 +1316,47 @@ def run_cut_read():
     return case
 
 
+# A CTRL write of 1 cut by a fabric reset of three edges, the first of them the edge that ends
+# its data phase. HWDATA[0] is still 1 at the first edge after the reset, where nothing may be
+# committed. The shadow LANE_MAP holds another map at the cut edge, so that a commit taken at
+# that edge shows as well.
+COMMIT_CUT_WAIT = 600
+COMMIT_CUT_EDGES = 3
+
+
+def run_cut_commit():
+    case = Case("cut_commit", 114, 1250, noise=3.0)
+    groups = {0: 0, 1: 0, 2: 0, 3: 3, 4: 3, 5: 5, 6: 5, 7: 5}
+    case.lasers = [Laser(start=case.rng.uniform(-math.pi, math.pi)) for _ in range(3)]
+    lane_groups(case, groups, {0: 0, 3: 1, 5: 2}, random_offsets(case), [6, 11, 0, 13, 3, 8, 15, 4])
+    # one slip, so that lane 1 stopped by a commit reads a count of 0
+    case.traffic[1].jumps = ((820, 2, 1),)
+    config = case.config(groups)
+    case.setup(config)
+
+    # cut commit
+    other = case.config({0: 1, 1: 1})
+    case.ahb.wait(COMMIT_CUT_WAIT)
+    case.ahb.write(LANE_MAP, other.lane_map)
+    case.ahb.read(LANE_MAP, other.lane_map)
+    case.ahb.read(STATUS, 0, COMMIT_BUSY | ROOT_IN_RESET)
+    case.ahb.write(CTRL, 1)
+    case.ahb.cut(0, COMMIT_CUT_EDGES)
+
+    # nothing committed
+    case.ahb.read(STATUS, 0, COMMIT_BUSY | ROOT_IN_RESET)
+    case.ahb.read(LANE_MAP, 0)
+    case.ahb.read(GAIN, 0x640)
+    case.ahb.read(PILOT, 0)
+    case.ahb.read(CTRL, 0)
+    case.ahb.idle(20)
+    case.ahb.read(STATUS, 0, COMMIT_BUSY | ROOT_IN_RESET)
+    case.ahb.wait(950)
+    case.slip_reads(range(8))
+    case.expect = {"seeds": 8, "counts": {lane: 1 if lane == 1 else 0 for lane in range(8)}}
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "reset_root": run_reset_root,
@@ -1330,6 +1371,7 @@ RUNS = {
     "config_resets": run_config_resets,
     "ahb": run_ahb,
     "cut_read": run_cut_read,
+    "cut_commit": run_cut_commit,
 }
 
 

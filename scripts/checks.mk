@@ -54,7 +54,7 @@ check-crossings_test-%:
 
 # BENCH RUNS BEYOND THE SIGN-OFF'S
 # The sign-off's bench takes twelve runs at most, so the top's later runs are judged here.
-BENCH_RUNS    = cut_read
+BENCH_RUNS    = cut_read cut_commit
 CASES_1125    = tests/cases
 CASES_1200    = tests/cases-1200
 
