@@ -11,7 +11,7 @@ from checklib import (ROOT, CheckError, cannot_run, design_files, patched_copy, 
 
 NAME = "crossings_test"
 SWEEPS = ("slip_root_reset", "slip_fabric_cut", "status_root_reset", "commit_root_reset",
-          "commit_both_reset")
+          "commit_both_reset", "commit_fabric_cut")
 FAILURE = re.compile(r"^CROSSINGS failure sweep=(\S+) trial=(\d+) time_ns=([0-9.]+) (.+)$")
 SWEEP = re.compile(r"^CROSSINGS sweep=(\S+) trials=(\d+) checks=(\d+) failures=(\d+)$")
 SUMMARY = re.compile(r"^CROSSINGS summary checks=(\d+) failures=(\d+) sweeps=(\d+) "

@@ -14,6 +14,7 @@ module crossings_tb;
   localparam logic [31:0] ADDR_GAIN     = 32'h014;
   localparam logic [31:0] ADDR_PILOT    = 32'h018;
   localparam logic [31:0] ID_VALUE      = 32'h4350_4501;
+  localparam logic [31:0] GAIN_RESET    = 32'h0000_0640;
   localparam logic [31:0] COMMIT_BUSY   = 32'h1;
   localparam logic [31:0] ROOT_IN_RESET = 32'h2;
 
@@ -42,6 +43,8 @@ module crossings_tb;
   localparam int STATUS_LENGTHS [17] = '{8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 20, 24, 32, 40, 48, 56, 64};
   localparam int BOTH_STEPS    = 48;       // root reset starts across one fabric cycle
   localparam int LANE_EDGES    = 128;      // root cycles the lanes are watched after STAMP is read
+  localparam int COMMIT_PHASES = 16;
+  localparam int SETTLE_CYCLES = 20;       // fabric cycles from the first STATUS read to the next
 
   // LANES
   // A newly assigned lane takes its first valid pair from C+6, and fec_valid follows 50 cycles on.
@@ -250,6 +253,7 @@ module crossings_tb;
     int          waits;
     int          address_edge;
     real         address_time;
+    logic [31:0] address_hwdata;  // HWDATA at the address phase's edge
   } response_t;
 
   request_t    queue [$];
@@ -262,7 +266,9 @@ module crossings_tb;
   request_t    data_request;
   int          data_edge;
   real         data_time;
+  logic [31:0] data_hwdata;
   int          data_waits;
+  logic [31:0] held_wdata = '0;
   bit          error_started;
   int          cut_first = 0;   // fabric edges with rst_fabric_n low, -1 when none
   int          cut_last  = 3;
@@ -281,12 +287,13 @@ module crossings_tb;
 
   function automatic void record(request_t request, bit abandoned, logic resp, logic [31:0] data);
     response_t response;
-    response.abandoned    = abandoned;
-    response.resp         = resp;
-    response.data         = data;
-    response.waits        = data_waits;
-    response.address_edge = data_edge;
-    response.address_time = data_time;
+    response.abandoned      = abandoned;
+    response.resp           = resp;
+    response.data           = data;
+    response.waits          = data_waits;
+    response.address_edge   = data_edge;
+    response.address_time   = data_time;
+    response.address_hwdata = data_hwdata;
     responses[request.id] = response;
   endfunction
 
@@ -323,6 +330,7 @@ module crossings_tb;
         data_request  = address_request;
         data_edge     = now;
         data_time     = edge_time;
+        data_hwdata   = ahb_hwdata;
         data_waits    = 0;
         error_started = 1'b0;
         address_valid = 1'b0;
@@ -370,7 +378,10 @@ module crossings_tb;
     ahb_haddr  = address_valid ? address_request.address : 32'h0;
     ahb_hwrite = address_valid && address_request.write;
     ahb_hsize  = 3'd2;
-    ahb_hwdata = (data_valid && data_request.write) ? data_request.wdata : 32'h0;
+    // HWDATA keeps the last write's data outside a write data phase, through idle cycles and
+    // fabric resets, as a master with a registered HWDATA does. AHB-Lite leaves it undefined there.
+    if (data_valid && data_request.write) held_wdata = data_request.wdata;
+    ahb_hwdata = held_wdata;
   endfunction
 
   task automatic run_master();
@@ -1000,6 +1011,117 @@ module crossings_tb;
     end_sweep();
   endtask
 
+  // COMMIT CUT BY A FABRIC RESET
+  // With lane 6 running on a landed commit and new values in the shadow registers, a CTRL write
+  // of 1 is taken at each point of the quarter period and cut by a fabric reset alone that is low
+  // at the edge ending its data phase. HWDATA[0] is still 1 after the reset. Nothing may be
+  // committed, so COMMIT_BUSY stays 0, STAMP keeps the first landing's value and the lanes run on.
+  task automatic sweep_commit_fabric_cut();
+    response_t response;
+    bit        lanes_ready = 1'b0;
+    begin_sweep("commit_fabric_cut");
+    @(negedge clk_root);
+    rx_symbols = {(LANES * WORD_BITS / 16){16'h28d8}};
+    rx_tone    = {(2 * LANES){10'h100}};
+    rx_valid   = '1;
+    for (int edges = 1; edges <= CUT_EDGES; edges++) begin
+      for (int phase = 0; phase < COMMIT_PHASES; phase++) begin
+        int               failed_before;
+        int               cut_id;
+        int               status_id;
+        real              address_time;
+        real              fraction = (phase + 0.5) / COMMIT_PHASES;
+        logic [31:0]      landed;
+        logic [31:0]      gain;
+        logic [31:0]      pilot;
+        logic [LANES-1:0] running;
+        string            when;
+        response_t        cut;
+        response_t        status;
+        next_trial();
+        recover();
+        failed_before = sweep_failures;
+
+        // FIRST LANDING
+        // run_lanes times lane 6 from rest, so while lane 6 runs a map without it is committed first.
+        if (!lanes_ready) begin
+          running = valid_now();
+          if (running[6] !== 1'b0) commit(NEW_MAP, GAIN_RESET, 32'h0);
+          run_lanes();
+        end
+        access(1'b0, ADDR_STAMP, '0, response);
+        landed = response.data;
+        check(response.resp === 1'b0 && landed[15:0] !== '0 && !$isunknown(landed),
+              $sformatf("STAMP reads 0x%08h with lane 6 running, expected a landing", landed));
+
+        // NEW SHADOW VALUES
+        gain  = 32'h0000_0540 + 32'(trial % 64);
+        pilot = 32'(1 + trial % 15);
+        access(1'b1, ADDR_LANE_MAP, NEW_MAP, response);
+        access(1'b1, ADDR_GAIN, gain, response);
+        access(1'b1, ADDR_PILOT, pilot, response);
+        poll_status(32'h0, COMMIT_BUSY | ROOT_IN_RESET, "0 before the cut commit");
+
+        // CUT COMMIT
+        // The STATUS read is queued behind the CTRL write, so the master places its address
+        // phase at the first edge with rst_fabric_n high.
+        arm_lanes();
+        align_next_edge(fraction);
+        cut_id       = issue(1'b1, ADDR_CTRL, 32'h1, 0, edges);
+        status_id    = issue(1'b0, ADDR_STATUS);
+        address_time = fabric_next_time;
+        when         = $sformatf("after a CTRL write of 1 at %0.3f of the quarter period, cut by a fabric reset of %0d %s from the end of its data phase",
+                                 fraction, edges, edges == 1 ? "edge" : "edges");
+        await(cut_id, cut);
+        await(status_id, status);
+        check(cut.abandoned && same_time(cut.address_time, address_time),
+              $sformatf("CTRL write not taken at its address phase or not cut in its data phase, abandoned %0d",
+                        cut.abandoned));
+        check(!status.abandoned && status.resp === 1'b0 && status.waits == 0
+              && status.address_edge == cut.address_edge + edges + 1 && status.address_hwdata[0] === 1'b1,
+              $sformatf("first STATUS read %s: response %b after %0d wait states, address phase at fabric edge %0d with HWDATA 0x%0h, expected edge %0d with HWDATA[0] 1",
+                        when, status.resp, status.waits, status.address_edge, status.address_hwdata,
+                        cut.address_edge + edges + 1));
+        check(status.data[1:0] === 2'b00,
+              $sformatf("first STATUS read %s: 0x%0h, COMMIT_BUSY %b, expected 0", when,
+                        status.data, status.data[0]));
+
+        // AFTER THE CUT
+        repeat (SETTLE_CYCLES) next_cycle();
+        access(1'b0, ADDR_STATUS, '0, response);
+        check(response.resp === 1'b0 && response.data[1:0] === 2'b00,
+              $sformatf("STATUS %0d fabric cycles %s: response %b with 0x%0h, expected 0",
+                        SETTLE_CYCLES, when, response.resp, response.data));
+        access(1'b0, ADDR_STAMP, '0, response);
+        check(response.resp === 1'b0 && response.data === landed,
+              $sformatf("STAMP %s: 0x%0h, expected the first landing's 0x%0h", when,
+                        response.data, landed));
+        access(1'b0, ADDR_LANE_MAP, '0, response);
+        check(response.resp === 1'b0 && response.data === 32'h0,
+              $sformatf("LANE_MAP %s: 0x%08h, expected its reset value 0", when, response.data));
+        access(1'b0, ADDR_GAIN, '0, response);
+        check(response.resp === 1'b0 && response.data === GAIN_RESET,
+              $sformatf("GAIN %s: 0x%08h, expected its reset value 0x%08h", when, response.data,
+                        GAIN_RESET));
+        access(1'b0, ADDR_PILOT, '0, response);
+        check(response.resp === 1'b0 && response.data === 32'h0,
+              $sformatf("PILOT %s: 0x%08h, expected its reset value 0", when, response.data));
+
+        // LANES
+        wait_root_edge(root_edge + LANE_EDGES);
+        running = valid_now();
+        check(lanes_seen == '0 && lanes_dropped == '0 && (lanes_data & ~RUNNING_LANES) == '0
+              && running === RUNNING_LANES,
+              $sformatf("lanes %s: %s started, %s stopped, %s had data and %s run, expected %s running on",
+                        when, lane_list(lanes_seen), lane_list(lanes_dropped),
+                        lane_list(lanes_data), lane_list(running), lane_list(RUNNING_LANES)));
+        lanes_armed = 1'b0;
+        lanes_ready = sweep_failures == failed_before;
+      end
+    end
+    end_sweep();
+  endtask
+
   // MAIN
   real watchdog_ns = 4.0e6;
 
@@ -1057,6 +1179,7 @@ module crossings_tb;
     if (wanted("status_root_reset")) sweep_status_root_reset();
     if (wanted("commit_root_reset")) sweep_commit_root_reset();
     if (wanted("commit_both_reset")) sweep_commit_both_reset();
+    if (wanted("commit_fabric_cut")) sweep_commit_fabric_cut();
     finish_run();
   end
 

@@ -64,6 +64,24 @@ def test_unrepaired_both_reset_fails():
                      output, re.M), output
 
 
+@pytest.mark.parametrize("grade", ["1125", "1200"])
+def test_commit_kept_through_fabric_reset_fails(grade):
+    # The register file with write_ctrl_q kept through a fabric reset, so a cut CTRL write commits
+    # the reset shadow registers while HWDATA[0] still reads 1.
+    result = run_check(grade, f"crossings_test_fabric_cut_{grade}", "--patch",
+                       f"{CASES}/write_ctrl_reset_rtl.patch", "--sweeps", "commit_fabric_cut")
+    output = result.stdout
+    assert result.returncode != 0
+    assert re.search(r"^CHECK crossings_test FAIL \d+ failures in \d+ checks, failing sweeps "
+                     r"commit_fabric_cut \(limit 0 failures\)$", output, re.M), output
+
+    # COMMIT_BUSY read 1 at the first edge after the cut.
+    assert re.search(r"FAIL commit_fabric_cut .*: first STATUS read after a CTRL write of 1 at "
+                     r"[0-9.]+ of the quarter period, cut by a fabric reset of \d edges? from the "
+                     r"end of its data phase: 0x1, COMMIT_BUSY 1, expected 0$",
+                     output, re.M), output
+
+
 def test_missing_bench_fails():
     result = run_check("1200", "crossings_test_missing", "--bench", "tests/no_such_tb.sv")
     assert result.returncode != 0
