@@ -87,6 +87,14 @@ rising edge 1.3 ns after the root's.
        count. The sign-off's bench takes twelve runs at most, so this one is judged by
        the own check ``bench_runs`` (``make check-bench_runs``) at both grades
      - C-25
+   * - ``cut_commit``
+     - lanes in three groups; a different shadow ``LANE_MAP``, then a ``CTRL`` write of 1
+       cut by a fabric reset of three edges, the first of them the edge that ends its data
+       phase. ``STATUS`` reads ``COMMIT_BUSY`` clear at the first address phase after
+       the reset and 20 fabric cycles later, the shadow registers read their reset values,
+       the lanes run on the old configuration to the end and the slip counts are read.
+       Judged by ``bench_runs`` at both grades
+     - interface specification, Resets
 
 Resets
 ~~~~~~
@@ -109,9 +117,12 @@ The own check ``crossings_test`` (``make check-crossings_test``, one grade with
 each grade's root period. The bench has its own AHB master, places an address phase at
 a chosen point of the quarter period by stretching one low phase of ``clk_fabric``, and
 writes each lane's count straight into the slip detector between quarter edges, since
-no lane is assigned (``commit_both_reset`` assigns lanes and writes no count). Every transfer is also checked for known ``ahb_hreadyout`` and
-``ahb_hresp``, a two-cycle ERROR, a zero-wait IDLE, the address phase taken at the
-first edge after a fabric reset, and an end within 100 fabric cycles.
+no lane is assigned (``commit_both_reset`` and ``commit_fabric_cut`` assign lanes and
+write no count). Its master keeps the last write's data on ``ahb_hwdata`` outside a write
+data phase, through idle cycles and fabric resets, as AHB-Lite allows. Every transfer is
+also checked for known ``ahb_hreadyout`` and ``ahb_hresp``, a two-cycle ERROR, a
+zero-wait IDLE, the address phase taken at the first edge after a fabric reset, and an
+end within 100 fabric cycles.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +158,21 @@ first edge after a fabric reset, and an end within 100 fabric cycles.
      - after each reset, with ``STATUS`` at 0: either ``STAMP`` 0 and no lane delivers a
        word, after both resets, or exactly the new map's lanes start, at the root edge
        that ``STAMP`` names plus 56, after both
+   * - ``commit_fabric_cut``
+     - with lane 6 running on a landed commit and new ``LANE_MAP``, ``GAIN`` and ``PILOT``
+       values in the shadow registers, a ``CTRL`` write of 1 at 16 points of the quarter
+       period, cut by a fabric reset alone of 1, 2 or 3 edges from the edge that ends its
+       data phase, with ``HWDATA[0]`` still 1 at the first edge after it (48 trials)
+     - a ``STATUS`` read at that edge reads 0, and again 20 fabric cycles later;
+       ``STAMP`` keeps the first landing's value, the shadow registers read their reset
+       values, and lane 6 alone runs on for 128 root cycles
 
-One grade runs about 37,000 checks in 7 to 8 s. The runner fails the check when the
+One grade runs about 38,000 checks in 8 s. The runner fails the check when the
 bench does not build, crashes, times out or prints no summary, and on an unparsed line,
 a missing sweep or counts that do not add up. On the RTL of commit 8d704e7 it passes at
-both grades, and ``commit_both_reset`` gives nothing applied at 12 points at 1.2 GHz and
-16 at 1.125 GHz and a landing at the rest. Two patches are its bad inputs:
+both grades (37,529 checks at 1.2 GHz and 38,279 at 1.125 GHz), and ``commit_both_reset``
+gives nothing applied at 12 points at 1.2 GHz and 16 at 1.125 GHz and a landing at the
+rest. Three patches are its bad inputs:
 
 * ``tests/cases/checks/crossings_old_rtl.patch`` restores release 1.2's register file
   and slip detector. The first four sweeps fail at both grades (112, 108, 340 and 81
@@ -164,11 +184,19 @@ both grades, and ``commit_both_reset`` gives nothing applied at 12 points at 1.2
   file. Only ``commit_both_reset`` fails, at 20 of 48 points at 1.2 GHz and 16 at
   1.125 GHz (40 and 32 failures): the new map's lanes run with ``STAMP`` at 0, and a
   later root reset sends nothing (C-29).
+* ``tests/cases/checks/write_ctrl_reset_rtl.patch`` keeps the register file's
+  ``write_ctrl_q`` through a fabric reset. ``commit_fabric_cut`` fails at all 48 points
+  at both grades (144 failures): ``STATUS`` reads ``COMMIT_BUSY`` at the first edge after
+  the reset, where the held ``HWDATA[0]`` commits the reset shadow registers, ``STAMP``
+  moves and lane 6 stops. With ``HWDATA`` at 0 outside a write data phase the sweep
+  passes on it.
 
-``tests/test_crossings_test.py`` runs the design, both patches, a missing bench and an
-unknown sweep.
+``tests/test_crossings_test.py`` runs the design, the three patches (the last at both
+grades), a missing bench and an unknown sweep.
 
-Not covered: a fabric reset alone during a commit's send, a reset of both sides at
+Not covered: a fabric reset alone during a commit's send, a cut ``CTRL`` write in its
+wait state while ``COMMIT_BUSY`` is set, a cut ``LANE_MAP``, ``GAIN`` or ``PILOT``
+write, ``HWDATA[0]`` at 0 after a cut commit, a reset of both sides at
 another edge of a send or with a slip-count read in flight, a paused ``clk_fabric``,
 ``COMMIT_BUSY`` clearing within 16 fabric cycles and staying set through the eight quiet
 cycles, counts that change through real slips, and netlists. C-24's second symptom, ``STAMP`` at 0 with
@@ -181,6 +209,19 @@ at 922.439 ns) and passes on the repaired RTL; ``tests/test_bench_runs.py`` runs
 of 0 to 3 fabric cycles and one or two low edges failed on release 1.2's RTL only with
 one low edge, at five or six of the 64 points a grade, so a pass of this run alone shows
 little for other timings.
+
+The ``cut_commit`` run checks that a fabric reset never commits (interface
+specification, Resets) when it cuts a ``CTRL`` write at the edge that ends its data
+phase. ``tests/cases/checks/commit_at_cut_rtl.patch`` takes the commit at that edge
+regardless of the reset. On it the run fails at both grades: the first ``STATUS`` read
+after the reset gives ``COMMIT_BUSY`` (at 570.439 ns at 1.125 GHz) and the lanes run on
+the other shadow map. ``tests/test_bench_runs.py`` runs the patch at both grades. A
+register file that keeps ``write_ctrl_q`` through a fabric reset
+(``tests/cases/checks/write_ctrl_reset_rtl.patch``) passes this run, because the bench's
+``HWDATA`` is 0 at the first edge after the reset, and is caught by the
+``commit_fabric_cut`` sweep of ``crossings_test``. No run cuts a ``LANE_MAP``, ``GAIN``
+or ``PILOT`` write, or a ``CTRL`` write in its wait state, and ``STAMP`` is not read after
+the cut, because the setup commit lands on one of several edges.
 
 Netlists
 ~~~~~~~~
@@ -471,6 +512,11 @@ back, with the next address phase in the current data phase:
      - number of ``clk_fabric`` edges with ``rst_fabric_n`` low, and the fabric cycles
        into the data phase before it begins; the transfer in its data phase is
        abandoned, and the next address phase meets the first edge with the reset high
+
+The bench drives ``ahb_hwdata`` to 0 outside a write data phase, so no vector file can
+show a fault that needs ``HWDATA`` outside one. AHB-Lite leaves it undefined there, and
+the own check ``crossings_test`` holds the last write's data instead (Register file
+crossings).
 
 The bench ends with ``BENCH PASS`` when every compared cycle and every command
 matched, and with ``BENCH FAIL`` and the first mismatches otherwise. A watchdog ends a

@@ -68,7 +68,7 @@ from the same checks run beside the call on a byte-identical layout of the same 
 
 | target (specification) | limit | result | source |
 |---|---|---|---|
-| register file crossings under resets of either side and of both | interface specification, Resets and Register file | 0 failures in 37,046 and 37,796 checks at 1.2 and 1.125 GHz; `cut_read` passes at both | own checks `crossings_test`, `bench_runs` |
+| register file crossings under resets of either side and of both | interface specification, Resets and Register file | 0 failures in 37,529 and 38,279 checks at 1.2 and 1.125 GHz; `cut_read` and `cut_commit` pass at both (checks of commit 8aa6fc4, see Status) | own checks `crossings_test`, `bench_runs` |
 | lane outline | 5,600 to 6,000 um2, near 54% | 5,852 um2 (96.77 by 60.48 um), 55.7% placed, 1.60:1 | sign-off goal, own check `floorplan_figures` |
 | top outline | at most 85,000 um2 | 84,053 um2 (145.2 by 579.1 um) | sign-off goal |
 | channels between lanes | 12 um | 10.176 um | own check `floorplan_figures` |
@@ -93,6 +93,18 @@ floorplan figures and the mutant comparison (36 checks, exit 0), and the call's 
 of them passed the same 36 checks, so the call exited 0. The pending list
 (`signoff/pending`) is empty.
 
+Since release run 9 only tests have changed, and none of the sign-off's inputs (RTL,
+constraints, flow, locked files, the bench's run list). A fabric reset that cuts a commit
+write must never commit (interface specification, Resets). The vector run `cut_commit`
+checks this for a commit write cut at the edge that ends its data phase, and the
+crossings check's sweep `commit_fabric_cut` checks it with `HWDATA[0]` still 1 after the
+reset, which the locked testbench cannot drive because it holds `HWDATA` at 0 outside a
+write data phase. Each fails on its own bad input, a register file that takes the
+commit at the cut edge and one that keeps `write_ctrl_q` through the reset (verification
+plan, Runs and Register file crossings). On commit 8aa6fc4 `crossings_test` passes with
+0 failures in 37,529 checks at 1.2 GHz and 38,279 at 1.125 GHz, and `bench_runs` passes
+both of its runs at both grades.
+
 Thin or resting on estimates:
 
 * The top's spare share is 1.72% against the census's limit of 1.75%: the top's layout
@@ -113,6 +125,9 @@ Thin or resting on estimates:
   (the fabric reset at the edge after its data phase), and sweeps no fabric reset alone
   during a send, no reset of both sides during a slip-count read and no paused
   `clk_fabric` (verification plan, Register file crossings).
+* A cut commit is checked only for a `CTRL` write taken while `COMMIT_BUSY` is clear. No
+  test cuts a `CTRL` write in its wait state or a `LANE_MAP`, `GAIN` or `PILOT` write, and
+  the vector runs cannot show a fault that needs `HWDATA` outside a write data phase.
 
 The findings of releases 1.2.1 and 1.2.2 are in doc/design_review.rst (C-24 to C-29),
 and the runs behind them in runs/ (release-8, release-9, runs.csv).
@@ -253,7 +268,7 @@ repeat from a clean checkout of 73ee751 gave a byte-identical GDS.
 | `make crossings-report-cpe_top GRADE=1200` | the crossings report of the related clocks at a grade (runs/cpe_top-crossings-1200.rst) |
 | `make check-spare_census` | counts each level's spare cells on its final layout by kind and region, with the farthest register from a cluster |
 | `make trial`, `make signoff-trial` | on a copy of the routed top, release 1.3's saturating slip counts made with spares only, and the sign-off's frozen check of it against the routed top (never handed off); made for release 1.2's layout, and run at commit b3e04dc |
-| `make check-crossings_test`, `make check-bench_runs` | the register file's crossings under resets, and the top's bench runs beyond the sign-off's twelve (`cut_read`), at both grades (verification plan, Register file crossings) |
+| `make check-crossings_test`, `make check-bench_runs` | the register file's crossings under resets, and the top's bench runs beyond the sign-off's twelve (`cut_read`, `cut_commit`), at both grades (verification plan, Register file crossings) |
 
 The project needs the installed sign-off command `signoff`, which judges every level at
 every grade (`signoff/cpe_lane.toml` and `signoff/cpe_top.toml` at 1.125 GHz,
