@@ -103,7 +103,11 @@ write data phase. Each fails on its own bad input, a register file that takes th
 commit at the cut edge and one that keeps `write_ctrl_q` through the reset (verification
 plan, Runs and Register file crossings). On commit 8aa6fc4 `crossings_test` passes with
 0 failures in 37,529 checks at 1.2 GHz and 38,279 at 1.125 GHz, and `bench_runs` passes
-both of its runs at both grades.
+both of its runs at both grades. Both levels were laid out again from commit f3ce405 on a
+new machine, and their final databases and GDS have the SHA-256 of release run 9's
+(runs/release-9-handoff.txt). On that layout every own check of commit eea2e8e passed at
+both grades (36 checks, `make -k checks CHECK_THREADS=4`) with release run 9's figures;
+its `crossings_test` ran before the new sweep.
 
 Thin or resting on estimates:
 
