@@ -280,7 +280,7 @@ Clocks
    * - ``clk_fabric``
      - north pin, the clock of the AHB-Lite interconnect, asynchronous to
        ``clk_root``. ``clk_fabric`` may stop, except from when ``rst_root_n`` goes
-       low until three ``clk_fabric`` cycles after it goes high.
+       low until ten ``clk_fabric`` cycles after it goes high.
      - 4,000 ps (250 MHz)
      - 4,000 ps, for chain 8
    * - ``clk_half``

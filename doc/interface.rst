@@ -34,7 +34,7 @@ cpe_top ports
      - 1
      -
      - 250 MHz. ``clk_fabric`` may stop, except from when ``rst_root_n`` goes low
-       until three ``clk_fabric`` cycles after it goes high.
+       until ten ``clk_fabric`` cycles after it goes high.
    * - ``rst_root_n``
      - in
      - 1
